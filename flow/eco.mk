@@ -1,8 +1,8 @@
 # ECO on the routed database, after the routing stage of back.mk
 
-# Slow-corner parasitics of the sign-off run that found the misses; without them the
-# stage extracts its own with the kit's rules
-ECO_SPEF ?= build/signoff/pictor/parasitics/slow_1p08V_125C.spef
+# Slow-corner parasitics to judge the misses by. Empty by default: the stage then extracts its
+# own with the kit's rules from the routed database, so that no older run's parasitics are read
+ECO_SPEF ?=
 export ECO_SPEF
 
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/views.tcl \

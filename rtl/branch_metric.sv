@@ -53,7 +53,7 @@ module branch_metric (
   logic signed [10:0] sum_q;
   logic signed [10:0] expected_i;
   logic signed [10:0] expected_q;
-  logic [19:0]        energies [16];
+  logic [319:0]       energies;  // ring of 16 entries, entry k at bits 20*k upward
   logic [23:0]        energy_total;
   logic [3:0]         metric_shift;
 
@@ -291,19 +291,16 @@ module branch_metric (
   // the quadrature squares as each entry comes round, and from then on the
   // ring turns once a window in the order in which the metrics use it.
   always_comb begin
-    ring_input = energies[0];
+    ring_input = energies[19:0];
     if (first_pass) begin
       ring_input = product[19:0];
     end else if (second_pass) begin
-      ring_input = energies[0] + product[19:0];
+      ring_input = energies[19:0] + product[19:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 15; index++) begin
-      energies[index] <= energies[index + 1];
-    end
-    energies[15] <= ring_input;
+    energies <= {ring_input, energies[319:20]};
   end
 
   always_ff @(posedge clk) begin
@@ -372,7 +369,7 @@ module branch_metric (
     end else begin
       correlation <= correlation + pattern_step;
     end
-    base <= 20'(power_current) + energies[0];
+    base <= 20'(power_current) + energies[19:0];
     pattern_first <= pattern;
   end
 

@@ -10,24 +10,29 @@ module hadamard_stage #(
   output logic signed [WIDTH:0]   out
 );
 
-  logic signed [WIDTH:0] line [DELAY];
-  logic signed [WIDTH:0] head;
+  // The delay line is one flat vector, entry k at bits k*(WIDTH+1) upward,
+  // so that every register keeps one name from the RTL to the netlist
+  localparam int ENTRY = WIDTH + 1;
+  logic [DELAY*ENTRY-1:0] line;
+  logic [DELAY*ENTRY-1:0] line_next;
+  logic signed [WIDTH:0]  head;
+  logic signed [WIDTH:0]  entry_in;
 
-  assign head = line[DELAY-1];
+  assign head = line[(DELAY-1)*ENTRY +: ENTRY];
+  assign entry_in = butterfly ? head - (WIDTH+1)'(in) : (WIDTH+1)'(in);
+
+  // Entry 0 takes the new value and every other entry the one below it
+  if (DELAY > 1) begin : g_shift
+    assign line_next = {line[(DELAY-1)*ENTRY-1:0], entry_in};
+  end else begin : g_single
+    assign line_next = entry_in;
+  end
 
   // Pair each value with the one DELAY ticks older
   always_ff @(posedge clk) begin
     if (tick) begin
-      if (butterfly) begin
-        out <= head + (WIDTH+1)'(in);
-        line[0] <= head - (WIDTH+1)'(in);
-      end else begin
-        out <= head;
-        line[0] <= (WIDTH+1)'(in);
-      end
-      for (int k = 1; k < DELAY; k++) begin
-        line[k] <= line[k-1];
-      end
+      out <= butterfly ? head + (WIDTH+1)'(in) : head;
+      line <= line_next;
     end
   end
 

@@ -17,9 +17,7 @@ module pictor (
   inout  wire       adc_ip,
   inout  wire       adc_in,
   inout  wire       adc_qp,
-  inout  wire       adc_qn,
-  inout  wire [1:0] adc_avdd,
-  inout  wire [1:0] adc_avss
+  inout  wire       adc_qn
 );
 
   wire       clk_main_core;
@@ -236,13 +234,13 @@ module pictor (
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_adc_avdd_1 (
-    .pad(adc_avdd[1]),
+    .pad(),
     .padres()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_adc_avss_1 (
-    .pad(adc_avss[1]),
+    .pad(),
     .padres()
   );
 
@@ -285,13 +283,13 @@ module pictor (
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_adc_avdd_0 (
-    .pad(adc_avdd[0]),
+    .pad(),
     .padres()
   );
 
   (* keep *)
   sg13g2_IOPadAnalog u_pad_adc_avss_0 (
-    .pad(adc_avss[0]),
+    .pad(),
     .padres()
   );
 

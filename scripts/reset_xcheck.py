@@ -27,7 +27,6 @@ module reset_xcheck_driver;
   wire gsm_strobe, umts_strobe, irq, ho_clk, ho_frame;
   wire [3:0] ho_data;
   wire adc_ip, adc_in, adc_qp, adc_qn;
-  wire [1:0] adc_avdd, adc_avss;
   integer unknown [0:5];
   integer rises;
   integer during = 0;
@@ -39,8 +38,7 @@ module reset_xcheck_driver;
     .gsm_strobe(gsm_strobe), .umts_strobe(umts_strobe), .irq(irq),
     .hi_clk(hi_clk), .hi_frame(1'b0), .hi_data(4'b0000),
     .ho_clk(ho_clk), .ho_frame(ho_frame), .ho_data(ho_data),
-    .adc_ip(adc_ip), .adc_in(adc_in), .adc_qp(adc_qp), .adc_qn(adc_qn),
-    .adc_avdd(adc_avdd), .adc_avss(adc_avss)
+    .adc_ip(adc_ip), .adc_in(adc_in), .adc_qp(adc_qp), .adc_qn(adc_qn)
   );
 
   always #(CLOCK_MAIN_HALF) clk_main = ~clk_main;

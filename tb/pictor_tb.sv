@@ -78,8 +78,6 @@ module pictor_tb;
   wire adc_in;
   wire adc_qp;
   wire adc_qn;
-  wire [1:0] adc_avdd;
-  wire [1:0] adc_avss;
 
   pictor dut (
     .clk_main(clk_main),
@@ -99,9 +97,7 @@ module pictor_tb;
     .adc_ip(adc_ip),
     .adc_in(adc_in),
     .adc_qp(adc_qp),
-    .adc_qn(adc_qn),
-    .adc_avdd(adc_avdd),
-    .adc_avss(adc_avss)
+    .adc_qn(adc_qn)
   );
 
   // Run settings

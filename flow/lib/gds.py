@@ -15,14 +15,16 @@ EDGE_SEAL = (39, 0)
 
 # Metal fill: layer, GDS number, square sizes with their pitch from large to small, clearance to drawn
 # shapes (um). Each smaller square fills what the larger ones leave, so that fill reaches between
-# routes too. Metal fill keeps 0.45 or 0.5 um from the layer's own shapes (MFil.c asks 0.42), top
-# metal 3.5 um (TM1Fil.c 3.0).
+# routes too. Squares are 1 to 5 um wide (MFil.a1, MFil.a2) and at least 0.5 um apart (MFil.b asks
+# 0.42); the largest, 4 um at a 5 um pitch, cover 64%, under the 75% ceiling of MFil.k, so that
+# Metal2, which the rows' routing leaves sparse, reaches the 35% global density of M2.j. Metal fill
+# keeps 0.45 or 0.5 um from the layer's own shapes (MFil.c asks 0.42), top metal 3.5 um (TM1Fil.c 3.0).
 METAL_FILL = [
-    ("Metal1", 8, [(2.0, 3.0), (1.0, 1.4)], 0.5),
-    ("Metal2", 10, [(3.6, 5.2), (1.6, 2.4), (0.8, 1.4)], 0.45),
-    ("Metal3", 30, [(3.6, 5.2), (1.6, 2.4), (0.8, 1.4)], 0.45),
-    ("Metal4", 50, [(3.6, 5.2), (1.6, 2.4), (0.8, 1.4)], 0.45),
-    ("Metal5", 67, [(3.6, 5.2), (1.6, 2.4), (0.8, 1.4)], 0.45),
+    ("Metal1", 8, [(2.0, 3.0), (1.0, 1.5)], 0.5),
+    ("Metal2", 10, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
+    ("Metal3", 30, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
+    ("Metal4", 50, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
+    ("Metal5", 67, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
     ("TopMetal1", 126, [(6.0, 9.5)], 3.5),
     ("TopMetal2", 134, [(6.0, 9.5)], 3.5),
 ]

@@ -1,7 +1,10 @@
 # Supply helpers
 
-# One special supply net for the ports, their pads' pad pins and a macro's supply pin
-proc join_supply {name type ports inst pin} {
+# One special supply net for the ADC supply: its pins on the bond pads, the analog pads and the macro's supply pin
+proc join_supply {name type pins inst pin} {
+  # pins: pairs of a layout pin name and its analog pad. The netlist has no
+  # port for an ADC supply, as it has none for VDD or VSS: the net, its pins
+  # on the bond pads and the pad connections are made here.
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -9,19 +12,30 @@ proc join_supply {name type ports inst pin} {
   }
   $net setSigType $type
   $net setSpecial
-  foreach port $ports {
+  foreach {port pad} $pins {
+    set pad_inst [$block findInst $pad]
+    set bond_inst [$block findInst IO_BOND_$pad]
+    if {$pad_inst eq "NULL" || $bond_inst eq "NULL"} {
+      error "join_supply: no pad $pad or bond pad IO_BOND_$pad"
+    }
+    [$pad_inst findITerm pad] connect $net
+    [$bond_inst findITerm pad] connect $net
     set bterm [$block findBTerm $port]
-    set old [$bterm getNet]
-    if {$old ne "NULL" && [$old getName] ne $name} {
-      foreach iterm [$old getITerms] {
-        $iterm connect $net
-      }
-      foreach other [$old getBTerms] {
-        $other connect $net
-      }
-      odb::dbNet_destroy $old
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $port]
+    } else {
+      $bterm connect $net
     }
     $bterm setSigType $type
+    $bterm setIoType INOUT
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [$bond_inst getBBox]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
   }
   [[$block findInst $inst] findITerm $pin] connect $net
   return $net

@@ -14,8 +14,8 @@ add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -
 global_connect
 
 # ADC supply: both pads of each net on one special net, never joined to the core grid
-set avdd [join_supply AVDD POWER {adc_avdd[0] adc_avdd[1]} u_adc avdd]
-set avss [join_supply AVSS GROUND {adc_avss[0] adc_avss[1]} u_adc avss]
+set avdd [join_supply AVDD POWER {adc_avdd[0] u_pad_adc_avdd_0 adc_avdd[1] u_pad_adc_avdd_1} u_adc avdd]
+set avss [join_supply AVSS GROUND {adc_avss[0] u_pad_adc_avss_0 adc_avss[1] u_pad_adc_avss_1} u_adc avss]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -1,0 +1,177 @@
+# Clock-tree touch-ups after clock_tree_synthesis: small inverted subtrees, and the clock arrival
+# of the registers on port paths, which the specification keeps near each clock's mean arrival
+
+# The tree builder gives the output of an inverter inside the tree (a falling-edge register group)
+# a tree of its own, two buffer levels deep even for a handful of sinks. Where that tree ends on
+# at most max_sinks sinks within max_span um, the inverter drives them directly, sized up.
+proc collapse_small_subtrees {max_sinks max_span inverter_master} {
+  set block [ord::get_db_block]
+  set collapsed 0
+  foreach root [$block getInsts] {
+    if {![string match clkbuf_0_* [$root getName]]} {
+      continue
+    }
+    set input [$root findITerm A]
+    set top_net [$input getNet]
+    set driver ""
+    foreach iterm [$top_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # The buffers and sinks below the top net
+    set buffers {}
+    set sinks {}
+    set nets [list $top_net]
+    set other_loads 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {$net eq $top_net} {
+          incr other_loads
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {$other_loads > 0 || [llength $sinks] == 0 || [llength $sinks] > $max_sinks} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+    if {$span > $max_span} {
+      continue
+    }
+    foreach iterm $sinks {
+      $iterm connect $top_net
+    }
+    foreach buffer $buffers {
+      set net [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $inverter_master]
+    puts "clock balance: [$driver getName] now drives [llength $sinks] sinks of [$top_net getName] directly\
+      (removed [llength $buffers] buffers, span [format %.1f $span] um)"
+    # Take the inverter's input from the root of the tree that feeds it, ahead of the tree's
+    # buffers: its registers act on the falling edge, which comes through the clock pad later than
+    # the rising edge, and the inverter adds its own delay on top
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set root $net
+    while {1} {
+      set buffer [net_driver $net]
+      if {$buffer eq "" || ![string match clkbuf_* [$buffer getName]]} {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      # The kit's fanout limit of 8 binds the clock nets too
+      if {[llength [$net getITerms]] <= 8} {
+        set root $net
+      }
+    }
+    if {$root ne [$input getNet]} {
+      puts "clock balance: [$driver getName] now taken from [$root getName] instead of [[$input getNet] getName]"
+      $input connect $root
+    }
+    incr collapsed
+  }
+  return $collapsed
+}
+
+# Registers that take data from an input port or give it to an output port, by instance name
+proc port_register_names {ports_in ports_out} {
+  set names {}
+  set pins {}
+  if {[llength $ports_in]} {
+    set pins [concat $pins [get_fanout -from [get_ports $ports_in] -endpoints_only -flat]]
+  }
+  if {[llength $ports_out]} {
+    set pins [concat $pins [get_fanin -to [get_ports $ports_out] -startpoints_only -flat]]
+  }
+  foreach pin $pins {
+    # Ports among the end and start points have no instance
+    if {[catch {sta::get_full_name [$pin instance]} name]} {
+      continue
+    }
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+# The instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Delay the clock of each port register that arrives more than band ns before its clock's mean at
+# the named corner, one buffer per round beside the register, until all are inside the band or the
+# rounds run out. Late registers are reported only: the tree has no buffer to take out for them.
+proc balance_port_registers {clocks corner band buffer_master max_rounds ports_in ports_out} {
+  set block [ord::get_db_block]
+  set wanted [port_register_names $ports_in $ports_out]
+  puts "clock balance: [llength $wanted] port registers"
+  set inserted 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set early {}
+    foreach clock $clocks {
+      lassign [::clock_arrival::measure $clock] name pins means
+      if {![dict exists $means $corner]} {
+        error "clock balance: no arrival of $clock at $corner"
+      }
+      set mean [dict get $means $corner]
+      dict for {pin corners} $pins {
+        set label [sta::get_full_name $pin]
+        if {[sta::get_full_name [$pin instance]] ni $wanted || ![dict exists $corners $corner]} {
+          continue
+        }
+        set off [expr {([dict get $corners $corner] - $mean) * 1e9}]
+        puts [format "clock balance round %d: %-70s %+.3f ns from the mean of %s" $round $label $off $clock]
+        if {$off < -$band} {
+          lappend early $label
+        }
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach label $early {
+      set pin [get_pins $label]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set name clock_balance_$inserted
+      insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name clock_balance_net_$inserted
+      incr inserted
+    }
+  }
+  puts "clock balance: $inserted buffers on port registers' clock pins"
+  return $inserted
+}
