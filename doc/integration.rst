@@ -437,11 +437,13 @@ Supplies
      - 4 each, one on every edge
      - 3.3 V
      - Pad ring drivers and receivers
-   * - adc_avdd, adc_avss
+   * - AVDD, AVSS (pins adc_avdd[1:0], adc_avss[1:0])
      - 2 each, beside the south-west corner on the west and south edges
      - 1.2 V
      - ADC alone, 9 mA. Bond both pads of each net. They reach the ADC through analog pad
-       cells, so the ring's abutted supplies never touch them.
+       cells, so the ring's abutted supplies never touch them. The pins are on the bond
+       pads of the layout and its abstract; the netlists have no port for them, as for
+       VDD and VSS.
 
 Hand-off views
 --------------

@@ -87,8 +87,10 @@ All signal pins are 3.3 V pad cells of the kit. Times are at the pads.
    * - adc_avdd[1:0], adc_avss[1:0]
      - supply
      - west, south
-     - 1.2 V supply and ground of the ADC (index 0 on the west edge, 1 on the south edge).
-       They are never joined to the core supply.
+     - 1.2 V supply and ground of the ADC (index 0 on the west edge, 1 on the south edge),
+       the supply nets AVDD and AVSS. They are never joined to the core supply. Like VDD
+       and VSS they are pins of the layout and its abstract, on the bond pads, and not
+       ports of the RTL or of the netlists.
 
 The remaining 28 pads are core supply (VDD, VSS, 10 each) and pad-ring supply (IOVDD,
 IOVSS, 4 each), with at least one of each kind on every edge. The pad order is given in

@@ -83,6 +83,15 @@ Clock gates (sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, test enable tied 
 scan_en) stop the GSM acquisition, the UMTS searcher, the CPICH bank and the GSM decoder
 when they are idle. During a soft reset every gate enable is held on.
 
+Clock trees are built with leaves of at most 8 sinks (the kit's fanout limit) and then
+touched up so that every register on a port path is clocked near its clock's mean
+arrival: within 0.5 ns on clk_main and 0.6 ns on clk_hi at every corner. The host
+input's five falling-edge sample registers are
+driven by their own inverter, which takes clk_hi from the root of its tree rather than
+from a leaf, because the falling edge comes through the pad and the inverter later than
+the rising edge. A scan chain head that the tree clocks more than 0.2 ns early at the slow
+corner gets clock delay buffers, one at a time, until it is within 0.2 ns of the mean.
+
 Resets
 ------
 

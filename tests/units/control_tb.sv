@@ -30,8 +30,6 @@ module control_tb;
   wire        adc_in;
   wire        adc_qp;
   wire        adc_qn;
-  wire [1:0]  adc_avdd;
-  wire [1:0]  adc_avss;
 
   int errors = 0;
   int checks = 0;
@@ -65,9 +63,7 @@ module control_tb;
     .adc_ip(adc_ip),
     .adc_in(adc_in),
     .adc_qp(adc_qp),
-    .adc_qn(adc_qn),
-    .adc_avdd(adc_avdd),
-    .adc_avss(adc_avss)
+    .adc_qn(adc_qn)
   );
 
   // Clocks, asynchronous to each other

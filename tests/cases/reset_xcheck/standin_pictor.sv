@@ -17,9 +17,7 @@ module pictor (
   inout  wire        adc_ip,
   inout  wire        adc_in,
   inout  wire        adc_qp,
-  inout  wire        adc_qn,
-  inout  wire  [1:0] adc_avdd,
-  inout  wire  [1:0] adc_avss
+  inout  wire        adc_qn
 );
 
   logic clk;
