@@ -1,8 +1,9 @@
 # ECO on the routed database, after the routing stage of back.mk
 
-# Slow-corner parasitics to judge the misses by. Empty by default: the stage then extracts its
-# own with the kit's rules from the routed database, so that no older run's parasitics are read
-ECO_SPEF ?=
+# Parasitics to judge the misses by: the routing stage's extraction of the same database, with the
+# kit's rules. The stage must not extract in its own session before its edits, because extraction
+# drops the router's patches and leaves off-grid wires that the detailed router refuses (DRT-1010).
+ECO_SPEF ?= $(BUILD_DIR)/6_route.spef
 export ECO_SPEF
 
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/views.tcl \

@@ -45,12 +45,13 @@ if {[info exists ::env(ECO_JUDGE_CORNER)]} {
   exit
 }
 
-# Load the routed database at the slow corner, with sign-off's parasitics where they exist
-set spef [expr {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-load_corner 6_route.odb slow $spef
-if {$spef eq ""} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Load the routed database at the slow corner with the routing stage's parasitics. Extraction in
+# this session would drop the router's patches before the edits, so a missing SPEF stops the stage.
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+if {$spef eq "" || ![file exists $spef]} {
+  error "6_eco: no parasitics for the routed database (ECO_SPEF '$spef')"
 }
+load_corner 6_route.odb slow $spef
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is in ns, at the slow
 corner for setup and at the fast corner for hold, each corner timed in a session of its
-own after the clock tree and with ideal clocks before it. The slack of route-1 and
-route-2 is sign-off's, with extracted parasitics, over both modes and all three corners. Area is the standard-cell area
+own after the clock tree and with ideal clocks before it. The slack of route-1, route-2 and
+route-4 is sign-off's, with extracted parasitics, over both modes and all three corners
+(route-4 also misses reset recovery by 0.119 ns, see its record). Area is the standard-cell area
 without fill. The records below the table give the cause and the fix.
 
 .. list-table::
@@ -83,6 +84,15 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 1.255
      - `Shorts under the core ring`_
+   * - route-4
+     - final layout
+     - +1.030
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1.259
+     - `Supply pins, clock touch-ups and the ECO in the flow`_
 
 First synthesis
 ---------------
@@ -277,3 +287,97 @@ not yet take the ECO stage's output, so these items stay open for it.
    * - Worst setup / hold (ns)
      - +0.227 / +0.059
      - +0.227 / +0.059
+
+Supply pins, clock touch-ups and the ECO in the flow
+----------------------------------------------------
+
+route-4 is the whole flow rebuilt by make from synthesis into an empty build folder, on
+the RTL and flow of this record's commit, with these changes from route-3:
+
+- The ADC supply pads have no netlist ports. The power-grid stage makes the nets AVDD and
+  AVSS and their pins adc_avdd[1:0] and adc_avss[1:0] on the bond pads, as route-3 had
+  them, so the RTL and both netlists carry the same ports.
+- The branch-metric energy ring and the Hadamard delay lines are flat vectors, so that the
+  RTL reader and synthesis name their registers the same way.
+- Clock touch-ups after the tree (specification, Clocks). The clock stage's log, at the
+  slow corner with placement parasitics::
+
+      data_sample[*], frame_sample (clk_hi)   +0.714 ns from the mean  ->  +0.239 ns
+      rail_q.accumulator[5], [9] (chain heads) -0.501, -0.506 ns       ->  -0.108, -0.124 ns (4 buffers each)
+
+- The final layout is written from the ECO stage's database. The ECO read the routing
+  stage's parasitics and judged the SRAM pins against their limits less 15%, because its
+  extraction reads below sign-off's: it buffered 17 read-data pins and upsized one clock
+  inverter, rerouted 36 nets with no violation and no antenna net, and its own timing, one
+  corner a session, was setup +0.091 ns at slow and hold +0.046 ns at fast.
+- Metal fill of 1 to 5 um squares at least 0.5 um apart. The final layout's density over
+  the seal ring's box (drawn and fill): Metal1 38.5%, Metal2 32.6%, Metal3 49.9%,
+  Metal4 54.5%, Metal5 56.5%, Activ 37.0%, GatPoly 17.3%.
+
+Synthesis gave 61,029 cells (929,230 um2). The final layout has 80,469 cells in
+1.259 mm2, 54.9% of the free area, with zero global-route overflow, zero router
+violations and no antenna violation after the routing stage's repairs (2.84 m of wire).
+The first ECO attempt stopped in detailed routing (DRT-1010, off-grid wires) because it
+extracted parasitics in its own session before its edits, which drops the router's patches;
+the stage now reads the routing stage's SPEF and stops if it is missing.
+
+The whole sign-off run of route-4 (``make signoff`` with 12 jobs, one ``signoff run`` of
+70 minutes, most of it DRC) ended in SIGNOFF FAIL::
+
+    SIGNOFF FAIL pictor (not signed off): 18 passed; failed: equiv, rtl, routing, lvs, slack,
+    electrical, record; open: mutants, gatesim, power, ir, drc, clocks
+
+equiv, rtl, routing, lvs and electrical failed only because their pending rows from
+route-1 no longer had anything to excuse: every item of theirs passed, and the rows are
+removed. record failed because runs/signoff.csv held route-2's figures; it now holds
+route-4's main figures as that run reported them. What is left::
+
+    recovery/func/slow_1p08V_125C  -0.119 ns, u_reset_main.stage2/Q to u_fcch_detector.cordic_x[8]/RESET_B; 15 of 2314 endpoints miss
+    port_skew/func/slow/clk_main   0.5213 ns (at most 0.5), u_energy_bank2.memory_mask[0]/CLK at 3.497, mean 2.976
+    drc rule/M2.j                  Min. global Metal2 density 35%; rule/M2Fil.h 7 windows, rule/M3Fil.h 5 windows under 25%
+    gatesim final/build            flat.sv: assign n_so104 = n_so104;  // u_pad_adc_avdd_0 (also avdd_1, avss_0, avss_1)
+    mutants all                    70 % (at least 85), 21 of 30 caught (4 others proved equivalent)
+
+Sign-off's flattening of the final netlist turns each analog supply pad, whose pad pin is
+on AVDD or AVSS and whose padres pin is open, into a wire assigned to itself, which
+Verilator refuses; the same stops the power run's activity and so the drop analysis.
+These rows start with 'tool:'. The reset recovery miss is on the release path of the
+main reset synchronizer to the FCCH detector, which neither the tree repairs nor the ECO
+stage (pin limits only) touch; it needs a repair of the reset net in the ECO stage and a
+new sign-off run. The late chain head is one the clock touch-ups leave alone, since they
+only delay early registers. Metal2 reaches 32.6% with the new fill; where the fill falls short inside the
+core was not measured in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-1
+     - route-4
+   * - Worst setup / hold (ns)
+     - +0.227 / +0.059
+     - +1.030 / +0.032
+   * - Reset recovery at slow (ns)
+     - passed
+     - -0.119
+   * - clk_hi port registers from the mean, slow (ns)
+     - 1.005
+     - 0.217
+   * - clk_main port registers from the mean, slow (ns)
+     - 0.695
+     - 0.521
+   * - Clock-pin slew, typical (ps)
+     - 155.4
+     - 125.6
+   * - SRAM pins over their limits
+     - 13
+     - 0
+   * - Fill shapes under 1 um (DRC markers)
+     - about 500,000
+     - 0
+   * - Metal2 800 um windows under 25%
+     - 13
+     - 7
+   * - LVS, equivalence to the RTL
+     - AVSS shorts; ports differ
+     - pass; pass

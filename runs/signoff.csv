@@ -2,7 +2,16 @@ name,figure,value
 pictor,bench_power_from_ns,2395
 pictor,bench_power_to_ns,2.57512e+07
 pictor,bench_umts_search_frames,2.575
-pictor,hold_slack_ns,0.0575
+pictor,cell_area_um2,1.25912e+06
+pictor,core_area_um2,3.23784e+06
+pictor,die_area_um2,6.3001e+06
+pictor,excepted_endpoints,184
+pictor,exceptions,18
+pictor,hold_slack_ns,0.031994
+pictor,max_delays_ns,8.6806
+pictor,multicycles,4
 pictor,period_ns,8.6806
-pictor,setup_slack_ns,0.256851
-pictor,synth_cells,60447
+pictor,setup_slack_ns,-0.119003
+pictor,synth_cells,60987
+pictor,timed_endpoints,41928
+pictor,wire_length_um,2.84395e+06

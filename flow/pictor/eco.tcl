@@ -1,6 +1,12 @@
 # Pictor ECO
 
-# List the SRAM pins over their slew or capacitance limit at the slow corner
+# List the SRAM pins over their slew or capacitance limit at the slow corner, less 15%: the
+# routing stage's extraction with the kit's rules reads lower than sign-off's slow-corner
+# extraction (about 11% over nominal), which found 13 pins over on route-1 where this found 9.
+# The design-wide limits bind the SRAM pins (64 fF and 0.595 ns in their Liberty) and flag
+# standard-cell pins too, which the loop below skips.
+set_max_capacitance [expr {0.85 * 0.064}] [current_design]
+set_max_transition [expr {0.85 * 0.595}] [current_design]
 set check_file $report_dir/6_eco_limits_before.txt
 report_check_types -max_slew -max_capacitance -violators > $check_file
 set handle [open $check_file]

@@ -10,46 +10,59 @@ reference model, constraints, flow, sign-off configuration and documents.
 
 <img src="doc/figures/layout.png" width="400" alt="Final layout of pictor">
 
-*Final layout with fill, run route-1: the west column and north row of SRAMs, two banks on
-the south edge, the S-SCH accumulator on the east edge, and the ADC with its keep-out in
-the south-west corner.*
+*Final layout, run route-4 (drawn from its DEF, without the metal fill): the west column
+and north row of SRAMs, two banks on the south edge, the S-SCH accumulator on the east
+edge, and the ADC with its keep-out in the south-west corner.*
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size (NUM_CORRELATORS = 8),
-passes its chip testbench and its gate simulation on the synthesized netlist, and the flow
-takes it from synthesis to a GDS with seal ring and fill. Sign-off was run on the final
-layout as six invocations side by side (runs/README.rst, "First whole sign-off"): setup and
-hold pass in both modes at every corner, and the items that fail stand in
-`signoff/pending` with their figures. The main open items are the ADC supply ports
-(the layout makes them supply nets, so the final netlist lacks the RTL's ports, which stops
-gate simulation, power, drop and the port items of equivalence), SRAM read-data
-capacitance and port-register skew (cleared on a copy by the ECO stage, not yet part of the
-final layout), the mutant bar, and the metal fill (shapes under the 1 um filler width,
-Metal2 density 29.2% against 35%). LVS passes on route-2, the run made with the
-power-grid fix.
+The design is **not signed off**: the whole `signoff run` of route-4 ends in SIGNOFF FAIL,
+with one real timing miss (reset recovery) and six items open in `signoff/pending`. The
+figures below come from route-4, the whole flow rebuilt by make from synthesis into an
+empty build folder on the RTL and flow of commit "Record route-4's whole sign-off run",
+then `make signoff` (one whole sign-off run and the project's own scripts) in the same
+working checkout. `make signoff` was not run from a clean clone.
 
-Closed: function (bench, coverage), structure, crossings, timing slack, constraints and
-exceptions, placement, macros, antennas, routing and LVS (route-2), the scan shift through
-all four chains on the final netlist, and the ADC keep-out. Not closed by this session:
-`make signoff` has not been run from a clean checkout as one command; its stages were run
-one by one. The figures below are those of the
-runs named in each row, on the RTL and flow of the commit that records them.
+Closed on route-4 by sign-off: function (bench, coverage), gate simulation of the
+synthesized netlist (8 runs from 4 starts), size, equivalence of the final netlist to the
+synthesized one and of both to the RTL (ports, outputs, registers, clocks, resets, macro
+inputs), structure, crossings, placement, macros, power grid, routing, antennas, LVS,
+corners, parasitics, setup and hold in both modes at every corner, electrical limits
+(SRAM pins and clock slew included), constraints and exceptions, the rebuilt ADC views
+and goals. The project's own scripts pass: ADC keep-out, ADC supply drop, floorplan
+targets, reset X check and scan shift on the final netlist, and the clock report.
+
+Open, each with its figure in `signoff/pending`:
+
+- Reset recovery at slow: -0.119 ns on 15 of 2,314 reset pins (the FCCH detector's
+  CORDIC registers). This is a real miss that no pending row excuses until it is
+  repaired, so the run's verdict is FAIL.
+- Port skew: one scan chain head 0.521 ns after the mean arrival of clk_main at slow
+  (limit 0.5).
+- DRC: Metal2 density 32.6% of the chip against 35% (M2.j), and seven Metal2 and five
+  Metal3 800 um windows under 25%. The fill shapes themselves are now clean.
+- Gate simulation of the final netlist, power and drop: sign-off's flattening writes a
+  circular wire for each analog supply pad, whose padres pin is open (a 'tool:' row).
+  Equivalence stands in: the final netlist is proved equal to the synthesized one, which
+  passes all gate-simulation runs.
+- Mutants: 70% (21 of 30) over all modules against 85%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | worst setup +0.227 ns, both modes, extracted | route-1, sign-off |
-| Hold at slow and fast, 50 ps uncertainty | no violation | worst hold +0.059 ns | route-1, sign-off |
-| Full UMTS search at 8 correlators | at most 3.0 frames | 2.575 frames | bench, test=workload |
-| Size | about 31,000 placed cells (estimate) | 60,543 synthesized, 79,864 placed | synth-1, route-1 |
-| Utilization over the free core area | 53% | 54.7% (1.255 mm2 of 2.295 mm2) | route-1 |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | worst setup +1.030 ns (func), +10.04 ns (scan); recovery -0.119 ns | route-4, sign-off |
+| Hold at every corner, 50 ps uncertainty | no violation | worst hold +0.032 ns (fast) | route-4, sign-off |
+| Full UMTS search at 8 correlators | at most 3.0 frames | 2.575 frames | route-4, sign-off bench, test=workload |
+| Size | about 31,000 placed cells (estimate) | 60,987 synthesized logic cells, 80,469 placed | route-4 |
+| Utilization over the free core area | 53% | 54.9% (1.259 mm2 of 2.295 mm2) | route-4, own floorplan check |
 | Core and die | square | core 1,799 um, die 2,510 um | cts-1 |
-| Static IR drop per core rail | 3% | not measured (power stops on the ADC supply ports) | |
-| ADC supply feed drop | 2% | 0.78% AVDD, 1.03% AVSS, from the strap geometry | route-2, own check |
-| ADC keep-out (40 um cells, 20 um wires) | none inside | none inside | route-2, own check |
-| Scan chains | 4, about equal | 2,406 to 2,408 cycles, all shift on the final netlist | route-1, own check |
-| Coverage (lines / branches) | 90% / 90% | 99.4% / 98.5% | sign-off coverage |
-| Mutants caught (all modules / control) | 85% / 70% | 67% / 90% | sign-off mutants |
+| Static IR drop per core rail | 3% | not measured (power stops, see above) | |
+| ADC supply feed drop | 2% | 0.78% AVDD, 1.03% AVSS, from the strap geometry | route-4, own check |
+| ADC keep-out (40 um cells, 20 um wires) | none inside | none inside | route-4, own check |
+| Port-register clock arrival from the mean | 0.5 ns (clk_main), 0.6 ns (clk_hi) | 0.521 ns, 0.217 ns at slow | route-4, sign-off |
+| Clock-pin slew, typical | 150 ps | 125.6 ps | route-4, sign-off |
+| Scan chains | 4, about equal | 2,403 to 2,412 flops, all shift on the final netlist | route-4, own check |
+| Coverage (lines / branches) | 90% / 90% | 99.4% / 98.7% | route-4, sign-off coverage |
+| Mutants caught (all modules / control) | 85% / 70% | 70% / 90% | route-4, sign-off mutants |
 
 ## Tools
 
