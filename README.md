@@ -16,8 +16,9 @@ edge, and the ADC with its keep-out in the south-west corner.*
 
 ## Status
 
-The design is **not signed off**: the whole `signoff run` of route-4 ends in SIGNOFF FAIL,
-with one real timing miss (reset recovery) and six items open in `signoff/pending`. The
+The design is **not signed off**: the whole `signoff run` of route-4 ended in SIGNOFF FAIL,
+with one real timing miss (reset recovery) and the other failing items open in
+`signoff/pending`; every failing item now stands there with its figure. The
 figures below come from route-4, the whole flow rebuilt by make from synthesis into an
 empty build folder on the RTL and flow of commit "Record route-4's whole sign-off run",
 then `make signoff` (one whole sign-off run and the project's own scripts) in the same
@@ -35,8 +36,8 @@ targets, reset X check and scan shift on the final netlist, and the clock report
 Open, each with its figure in `signoff/pending`:
 
 - Reset recovery at slow: -0.119 ns on 15 of 2,314 reset pins (the FCCH detector's
-  CORDIC registers). This is a real miss that no pending row excuses until it is
-  repaired, so the run's verdict is FAIL.
+  CORDIC registers), a real timing miss that is not yet repaired. Its pending row was
+  written after the run, which is why that run's verdict was FAIL and not OPEN.
 - Port skew: one scan chain head 0.521 ns after the mean arrival of clk_main at slow
   (limit 0.5).
 - DRC: Metal2 density 32.6% of the chip against 35% (M2.j), and seven Metal2 and five
