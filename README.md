@@ -86,7 +86,7 @@ when the content of its inputs changes.
   through placement and scan stitching, the placed-database check in both modes,
   `signoff --early`, the floorplan and scan targets, the reset X check and the scan shift
   simulation. It ends with a line "N passed, N failed".
-- `make synth floorplan pdn place scan cts route final` runs the flow stage by stage, and
+- `make synth floorplan pdn place scan cts route eco final` runs the flow stage by stage (the final layout is written from the ECO stage's database), and
   `make signoff` rebuilds to the final layout, then runs `signoff` and the project's own
   sign-off scripts (ADC keep-out and supply drop, clock report, floorplan targets, reset X
   check and scan shift on the final netlist).
