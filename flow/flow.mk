@@ -32,6 +32,7 @@ PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/$(BLOCK)/region.tcl $(FLOW_DIR
   $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/report.tcl \
   $(FLOW_DIR)/lib/layout_image.py $(SDC_FILE) $(SETUP)
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/corner.tcl $(FLOW_DIR)/lib/views.tcl \
+  $(FLOW_DIR)/lib/clock_balance.tcl $(FLOW_DIR)/lib/reset_removal.tcl \
   $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/layout_image.py $(FLOW_DIR)/$(BLOCK)/clock.tcl $(SDC_FILE) $(SCAN_SDC) $(SETUP)
 
 # Repairs against the built tree, each as corner:mode:kind in a session of its own; setup comes

@@ -38,6 +38,11 @@ switch $::env(REPAIR) {
       # Leave rst_n out of scan hold repair: it is static while the chains shift, and delaying the
       # reset tree for its removal check would break the release bound of the functional mode
       set_false_path -hold -from [get_ports rst_n]
+    } else {
+      # Keep 0.3 ns of removal slack on the reset pins, because the routed clock of the host output
+      # registers came 0.13 ns later against the reset than the estimate showed (route-4)
+      source $::env(FLOW_DIR)/lib/reset_removal.tcl
+      delay_reset_branches sg13g2_dlygate4sd3_1 0.2 0.3
     }
     repair_timing -hold -hold_margin $tree_hold_margin -repair_tns 100
   }

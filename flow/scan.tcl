@@ -11,6 +11,10 @@ set_dont_use $dont_use_cells
 set_dont_use sg13g2_sdfrbpq_2
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Start every chain on the ungated main clock. Registers behind a clock gate came up to 0.52 ns
+# after the mean arrival of clk_main at slow (route-4, limit 0.5 for port registers), and the clock
+# touch-ups after the tree can delay an early chain head but never advance a late one.
+set head_branch clk_main_core/rise
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 
 # Legalize the lockup latches and their ties beside their flops

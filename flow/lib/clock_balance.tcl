@@ -129,17 +129,99 @@ proc net_driver {net} {
   return ""
 }
 
-# Delay the clock of each port register that arrives more than band ns before its clock's mean at
-# the named corner, one buffer per round beside the register, until all are inside the band or the
-# rounds run out. Late registers are reported only: the tree has no buffer to take out for them.
+# Number of inverters between a clock net and the root of its tree
+proc clock_phase {net} {
+  set inverters 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $inverters
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inverters
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return $inverters
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Move a late register's clock pin to a leaf of the same clock and phase, within max_distance um of
+# it, whose registers arrive nearest the mean. A full leaf (the kit's fanout limit of 8) lends its
+# parent instead: a copy of the leaf's buffer, fed from the parent, then clocks the register.
+# Returns the net that now clocks the register, or an empty string.
+proc advance_register {pin corner mean arrivals band max_distance} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set own_net [$iterm getNet]
+  set phase [clock_phase $own_net]
+  lassign [[$iterm getInst] getLocation] x y
+  set offsets [dict create]
+  dict for {sink corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      dict lappend offsets [[sta::sta_to_db_pin $sink] getNet] [expr {([dict get $corners $corner] - $mean) * 1e9}]
+    }
+  }
+  set best ""
+  set best_off 1.0e30
+  dict for {net values} $offsets {
+    set driver [net_driver $net]
+    if {$net eq $own_net || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if {[ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $max_distance} {
+      continue
+    }
+    set off [tcl::mathfunc::max {*}$values]
+    if {$off > $band / 2.0 || [tcl::mathfunc::min {*}$values] < -$band || [clock_phase $net] != $phase} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] > 8 && [llength [$parent getITerms]] > 8} {
+      continue
+    }
+    if {abs($off) < abs($best_off)} {
+      set best $net
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  if {[llength [$best getITerms]] <= 8} {
+    $iterm disconnect
+    $iterm connect $best
+    return $best
+  }
+  set leaf_buffer [net_driver $best]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_advance -net_name clock_advance_net
+  set buffer [net_driver [$iterm getNet]]
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect [[$leaf_buffer findITerm A] getNet]
+  if {[llength [$old_net getITerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  return [$iterm getNet]
+}
+
+# Bring each port register's clock to within band ns of its clock's mean arrival at the named
+# corner. An early register gets one buffer per round beside it; a late one moves to a leaf net
+# nearby whose registers sit near the mean, since the tree has no buffer to take out for it.
 proc balance_port_registers {clocks corner band buffer_master max_rounds ports_in ports_out} {
   set block [ord::get_db_block]
   set wanted [port_register_names $ports_in $ports_out]
   puts "clock balance: [llength $wanted] port registers"
   set inserted 0
+  set moved {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
     estimate_parasitics -placement
     set early {}
+    set moves 0
     foreach clock $clocks {
       lassign [::clock_arrival::measure $clock] name pins means
       if {![dict exists $means $corner]} {
@@ -155,10 +237,19 @@ proc balance_port_registers {clocks corner band buffer_master max_rounds ports_i
         puts [format "clock balance round %d: %-70s %+.3f ns from the mean of %s" $round $label $off $clock]
         if {$off < -$band} {
           lappend early $label
+        } elseif {$off > $band && $label ni $moved} {
+          set net [advance_register $pin $corner $mean $pins $band 150.0]
+          lappend moved $label
+          if {$net ne ""} {
+            puts "clock balance: $label moved to [$net getName]"
+            incr moves
+          } else {
+            puts "clock balance: $label has no leaf near the mean within 150 um"
+          }
         }
       }
     }
-    if {![llength $early]} {
+    if {![llength $early] && !$moves} {
       break
     }
     foreach label $early {

@@ -14,20 +14,28 @@ OUTLINE = (189, 4)
 EDGE_SEAL = (39, 0)
 
 # Metal fill: layer, GDS number, square sizes with their pitch from large to small, clearance to drawn
-# shapes (um). Each smaller square fills what the larger ones leave, so that fill reaches between
-# routes too. Squares are 1 to 5 um wide (MFil.a1, MFil.a2) and at least 0.5 um apart (MFil.b asks
-# 0.42); the largest, 4 um at a 5 um pitch, cover 64%, under the 75% ceiling of MFil.k, so that
-# Metal2, which the rows' routing leaves sparse, reaches the 35% global density of M2.j. Metal fill
-# keeps 0.45 or 0.5 um from the layer's own shapes (MFil.c asks 0.42), top metal 3.5 um (TM1Fil.c 3.0).
+# shapes (um), and whether the routing channels take cut pieces. Each smaller square fills what the
+# larger ones leave. Squares are 1 to 5 um wide (MFil.a1, MFil.a2) and at least 0.5 um apart (MFil.b
+# asks 0.42); the largest, 4 um at a 5 um pitch, cover 64%, under the 75% ceiling of MFil.k. Metal
+# fill keeps 0.45 um from the layer's own shapes (MFil.c asks 0.42), top metal 3.5 um (TM1Fil.c 3.0).
+# Squares left the core's Metal2 and Metal3 at 21 to 24% in 800 um windows (route-4, M2Fil.h and
+# M3Fil.h ask 25%) and Metal2 at 32.6% of the chip (M2.j asks 35%), because the channels between
+# routes are narrow and long. There the free area is cut into pieces of at most 4.5 um on a 5 um
+# grid, and every part narrower than 1 um is dropped, which raised a core window from 22 to 38%.
 METAL_FILL = [
-    ("Metal1", 8, [(2.0, 3.0), (1.0, 1.5)], 0.5),
-    ("Metal2", 10, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
-    ("Metal3", 30, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
-    ("Metal4", 50, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
-    ("Metal5", 67, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45),
-    ("TopMetal1", 126, [(6.0, 9.5)], 3.5),
-    ("TopMetal2", 134, [(6.0, 9.5)], 3.5),
+    ("Metal1", 8, [(2.0, 3.0), (1.0, 1.5)], 0.5, False),
+    ("Metal2", 10, [(4.0, 5.0)], 0.45, True),
+    ("Metal3", 30, [(4.0, 5.0)], 0.45, True),
+    ("Metal4", 50, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45, False),
+    ("Metal5", 67, [(4.0, 5.0), (2.0, 2.6), (1.0, 1.5)], 0.45, False),
+    ("TopMetal1", 126, [(6.0, 9.5)], 3.5, False),
+    ("TopMetal2", 134, [(6.0, 9.5)], 3.5, False),
 ]
+PIECE_SIZE = 4.5
+PIECE_PITCH = 5.0
+PIECE_WIDTH = 1.0
+PIECE_SPACE = 0.42
+FILL_SPACE = 0.5
 
 # A cell with no more shapes than this on a layer is flattened for the fill's keep-out, not covered
 FLATTENED_SHAPES = 4
@@ -187,6 +195,18 @@ def grid_boxes(area, width, height, pitch_x, pitch_y, offset_y, dbu):
     return (grid & area).with_area(w * h, None, False)
 
 
+def channel_pieces(area, dbu):
+    """The free area cut on a grid into pieces no wider than the fill's maximum, less every part
+    narrower than its minimum width. A piece with a step or notch under the minimum width or space
+    (measured corner to corner) is dropped whole."""
+    um = lambda value: round(value / dbu)
+    tiles = grid_boxes(db.Region(area.bbox()), PIECE_SIZE, PIECE_SIZE, PIECE_PITCH, PIECE_PITCH, 0.0, dbu)
+    half = um(PIECE_WIDTH / 2)
+    pieces = ((area & tiles).sized(-half).sized(half) & area & tiles).merged()
+    markers = pieces.width_check(um(PIECE_WIDTH)).polygons() + pieces.space_check(um(PIECE_SPACE)).polygons()
+    return pieces - pieces.interacting(markers)
+
+
 def keepout(layout, top, layer, placed):
     """What fill on the layer must keep clear of: the top cell's own shapes and vias flattened, the
     cells with a few shapes on the layer (row fill, whose rails leave room between them) flattened
@@ -231,7 +251,7 @@ def fill(layout, top):
     log(f"fill area {inner.area() * dbu * dbu / 1e6:.2f} mm2, {blocks.count()} macro and pad areas")
 
     added = {}
-    for name, number, squares, clearance in METAL_FILL:
+    for name, number, squares, clearance, cut in METAL_FILL:
         drawn = keepout(layout, top, layout.layer(number, 0), placed)
         drawn += keepout(layout, top, layout.layer(number, PIN_DATATYPE), placed)
         area = inner - blocks.sized(um(clearance)) - drawn.sized(um(clearance))
@@ -239,7 +259,15 @@ def fill(layout, top):
         for size, pitch in squares:
             boxes = grid_boxes(area, size, size, pitch, pitch, 0.0, dbu)
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(boxes)
-            area -= boxes.sized(um(pitch - size))
+            area -= boxes.sized(um(pitch - size if not cut else FILL_SPACE))
+            counts.append(boxes.count())
+        if cut:
+            pieces = channel_pieces(area, dbu)
+            top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
+            area -= pieces.sized(um(FILL_SPACE))
+            counts.append(pieces.count())
+            boxes = grid_boxes(area, 1.0, 1.0, 1.5, 1.5, 0.0, dbu)
+            top.shapes(layout.layer(number, FILL_DATATYPE)).insert(boxes)
             counts.append(boxes.count())
         added[name] = sum(counts)
         log(f"{name}: {' + '.join(str(count) for count in counts)} fill squares")

@@ -286,8 +286,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 set column_width 30.0
 for {set k 0} {$k < $chain_count} {incr k} {
-  # Order rising-edge branches from the scan input
-  set segments [order_branches $rising($k) $scan_in_location($k) {} $families $column_width]
+  # Order rising-edge branches from the scan input, the head branch first where the band has it
+  set others $rising($k)
+  set segments {}
+  set point $scan_in_location($k)
+  set last {}
+  if {[info exists head_branch] && [dict exists $others $head_branch]} {
+    set segments [order_branches [dict create $head_branch [dict get $others $head_branch]] $point {} \
+      $families $column_width]
+    dict unset others $head_branch
+    set point [lrange [lindex $segments end end] 1 2]
+    set last $head_branch
+  }
+  lappend segments {*}[order_branches $others $point $last $families $column_width]
 
   # End on a rising-edge branch that the first falling-edge group may follow
   if {[dict size $falling($k)]} {
