@@ -89,8 +89,11 @@ arrival: within 0.5 ns on clk_main and 0.6 ns on clk_hi at every corner. The hos
 input's five falling-edge sample registers are
 driven by their own inverter, which takes clk_hi from the root of its tree rather than
 from a leaf, because the falling edge comes through the pad and the inverter later than
-the rising edge. A scan chain head that the tree clocks more than 0.2 ns early at the slow
-corner gets clock delay buffers, one at a time, until it is within 0.2 ns of the mean.
+the rising edge. Every scan chain starts on the ungated main clock, because registers
+behind a clock gate can arrive up to 0.6 ns after the mean. A chain head that the tree
+clocks more than 0.2 ns early at the slow corner gets clock delay buffers, one at a time,
+until it is within 0.2 ns of the mean. A port register that arrives more than 0.2 ns late
+moves to a nearby leaf of the same clock whose registers sit near the mean.
 
 Resets
 ------
@@ -99,6 +102,12 @@ rst_n asserts asynchronously and is released through a two-flop synchronizer per
 (``u_reset_main`` on clk_main, ``u_reset_hi`` on clk_hi). The divided domains use the
 clk_main reset. In test mode each synchronizer output is bypassed by rst_n through a mux,
 so that shifting a pattern through the synchronizer flops never resets a domain.
+
+The release must meet recovery at the slow corner on every reset pin and removal at
+the fast corner. The host output registers (clk_ho and its falling edge) are clocked about
+1 ns after the synchronizer, so their removal check needs delay. That delay sits in a
+short chain of delay cells beside them, and hold repair never delays the shared reset
+net, which would cost recovery everywhere else.
 
 The minimum low time of rst_n is 100 ns. Assertion clears every flip-flop with a reset
 at once, including both sides of the host FIFO, so the length only has to cover the

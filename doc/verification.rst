@@ -150,12 +150,26 @@ runs use real lengths, about 3 frames for a UMTS search.
        one entry after it. CPICH_THRESHOLD is written to 0xFF in its S-SCH stage, so it
        must end in NO_CELL reason 3, at least 0.95 frame later than the prompt follow-up.
        The third cell is at 0 Hz with a carrier phase that puts it on the I rail alone.
+       Last, a new search at 20 LSB of noise sees codes 1 and 5 of one group on one timing
+       at 0 Hz, code 5 without SCH and 0.2 dB lower. The report must name code 1 (correlator
+       1). The two CPICH energies differ by about 3% (742 against 723 on seed 1), and a
+       correlator that drops 8 chips of each symbol loses about 8%, so it reports code 5.
      - S1, S2
    * - gsm_lowest_level
      - A GSM search at the specified lowest level (Es/N0 9 dB in 270.833 kHz, one path, up
        to 2 kHz) with the default thresholds. The FCCH must be found, so the result is
        GSM_CELL, with the BSIC, the reduced frame number and the frequency error within
        115 units (475 Hz) checked, or NO_CELL reason 5. NO_CELL reason 4 fails the run.
+       Then a clean cell (one path, 0 Hz, noise of 10 LSB rms per rail, about 30 dB in the
+       GSM channel) is searched twice on the same position of the GSM sample counter, the
+       second time with its carrier turned by a quarter turn, which moves the channel taps
+       from one rail to the other. Both must report the BSIC, the reduced frame number and
+       the frequency error, and the second frame position must equal the first exactly.
+       At this level the timing search has no noise to resolve, so a tap energy that
+       favours one rail or squares a tap wrongly shows as a position one sample off.
+       The exact match held at four carrier phases on the bench's seed, but it was not
+       tried on other seeds, where a one-sample difference would make the check fail.
+       The code check of umts_exclusion has a margin of about 3% on the RTL.
      - R12
    * - host_link
      - Reset values of every register and of unused addresses, write and read-back of every
@@ -199,28 +213,28 @@ kit's SRAM models and pad models, and run the program with ``+test=NAME +period_
      - Wall time
    * - workload
      - 67 ms
-     - 24.3 s
+     - 25.3 s
    * - gsm_soft_reset
      - 45 ms
-     - 19.1 s
+     - 18.7 s
    * - umts_exclusion
-     - 61 ms
-     - 24.4 s
+     - 88 ms
+     - 35.5 s
    * - gsm_lowest_level
-     - 6 ms
-     - 3.6 s
+     - 21 ms
+     - 13.0 s
    * - host_link (two seeds)
      - 0.6 ms each
-     - 0.33 s and 0.31 s
+     - 0.36 s and 0.33 s
    * - resets (two seeds)
      - 0.35 ms each
-     - 0.23 s and 0.28 s
+     - 0.23 s and 0.18 s
 
-The eight runs simulate 181 ms together. Sign-off reported 71 s for them on a machine with
-a load of about 20, where the same step had taken 49 s for 169 ms before the wrap search and
-the longer GSM timeout were added to gsm_soft_reset (12 ms). At the earlier speed of about
-3.5 ms per second those 12 ms cost about 3.5 s. The wall times vary by half or more with
-the load of the machine.
+The eight runs simulate 223 ms together, and sign-off reported 70 s for its bench step
+(94 s of processor time). The search of two codes on one timing added 27 ms to
+umts_exclusion (from 24.4 s), and the two clean-cell searches added 15 ms to
+gsm_lowest_level (from 3.6 s). The wall times vary by half or more with the load of the
+machine.
 
 Nearly all of that time is the design itself. A build with ``--prof-cfuncs`` (gprof) shows,
 for the workload, about 87% in the evaluation of the design, about 11% in Verilator's timing
@@ -251,10 +265,13 @@ Mutants
 ~~~~~~~
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The
-bench catches 20 of the 30 (4 more are proved equivalent) and 18 of the 20. The survivors
-below change no report field, STATUS value or pin timing in any run, or change it by less
-than the noise of the bench's signals allows a check to resolve. Each would need the chip
-to show more than the interface gives.
+bench catches 24 of the 30 (4 more are proved equivalent) and 18 of the 20.
+Three former survivors are caught by the search of two codes on one timing
+(umts_exclusion) and by the clean GSM cell at two carrier phases (gsm_lowest_level): the
+first-symbol flag of CPICH correlator 1 set again at chip 8 (code 5 reported), and the SCH
+tap energy taken from Q alone or squared with operand bit 4 stuck at 0 (frame position 1019
+in place of 1020). The survivors below change no report field, STATUS value or pin timing
+in any run. The first three cannot change any pin, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -263,38 +280,37 @@ to show more than the interface gives.
    * - Mutant
      - Why the pins do not show it
      - What would show it
-   * - cpich_bank, first-symbol flag of correlator 1 also set at chip 8 of each symbol
-     - Correlator 1 loses 8 of the 256 chips of each symbol, 0.28 dB of cpich_energy. The
-       weaker workload cell (code index 1) reported 326 in place of 354, against a noise
-       scatter of about 5% at that level. Code, tests and frequency are unchanged.
-     - The energy sum of each of the 8 codes in a register
-   * - cordic, rotate/vector mode register loaded outside the start cycle
-     - Every GSM report field is unchanged with it in every run, so no CORDIC operation of
-       the searches runs in a mode other than the one requested.
-     - None at the pins, only a read-back of the captured window
-   * - sch_correlator, tap energy from Q alone, squarer operand bit 4 stuck
-     - They change the timing energies, so burst_offset can move by a symbol. The decode
-       still passes, and the Q-only fault moved the frame position by 0 to 4 samples on
-       seeds 1 to 4, inside the 6 samples above.
-     - burst_offset and the five taps in registers
-   * - ssch_correlator, Hadamard stage 3 (I) bit 1, block rounding (Q) bit 4 at saturation,
-       u_ssch_acc read enable during writes
-     - The first changes correlations of about 160 by 2. The second needs block sums
-       beyond 127, that is an S-SCH of more than 50 LSB per filtered sample, near the ADC's
-       full scale. The third loads the read register on writes, and the decoder reads only
-       after the last write of the stage.
+   * - cordic, rotate/vector mode register loaded in every cycle but the start cycle
+     - The mode input (capture_active) changes only while the CORDIC is idle. It rises one
+       cycle before the first capture operation and falls after the last one, and the FCCH
+       detector starts no operation from its detection to the next fcch_start, which also
+       clears the CORDIC. The register therefore holds the same value in every operation.
+     - Nothing, it changes no pin
+   * - peak_search, position bit 6 stuck at 0 in the compare with exclusion entry 7
+     - Entry 7 is compared only while the list holds 8 entries. The sequencer never starts a
+       peak search then: UMTS_SEARCH and a follow-up on invalid energies clear the list
+       first, and a follow-up with a full list ends at once with reason 6.
+     - Nothing, it changes no pin
+   * - sram_256x16 of u_ssch_acc, read enable also set during writes
+     - The read register is loaded on every store, and the comma-free decoder reads only
+       after the last store of the stage, so it always reads a fresh word.
+     - Nothing, it changes no pin
+   * - round_saturate of the Q block sums, result bit 4 stuck at 0
+     - Every Q block value with bit 4 set (from 16 to 31 and from -16 to -1, for example)
+       loses 16. The error follows the sign of the block, so the Hadamard transform mostly
+       sees a change of gain, and the group and frame boundary decoded from a cell on the Q
+       rail alone are unchanged.
      - The best and second comma-free scores in registers
-   * - peak_search, exclusion compare with position bit 6 stuck at 0
-     - Every report and STATUS value was the same, including the follow-ups after the peak
-       at slot position 3,677 (bit 6 set) was excluded. A follow-up with every cell
-       excluded cannot show the position that it tried, because a position near the strong
-       cell then passes the default P-SCH test and starts an S-SCH stage.
-     - peak_position of every peak search in a register
-   * - slot_energy, energy bit 15 stuck at 0, Q squarer sum bit 4 stuck at 0
-     - A slot energy reaches 32,768 only with PSCH_SHIFT below 8, and the 15-slot sums
-       of the peak and its neighbours then saturate at 65,535 with or without the fault,
-       so the first saturated position wins either way. The squarer fault left every
-       report unchanged, even for the cell on the Q rail alone.
+   * - serial_square of the Q rail, bit 4 of the partial sum stuck at 0
+     - The square of a magnitude near 190 (a P-SCH peak at the default PSCH_SHIFT) is about
+       4% low, and 10% to 17% low near the noise magnitudes of 30 to 60. The peak of a cell
+       on the Q rail alone still wins, and a test would need two cells whose 15-slot sums
+       differ by less than their scatter.
+     - peak_energy and mean_energy in registers
+   * - slot_energy, energy bit 15 stuck at 0
+     - A slot energy reaches 32,768 only with PSCH_SHIFT below 8, and the 15-slot sums of
+       the peak and its neighbours then saturate at 65,535 with or without the fault, so
+       the first saturated position wins either way.
      - peak_energy and mean_energy in registers
    * - search_sequencer, GSM_WRAP case arm inverted (control)
      - The wrap search reports the right position with it, so the wrap is still made

@@ -1376,6 +1376,9 @@ module pictor_tb;
   endtask
 
   // Strong peak of two cells that fails the S-SCH test, a weaker cell by follow-up, then aged energies
+  // Noise of the search of two codes on one timing
+  localparam real TWIN_NOISE = 20.0;
+
   task automatic test_umts_exclusion();
     report_t first;
     report_t second;
@@ -1386,7 +1389,7 @@ module pictor_tb;
     real reference [3];
     int value;
     int codes [3];
-    watchdog_ns = 80.0e6;
+    watchdog_ns = 110.0e6;
     codes[0] = random_code(-1);
     codes[1] = random_code(codes[0] / 8);
     do codes[2] = random_code(codes[1] / 8); while (codes[2] / 8 == codes[0] / 8);
@@ -1452,6 +1455,20 @@ module pictor_tb;
     check_strobes(1'b1, reference[2], second.end_ns, third.end_ns, 2, UMTS_STROBE_LATE_NS, "weaker cell strobe");
     write_register(REGISTER_CPICH_THRESHOLD, RESET_VALUE[REGISTER_CPICH_THRESHOLD]);
     write_register(REGISTER_FOLLOWUP_AGE, RESET_VALUE[REGISTER_FOLLOWUP_AGE]);
+
+    // Search codes 1 and 5 of one group on one timing, code 5 without SCH and 0.2 dB lower.
+    // Their CPICH energies differ by about 3%, so a correlator 1 that drops part of each
+    // symbol reports code 5.
+    codes[0] = 8 * (random_code(codes[2] / 8) / 8) + 1;
+    codes[1] = codes[0] + 4;
+    $display("%0.1f ns: UMTS search of codes %0d and %0d on one timing, 0.2 dB apart", $realtime, codes[0], codes[1]);
+    reference[0] = nominal($realtime) + cell_timing(random_range(3000, 70000));
+    umts_carrier(TWIN_NOISE);
+    add_umts_cell(codes[0], reference[0], STRONG_CPICH, STRONG_SYNC, 0.0, QUADRATURE_ONLY);
+    add_umts_cell(codes[1], reference[0], STRONG_CPICH * 0.977, 0.0, 0.0, 1.0);
+    run_search(COMMAND_UMTS_SEARCH, 4.0 * FRAME_NS, first, start_ns);
+    check_umts_cell(first, 0, "stronger of two codes on one timing");
+    check_search_interrupt("search of two codes on one timing done");
   endtask
 
   // GSM level plan at the specified lowest level, Es/N0 9 dB in 270.833 kHz on one path.
@@ -1459,6 +1476,9 @@ module pictor_tb;
   // 270.833 / 7680 of its power into the GSM band: 0.75 A = 46.8, n = 88.4, 100 LSB rms in total.
   localparam real GSM_LOWEST_AMPLITUDE = 62.4;
   localparam real GSM_LOWEST_NOISE = 88.4;
+
+  // A clean GSM cell of one path is 62 LSB rms per rail over noise of 10, about 30 dB in the GSM channel
+  localparam real GSM_CLEAN_NOISE = 10.0;
 
   task automatic test_gsm_lowest_level();
     report_t r;
@@ -1469,6 +1489,8 @@ module pictor_tb;
     int bsic = random_range(0, 63);
     int rfn;
     int error;
+    int position;
+    real reference;
     real expected_error;
     watchdog_ns = 70.0e6;
 
@@ -1500,6 +1522,34 @@ module pictor_tb;
       $display("%0.1f ns: lowest level: BSIC %0d, frequency error %0d (source %0.1f)", $realtime, r.data[1], error, expected_error);
     end
     check_search_interrupt("GSM search at the lowest level done");
+
+    // Search a clean cell, then the same cell on the same counter position with its carrier
+    // turned by a quarter turn. The taps move from one rail to the other, and the frame
+    // position must not move.
+    $display("%0.1f ns: GSM search of a clean cell, one path, 0 Hz", $realtime);
+    fcch_ns = $realtime + 0.5e6;
+    gsm_carrier(fcch_ns, bsic, fcch_frame, 0.0, GSM_CLEAN_NOISE);
+    gsm_path_gain = '{1.0, 0.0};
+    gsm_phase = 0.0;
+    run_search(COMMAND_GSM_SEARCH, 14.0 * GSM_FRAME_NS, r, start_ns);
+    check_gsm_cell(r, fcch_frame, "clean cell");
+    check_search_interrupt("GSM search of a clean cell done");
+    position = field16(r, 7);
+    reference = gsm_frame_ns;
+
+    $display("%0.1f ns: GSM search of the clean cell a quarter turn later, position %0d expected", $realtime, position);
+    fcch_ns = simulation(reference);
+    while (fcch_ns < $realtime + 0.3e6) fcch_ns += simulation(GSM_FRAME_NS);
+    gsm_carrier(fcch_ns, (bsic + 1) % 64, fcch_frame, 0.0, GSM_CLEAN_NOISE);
+    gsm_path_gain = '{1.0, 0.0};
+    gsm_phase = PI / 2.0;
+    run_search(COMMAND_GSM_SEARCH, 14.0 * GSM_FRAME_NS, r, start_ns);
+    check_gsm_cell(r, fcch_frame, "clean cell a quarter turn later");
+    if (r.code == REPORT_GSM_CELL) begin
+      $display("%0.1f ns: clean cell a quarter turn later: frame position %0d, expected %0d", $realtime, field16(r, 7), position);
+      if (field16(r, 7) != position) fail($sformatf("clean cell a quarter turn later: frame position %0d, expected %0d", field16(r, 7), position));
+    end
+    check_search_interrupt("GSM search of the clean cell a quarter turn later done");
   endtask
 
   initial begin : main
