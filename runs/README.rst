@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is in ns, at the slow
 corner for setup and at the fast corner for hold, each corner timed in a session of its
-own after the clock tree and with ideal clocks before it. The slack of route-1, route-2 and
-route-4 is sign-off's, with extracted parasitics, over both modes and all three corners
-(route-4 also misses reset recovery by 0.119 ns, see its record). Area is the standard-cell area
+own after the clock tree and with ideal clocks before it. The slack of route-1, route-2,
+route-4 and route-5 is sign-off's, with extracted parasitics, over both modes and all three
+corners, recovery and removal included (route-4 misses reset recovery by 0.119 ns, which
+its WNS column leaves out, see its record). Area is the standard-cell area
 without fill. The records below the table give the cause and the fix.
 
 .. list-table::
@@ -93,6 +94,15 @@ without fill. The records below the table give the cause and the fix.
      - 0
      - 1.259
      - `Supply pins, clock touch-ups and the ECO in the flow`_
+   * - route-5
+     - final layout
+     - +0.230
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 1.259
+     - `Reset release, chain heads and channel fill`_
 
 First synthesis
 ---------------
@@ -381,3 +391,91 @@ core was not measured in this run.
    * - LVS, equivalence to the RTL
      - AVSS shorts; ports differ
      - pass; pass
+
+Reset release, chain heads and channel fill
+-------------------------------------------
+
+route-4's reset recovery miss came from hold repair. At the fast corner the host output
+registers (clk_ho and its falling edge) are clocked about 1 ns after the main reset
+synchronizer, so their removal checks missed by up to 0.20 ns after the tree. Repair fixed
+them where it fixes the most endpoints at once, on the reset net itself: three delay cells
+ahead of the test-mode bypass mux and three after it, which every reset pin shares. At the
+slow corner that put 4.2 ns on the release path, and the FCCH detector's registers, the
+farthest from the synchronizer, missed recovery::
+
+    hold25177 .. hold25178 (dlygate4sd3_1)   2.957 ->  4.770   before u_reset_main.u_bypass
+    hold25179 .. hold24916 (dlygate4sd3_1)   5.430 ->  7.839   after it
+    cordic_x[8]/RESET_B                      arrival 10.452, required 10.333, slack -0.119
+
+The functional hold repair now first finds every reset pin with less than 0.3 ns of
+removal slack at the fast corner, gives each group of them on one net its own chain of
+delay cells beside them, and then leaves all reset pins out of its own work. On route-5
+that was eight pins on three nets (the worst at -0.233 ns, three cells). The flow's own
+removal margin of 0.3 ns covers the 0.13 ns by which the routed clock of those registers
+came later than the estimate on route-4. The setup, recovery and removal checks stay in
+sign-off's constraints unchanged.
+
+The late chain head of route-4 (memory_mask[0], 0.521 ns after the mean of clk_main) and
+a second one at 0.45 ns were registers behind clock gates, whose subtrees arrive late
+there. The nearest leaves of the same gated clock were all about 0.57 ns late, so no
+touch-up could advance them. Every chain now starts on the ungated main clock, where the
+heads come early and the touch-ups delay them (four heads from -0.50 to -0.61 ns, to
+-0.11 to -0.19 ns at the clock stage). Chains 0 and 1 changed order, with the same lengths,
+0.3 mm less wire on chain 0 and 0.5 mm more on chain 1. A late port register may also move
+to a nearby leaf of its own clock and phase. On route-5 none moved: the five host input
+sample registers (+0.24 ns from the mean of clk_hi) and the two strobe registers (+0.26 ns
+from the mean of clk_ho) found no such leaf within 150 um, and sign-off puts them within
+their limits (0.214 ns and 0.176 ns at slow).
+
+Squares left Metal2 at 32.6% of the chip and the core's 800 um windows at 21 to 24% on
+Metal2 and Metal3, because the free room between routes lies in narrow, long channels. On
+Metal2 and Metal3 the fill now keeps the 4 um squares, then cuts the rest of the free area
+on a 5 um grid into pieces of at most 4.5 um and drops every part narrower than 1 um, and
+every piece with a step or notch under the rules' width or space. On route-4's layout this
+gave Metal2 40.4% and raised a core window from 21.8% to 37.9%; the lowest Metal2 window of
+route-5 by the project's own count is 25.5%, over the ADC corner. Sign-off's DRC found no
+marker.
+
+route-5 is the whole flow run by ``make signoff`` from a clean clone into an empty build
+folder on 8 threads (synthesis to the final layout in 75 minutes, then sign-off in 65).
+Routing had no overflow and no router violation; the ECO stage buffered 17 SRAM pins and
+judged setup +0.484 ns at slow and hold +0.099 ns at fast. That sign-off run ended in
+SIGNOFF FAIL only because of the pending rows for slack, clocks and drc, whose items all
+passed, and the old run record; the rows were removed and runs/signoff.csv rewritten from
+its figures. The same clone, at that commit, then ran ``make signoff`` again with the
+stages up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-4
+     - route-5
+   * - Worst setup / hold (ns)
+     - +1.030 / +0.032
+     - +0.230 / +0.098
+   * - Reset recovery at slow (ns)
+     - -0.119
+     - +0.230
+   * - Scan-mode setup, ho_data[0] (ns)
+     - +0.695
+     - +0.662
+   * - clk_main port registers from the mean, slow (ns)
+     - 0.521
+     - 0.199
+   * - Clock-pin slew, typical (ps)
+     - 125.6
+     - 131.5
+   * - Metal2 density of the chip
+     - 32.6%
+     - 40.4%
+   * - DRC markers (800 um windows and M2.j)
+     - 13
+     - 0
+   * - Placed cells, utilization of the free area
+     - 80,469, 54.9%
+     - 80,522, 54.8%
+
+Not run: the fill's low window over the ADC corner (25.5% against 25%) was not studied
+further, and the mutant check ran on route-5's first sign-off with the bench of the flow
+commit (70%) and again on the later bench in the second run.

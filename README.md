@@ -10,60 +10,60 @@ reference model, constraints, flow, sign-off configuration and documents.
 
 <img src="doc/figures/layout.png" width="400" alt="Final layout of pictor">
 
-*Final layout, run route-4 (drawn from its DEF, without the metal fill): the west column
+*Final layout, run route-5 (drawn from its DEF, without the metal fill): the west column
 and north row of SRAMs, two banks on the south edge, the S-SCH accumulator on the east
 edge, and the ADC with its keep-out in the south-west corner.*
 
 ## Status
 
-The design is **not signed off**: the whole `signoff run` of route-4 ended in SIGNOFF FAIL,
-with one real timing miss (reset recovery) and the other failing items open in
-`signoff/pending`; every failing item now stands there with its figure. The
-figures below come from route-4, the whole flow rebuilt by make from synthesis into an
-empty build folder on the RTL and flow of commit "Record route-4's whole sign-off run",
-then `make signoff` (one whole sign-off run and the project's own scripts) in the same
-working checkout. `make signoff` was not run from a clean clone.
+The design is **not signed off**. The whole `signoff run` of route-5 ends in SIGNOFF OPEN:
+every check passes except four items, each listed with its figure in `signoff/pending`.
+route-5 is the whole flow rebuilt by `make signoff` from a clean clone of commit "Give
+reset pins that miss removal their own delay ..." into an empty build folder, with 8
+threads. That run's sign-off failed only on the pending rows that it made obsolete
+(slack, clocks, drc) and on the run record. Both were updated in commit "Record route-5's
+figures ...", and the same clone, pulled to that commit, ran `make signoff` again: the
+flow stages were up to date and one whole sign-off run followed. The figures below come
+from these two runs.
 
-Closed on route-4 by sign-off: function (bench, coverage), gate simulation of the
+Closed on route-5 by sign-off: function (bench, coverage), gate simulation of the
 synthesized netlist (8 runs from 4 starts), size, equivalence of the final netlist to the
-synthesized one and of both to the RTL (ports, outputs, registers, clocks, resets, macro
-inputs), structure, crossings, placement, macros, power grid, routing, antennas, LVS,
-corners, parasitics, setup and hold in both modes at every corner, electrical limits
-(SRAM pins and clock slew included), constraints and exceptions, the rebuilt ADC views
-and goals. The project's own scripts pass: ADC keep-out, ADC supply drop, floorplan
-targets, reset X check and scan shift on the final netlist, and the clock report.
+synthesized one and of both to the RTL, structure, crossings, placement, macros, power
+grid, routing, antennas, LVS, DRC (no marker, metal density included), corners,
+parasitics, setup, hold, recovery and removal in both modes at every corner, clock slew
+and port skew, electrical limits, constraints and exceptions, the rebuilt ADC views and
+goals. The project's own scripts pass: ADC keep-out, ADC supply drop, floorplan targets,
+reset X check and scan shift on the final netlist, and the clock report.
 
 Open, each with its figure in `signoff/pending`:
 
-- Reset recovery at slow: -0.119 ns on 15 of 2,314 reset pins (the FCCH detector's
-  CORDIC registers), a real timing miss that is not yet repaired. Its pending row was
-  written after the run, which is why that run's verdict was FAIL and not OPEN.
-- Port skew: one scan chain head 0.521 ns after the mean arrival of clk_main at slow
-  (limit 0.5).
-- DRC: Metal2 density 32.6% of the chip against 35% (M2.j), and seven Metal2 and five
-  Metal3 800 um windows under 25%. The fill shapes themselves are now clean.
 - Gate simulation of the final netlist, power and drop: sign-off's flattening writes a
-  circular wire for each analog supply pad, whose padres pin is open (a 'tool:' row).
+  circular wire for each analog supply pad, whose padres pin is open, and Verilator
+  refuses it. These are 'tool:' rows, tried again on route-5 with the same result.
   Equivalence stands in: the final netlist is proved equal to the synthesized one, which
-  passes all gate-simulation runs.
-- Mutants: 70% (21 of 30) over all modules against 85%.
+  passes all gate-simulation runs. Static IR drop of the core rails is therefore not
+  measured. The ADC feed drop comes from the project's own check of the strap geometry.
+- Mutants: 80% (24 of 30) over all modules against 85%. Three of the six survivors
+  cannot change any pin, and three change sums that no report field resolves
+  (Verification, section Mutants).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | worst setup +1.030 ns (func), +10.04 ns (scan); recovery -0.119 ns | route-4, sign-off |
-| Hold at every corner, 50 ps uncertainty | no violation | worst hold +0.032 ns (fast) | route-4, sign-off |
-| Full UMTS search at 8 correlators | at most 3.0 frames | 2.575 frames | route-4, sign-off bench, test=workload |
-| Size | about 31,000 placed cells (estimate) | 60,987 synthesized logic cells, 80,469 placed | route-4 |
-| Utilization over the free core area | 53% | 54.9% (1.259 mm2 of 2.295 mm2) | route-4, own floorplan check |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | worst setup +0.230 ns (func, a reset recovery check), +0.662 ns (scan) | route-5, sign-off |
+| Hold at every corner, 50 ps uncertainty | no violation | worst hold +0.098 ns (fast) | route-5, sign-off |
+| Full UMTS search at 8 correlators | at most 3.0 frames | 2.575 frames | route-5, sign-off bench, test=workload |
+| Size | about 31,000 placed cells (estimate) | 60,987 synthesized logic cells, 80,522 placed | route-5 |
+| Utilization over the free core area | 53% | 54.8% (1.259 mm2 of 2.295 mm2) | route-5, own floorplan check |
 | Core and die | square | core 1,799 um, die 2,510 um | cts-1 |
 | Static IR drop per core rail | 3% | not measured (power stops, see above) | |
-| ADC supply feed drop | 2% | 0.78% AVDD, 1.03% AVSS, from the strap geometry | route-4, own check |
-| ADC keep-out (40 um cells, 20 um wires) | none inside | none inside | route-4, own check |
-| Port-register clock arrival from the mean | 0.5 ns (clk_main), 0.6 ns (clk_hi) | 0.521 ns, 0.217 ns at slow | route-4, sign-off |
-| Clock-pin slew, typical | 150 ps | 125.6 ps | route-4, sign-off |
-| Scan chains | 4, about equal | 2,403 to 2,412 flops, all shift on the final netlist | route-4, own check |
-| Coverage (lines / branches) | 90% / 90% | 99.4% / 98.7% | route-4, sign-off coverage |
-| Mutants caught (all modules / control) | 85% / 70% | 70% / 90% | route-4, sign-off mutants |
+| ADC supply feed drop | 2% | 0.78% AVDD, 1.03% AVSS, from the strap geometry | route-5, own check |
+| ADC keep-out (40 um cells, 20 um wires) | none inside | none inside | route-5, own check |
+| Port-register clock arrival from the mean | 0.5 ns (clk_main), 0.6 ns (clk_hi) | 0.199 ns, 0.214 ns at slow | route-5, sign-off |
+| Clock-pin slew, typical | 150 ps | 131.5 ps | route-5, sign-off |
+| Metal2 density of the chip, 800 um windows | 35%, 25% | 40.4%, no window under | route-5, sign-off DRC |
+| Scan chains | 4, about equal | 2,403 to 2,412 flops, all shift on the final netlist | route-5, own check |
+| Coverage (lines / branches) | 90% / 90% | 99.4% / 98.7% | route-5, sign-off coverage |
+| Mutants caught (all modules / control) | 85% / 70% | 80% / 90% | commit "Catch three more mutants ...", sign-off mutants |
 
 ## Tools
 
