@@ -443,7 +443,14 @@ judged setup +0.484 ns at slow and hold +0.099 ns at fast. That sign-off run end
 SIGNOFF FAIL only because of the pending rows for slack, clocks and drc, whose items all
 passed, and the old run record; the rows were removed and runs/signoff.csv rewritten from
 its figures. The same clone, at that commit, then ran ``make signoff`` again with the
-stages up to date.
+stages up to date: one whole sign-off run of 71 minutes on 8 jobs, shared with other runs
+on the machine (DRC 69 minutes, rtl 60, mutants 45), ended in::
+
+    SIGNOFF OPEN pictor (not signed off): 27 passed; open: mutants, gatesim, power, ir; not applicable: frozen, levels, faults
+
+and the project's own scripts passed (ADC keep-out, ADC supply, clock report, floorplan,
+reset X check and scan shift on the final netlist). The open items are the 'tool:' rows of
+gate simulation, power and drop, and mutants at 80% (24 of 30).
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +483,7 @@ stages up to date.
      - 80,469, 54.9%
      - 80,522, 54.8%
 
-Not run: the fill's low window over the ADC corner (25.5% against 25%) was not studied
-further, and the mutant check ran on route-5's first sign-off with the bench of the flow
-commit (70%) and again on the later bench in the second run.
+Not studied further: the fill's lowest Metal2 window over the ADC corner (25.5% by the
+project's own count, against 25%), which sign-off passes. The first sign-off run of
+route-5 used the bench of the flow commit (mutants 70%); the second used the bench with the
+two new searches (80%).

@@ -24,7 +24,9 @@ threads. That run's sign-off failed only on the pending rows that it made obsole
 (slack, clocks, drc) and on the run record. Both were updated in commit "Record route-5's
 figures ...", and the same clone, pulled to that commit, ran `make signoff` again: the
 flow stages were up to date and one whole sign-off run followed. The figures below come
-from these two runs.
+from these two runs. The second ended in SIGNOFF OPEN (27 checks passed, 4 open, 3 not
+applicable) in 71 minutes on 8 jobs, and the project's own scripts all passed after it;
+`make signoff` still exits with an error, because it passes only on SIGNOFF PASS.
 
 Closed on route-5 by sign-off: function (bench, coverage), gate simulation of the
 synthesized netlist (8 runs from 4 starts), size, equivalence of the final netlist to the
@@ -34,6 +36,9 @@ parasitics, setup, hold, recovery and removal in both modes at every corner, clo
 and port skew, electrical limits, constraints and exceptions, the rebuilt ADC views and
 goals. The project's own scripts pass: ADC keep-out, ADC supply drop, floorplan targets,
 reset X check and scan shift on the final netlist, and the clock report.
+Sign-off notes that its equivalence of the final netlist to the synthesized one rests, for
+5 of 30,214 compare points in the FCCH detector and the DC removal, on 20,000 random cycles
+rather than a proof.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -63,7 +68,7 @@ Open, each with its figure in `signoff/pending`:
 | Metal2 density of the chip, 800 um windows | 35%, 25% | 40.4%, no window under | route-5, sign-off DRC |
 | Scan chains | 4, about equal | 2,403 to 2,412 flops, all shift on the final netlist | route-5, own check |
 | Coverage (lines / branches) | 90% / 90% | 99.4% / 98.7% | route-5, sign-off coverage |
-| Mutants caught (all modules / control) | 85% / 70% | 80% / 90% | commit "Catch three more mutants ...", sign-off mutants |
+| Mutants caught (all modules / control) | 85% / 70% | 80% / 90% | route-5, second sign-off run |
 
 ## Tools
 
