@@ -22,6 +22,7 @@
     "rtl/comma_free_table.sv",
     "rtl/threshold_test.sv",
     "rtl/comma_free_decoder.sv",
+    "rtl/metal_revision.sv",
     "rtl/config_regs.sv",
     "rtl/cordic.sv",
     "rtl/cpich_correlator.sv",

@@ -120,3 +120,28 @@ in the last column. A second review of the plan added findings S1 and S2.
      - Stored energies are valid for FOLLOWUP_AGE frames (default 8, 0.2 samples at 1 ppm).
        An older follow-up accumulates a new frame first.
      - Bench run with a follow-up after the age limit.
+
+Changes after RTL freeze
+------------------------
+
+The RTL changed once after freeze, for release 1.2. The change and its cover are listed
+here in the form of the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Release 1.1 has no register that software can read to tell one metal revision from
+       another, and no spare cells, so a late fix cannot be made in the metal layers only.
+     - medium
+     - A read-only REVISION register at 0x11, whose four bits come from kept tie pairs
+       that one metal change can swap, and clusters of spare cells on a 222 um grid.
+     - Bench reads of REVISION after reset and after a search against the model; the
+       final netlist's trace of each bit from its tie cell to the read logic; the spare
+       check on the final layout; reset X check and scan shift on the final netlist.

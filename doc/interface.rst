@@ -353,6 +353,12 @@ of an address outside the table returns 0.
      - 0x0824
      - Build figures: bits 3 to 0 number of CPICH correlators (4), bits 7 to 4 CPICH rounds
        per code group (2), bits 11 to 8 exclusion list entries (8). Writes are ignored.
+   * - 0x11
+     - REVISION
+     - RO
+     - 0x0000
+     - bits 3 to 0: metal revision, 0 in the first base layers and changed only by a
+       metal-only revision (section Metal revision). Writes are ignored.
 
 Registers that hold a count or a threshold keep bits 7 to 0 only (FOLLOWUP_AGE,
 GSM_TIMEOUT and the four thresholds), and FCCH_RUN keeps all 16. ho_clk and the ADC's
@@ -360,6 +366,15 @@ conv_clk are stopped while rst_n is low.
 
 The thresholds are read by each stage in the cycle in which it makes its test, so a WRITE
 during a search changes the test of every stage that has not yet made it.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Each bit of the REVISION field is wired from its own tie cell, next to a tie cell of the
+other value, so a revision that changes only metal can set a bit by moving its wire to the
+other tie. Read REVISION together with ID to tell one metal revision of the chip from another.
+The field reads 0 in release 1.2 at every time, after reset, during and after a search.
+Addresses above 0x11 read 0x0000.
 
 Searches
 --------

@@ -30,6 +30,18 @@ if {[llength $mapped_buffers]} {
   remove_buffers {*}$mapped_buffers
 }
 
+# Keep the revision ties and their bits whole, since a metal-only change rewires them
+source $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
+foreach name $revision_pairs {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # Split the tie cells so that each drives a few loads nearby
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

@@ -25,10 +25,11 @@ ADC_FILES := $(wildcard $(ADC_VIEWS)/adc_dual10*.lef $(ADC_VIEWS)/adc_dual10*.li
 SETUP := $(FLOW_DIR)/$(BLOCK)/setup.tcl $(ADC_FILES)
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/floorplan.tcl \
-  $(FLOW_DIR)/$(BLOCK)/floorplan.tcl $(SDC_FILE) $(SETUP)
+  $(FLOW_DIR)/$(BLOCK)/floorplan.tcl $(FLOW_DIR)/$(BLOCK)/spares.tcl $(SDC_FILE) $(SETUP)
 PDN_INPUTS := $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/power.tcl \
   $(FLOW_DIR)/$(BLOCK)/pdn.tcl $(SDC_FILE) $(SETUP)
 PLACE_INPUTS := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/$(BLOCK)/region.tcl $(FLOW_DIR)/lib/views.tcl \
+  $(FLOW_DIR)/lib/spares.tcl $(FLOW_DIR)/$(BLOCK)/spares.tcl \
   $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/report.tcl \
   $(FLOW_DIR)/lib/layout_image.py $(SDC_FILE) $(SETUP)
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/corner.tcl $(FLOW_DIR)/lib/views.tcl \

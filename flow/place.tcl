@@ -12,6 +12,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Place for timing and wire length at the density of the floorplan
 global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/$::env(BLOCK)/region.tcl
+
+# Add the spare clusters on their grid, and set each revision tie pair side by side
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
+insert_spares
+place_revision_pairs
 estimate_parasitics -placement
 report_stage 4_global_place
 

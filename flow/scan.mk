@@ -1,6 +1,7 @@
 # Scan stitching between placement and the clock tree
 
 SCAN_INPUTS := $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/lib/scan_stitch.tcl $(FLOW_DIR)/lib/views.tcl \
+  $(FLOW_DIR)/$(BLOCK)/spares.tcl \
   $(FLOW_DIR)/lib/report.tcl $(SDC_FILE) $(SETUP)
 
 .PHONY: scan scan-shift

@@ -15,6 +15,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # after the mean arrival of clk_main at slow (route-4, limit 0.5 for port registers), and the clock
 # touch-ups after the tree can delay an early chain head but never advance a late one.
 set head_branch clk_main_core/rise
+
+# Leave the spare flops out of every chain
+source $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 
 # Legalize the lockup latches and their ties beside their flops

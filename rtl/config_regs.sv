@@ -54,6 +54,7 @@ module config_regs #(
   localparam logic [7:0] ADDRESS_PACKET_ERRORS = 8'h0E;
   localparam logic [7:0] ADDRESS_REPORT_DROPS = 8'h0F;
   localparam logic [7:0] ADDRESS_CAPABILITY = 8'h10;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h11;
   localparam logic [15:0] CHIP_ID = 16'h504E;
   // Build figures: correlators, CPICH rounds per code group, exclusion list entries
   localparam int CPICH_ROUNDS = (8 + NUM_CORRELATORS - 1) / NUM_CORRELATORS;
@@ -65,6 +66,12 @@ module config_regs #(
   logic [15:0] report_drops;
   logic [2:0]  irq_events;
   logic        irq_level;
+  logic [3:0]  metal_revision;
+
+  // Read the metal revision from its tie cells
+  metal_revision u_metal_revision (
+    .revision(metal_revision)
+  );
 
   function automatic logic written(input logic [7:0] address);
     return register_write && (register_address == address);
@@ -177,6 +184,7 @@ module config_regs #(
       ADDRESS_PACKET_ERRORS: register_read_data = packet_errors;
       ADDRESS_REPORT_DROPS: register_read_data = report_drops;
       ADDRESS_CAPABILITY: register_read_data = CAPABILITY;
+      ADDRESS_REVISION: register_read_data = {12'd0, metal_revision};
       default: register_read_data = 16'd0;
     endcase
   end

@@ -32,6 +32,7 @@ ADC_ROUTING_KEEPOUT = 20.0
 ADC_CORNER_GAP = (20.0, 50.0)
 TRACK_X, TRACK_Y = 0.48, 0.42
 ROW_HEIGHT = 3.78
+SPARE_PREFIX = "spare_"
 FLUSH = 2.0
 CORRIDOR_MARGIN = 10.0
 SCAN_CHAINS = 4
@@ -195,7 +196,8 @@ def trace_chains(instances):
             pin_net[(inst["name"], pin)] = net
             if net and direction == "OUTPUT":
                 driver[net] = (inst["name"], pin)
-    scan = [inst["name"] for inst in instances if inst["master"].startswith("sg13g2_sdf")]
+    scan = [inst["name"] for inst in instances
+            if inst["master"].startswith("sg13g2_sdf") and not inst["name"].startswith(SPARE_PREFIX)]
     plain = [inst["name"] for inst in instances if re.match(r"sg13g2_df", inst["master"])]
     print(f"  {len(scan)} scan flops, {len(plain)} other flops")
     if not check(scan, "the database holds no scan flops"):

@@ -257,6 +257,13 @@ written into the report queue, bit 1 on a dropped packet and bit 2 on a dropped 
 The OR of the enabled bits is registered on clk_main at ho_step and copied by the
 falling-edge clk_ho register ``irq_out``, so irq follows an event within 5 clk_main cycles.
 
+REVISION holds no flop. ``metal_revision`` gives each of its four bits a pair of kit tie
+cells (``u_bit0_low`` and ``u_bit0_high`` for bit 0, and so on), and the bit's net leaves
+the low cell. Both cells carry the keep attribute, and the flow marks them and the bit nets
+dont_touch, so synthesis cannot fold the bit into the read multiplexer and tie splitting
+cannot replace the cell. The placement stage puts each pair side by side on one row. Moving
+the bit's wire from one cell's output to the other's sets the bit in a metal-only revision.
+
 Report queue
 ~~~~~~~~~~~~
 

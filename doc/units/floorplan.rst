@@ -153,6 +153,52 @@ around it, open 10 um beyond each of its pins, so that the digital pins on the n
 side, the analog inputs and the supply pins stay reachable. The top metals carry only the
 grid, and an obstruction on them over the same 20 um band stops its straps there.
 
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells lie on a square grid over the standard-cell area, so that a later
+fix can be made in the metal layers only. The grid has a pitch of 222 um and starts 111 um
+from the core's lower-left corner. A grid point is left out where a cluster's 30 um by
+12 um box would touch an SRAM halo, the ADC's 40 um keep-out, a placement blockage or the
+host output region. Every placed register must then lie within 160 um of a cluster's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Inputs tied to
+   * - sg13g2_nand2_1
+     - 2
+     - low
+   * - sg13g2_nor2_1, sg13g2_xnor2_1
+     - 1 each
+     - low
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - high
+   * - sg13g2_mux2_1
+     - 1
+     - data high, select low
+   * - sg13g2_inv_2, sg13g2_buf_2
+     - 1 each
+     - low
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - low (held in reset, clock low, no scan)
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 2, 1
+     - (sources of the ties above, 8 loads each at most)
+
+A cluster takes 173.3 um2. The mix follows the final netlist's use of cell functions, in
+which two-input NAND, NOR and the AND-OR-invert types lead the gates, and a flop of the
+kind that every register uses. The clusters are added after global placement and
+legalized with the rest. Gates and ties are dont_touch, so repair, hold repair and the ECO
+stage leave them. The flop is not, because the clock tree builder stops on a dont_touch
+flop. Its clock and reset are tied, so the tree, the scan stitcher and the reset network
+never see it. Every spare output is left open. Instance names begin with ``spare_`` and
+carry the cluster's column and row (``spare_x3_y5_nand2_a``).
+
 Power grid
 ~~~~~~~~~~
 

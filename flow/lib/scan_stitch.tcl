@@ -172,7 +172,7 @@ if {[array size end_mux] != $chain_count} {
 set buffer_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     set name [$inst getName]
     set branch($name) [clock_branch [$inst findITerm CLK] $buffer_masters]
     lappend flops [list $name {*}[location $inst]]
@@ -346,7 +346,7 @@ foreach first $first_stages {
 # Shift enable on every scan flop and on the clock gates that lack it
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && ![string match $spare_prefix* [$inst getName]]} {
     [$inst findITerm SCE] connect $scan_en_net
   } elseif {$master eq "sg13g2_slgcp_1"} {
     set net [[$inst findITerm SCE] getNet]
