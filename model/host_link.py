@@ -2,6 +2,7 @@
 """Host link packets of Pictor-NLM: commands, reports and CRC-8."""
 
 import argparse
+import collections
 import random
 import sys
 
@@ -41,6 +42,36 @@ LIMITS = {
 PACKET_ERROR_CRC = 1
 PACKET_ERROR_LENGTH = 2
 PACKET_ERROR_COMMAND = 3
+
+# Metal revision of this release, read in REVISION bits 3 to 0
+METAL_REVISION = 0
+
+# Register map, with the bits that a WRITE keeps (RW) or clears with a 1 (W1C)
+Register = collections.namedtuple("Register", "address name access reset bits")
+
+REGISTER_MAP = [
+    Register(0x00, "ID", "RO", 0x504E, 0x0000),
+    Register(0x01, "STATUS", "RO", 0x0000, 0x0000),
+    Register(0x02, "IRQ_STATUS", "W1C", 0x0000, 0x0007),
+    Register(0x03, "IRQ_ENABLE", "RW", 0x0001, 0x0007),
+    Register(0x04, "CONTROL", "RW", 0x0000, 0x0003),
+    Register(0x05, "DC_SHIFT", "RW", 0x000A, 0x000F),
+    Register(0x06, "PSCH_SHIFT", "RW", 0x0008, 0x000F),
+    Register(0x07, "PSCH_THRESHOLD", "RW", 0x002E, 0x00FF),
+    Register(0x08, "SSCH_THRESHOLD", "RW", 0x0018, 0x00FF),
+    Register(0x09, "CPICH_THRESHOLD", "RW", 0x0018, 0x00FF),
+    Register(0x0A, "FCCH_THRESHOLD", "RW", 0x000B, 0x00FF),
+    Register(0x0B, "FCCH_RUN", "RW", 0x008C, 0xFFFF),
+    Register(0x0C, "GSM_TIMEOUT", "RW", 0x000C, 0x00FF),
+    Register(0x0D, "FOLLOWUP_AGE", "RW", 0x0008, 0x00FF),
+    Register(0x0E, "PACKET_ERRORS", "RC", 0x0000, 0x0000),
+    Register(0x0F, "REPORT_DROPS", "RC", 0x0000, 0x0000),
+    Register(0x10, "CAPABILITY", "RO", 0x0824, 0x0000),
+    Register(0x11, "REVISION", "RO", METAL_REVISION & 0x000F, 0x0000),
+]
+
+REGISTER_BY_ADDRESS = {register.address: register for register in REGISTER_MAP}
+REGISTER_BY_NAME = {register.name: register for register in REGISTER_MAP}
 
 
 class PacketError(Exception):
@@ -130,6 +161,101 @@ def from_nibbles(nibbles):
     return bytes((high << 4) | low for high, low in zip(nibbles[0::2], nibbles[1::2]))
 
 
+class RegisterFile:
+    """Registers as READ and WRITE packets see them, without the search engine."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = {register.address: register.reset for register in REGISTER_MAP}
+
+    def read(self, address):
+        register = REGISTER_BY_ADDRESS.get(address)
+        if register is None:
+            return 0
+        value = self.values[address]
+        if register.access == "RC":
+            self.values[address] = 0
+        return value
+
+    def write(self, address, data):
+        register = REGISTER_BY_ADDRESS.get(address)
+        if register is None:
+            return
+        if register.access == "RW":
+            self.values[address] = data & register.bits
+        elif register.access == "W1C":
+            self.values[address] &= ~(data & register.bits)
+
+    def serve(self, packet):
+        """Answer one command packet: a READ gives its REGISTER report, a WRITE nothing."""
+        fields = decode_command(packet)
+        if fields["name"] == "READ":
+            address = fields["address"]
+            return encode_report("REGISTER", address=address, data=self.read(address))
+        if fields["name"] == "WRITE":
+            self.write(fields["address"], fields["data"])
+        return None
+
+
+def check_registers(generator):
+    """Reset values, writes and reads of the register map."""
+    failures = []
+    checked = 0
+    registers = RegisterFile()
+
+    def expect(address, expected, what):
+        nonlocal checked
+        checked += 1
+        report = registers.serve(encode_command("READ", address=address))
+        if report != encode_report("REGISTER", address=address, data=expected):
+            failures.append(f"{what}: 0x{address:02X} gave {report.hex()}, expected 0x{expected:04X}")
+
+    def write(address, data):
+        registers.serve(encode_command("WRITE", address=address, data=data))
+
+    revision = REGISTER_BY_NAME["REVISION"].address
+
+    # Read every register after reset
+    for register in REGISTER_MAP:
+        expect(register.address, register.reset, f"{register.name} after reset")
+    expect(revision, METAL_REVISION, "metal revision after reset")
+
+    # Write each register with ones, a pattern, zeros and a random word
+    for register in REGISTER_MAP:
+        for data in (0xFFFF, 0x5A3C, 0x0000, generator.randrange(1 << 16)):
+            registers.reset()
+            write(register.address, data)
+            if register.access == "RW":
+                expected = data & register.bits
+            elif register.access == "W1C":
+                expected = register.reset & ~data
+            else:
+                expected = register.reset
+            expect(register.address, expected, f"{register.name} after a WRITE of 0x{data:04X}")
+            expect(revision, METAL_REVISION, f"REVISION after a WRITE of 0x{data:04X} to {register.name}")
+
+    # Clear on read
+    registers.reset()
+    for name in ("PACKET_ERRORS", "REPORT_DROPS"):
+        address = REGISTER_BY_NAME[name].address
+        registers.values[address] = 5
+        expect(address, 5, f"{name} with a count")
+        expect(address, 0, f"{name} after a READ")
+
+    # Addresses above the map read 0 and ignore writes
+    for address in range(max(REGISTER_BY_ADDRESS) + 1, 256):
+        write(address, 0xFFFF)
+        expect(address, 0, "address outside the map")
+    expect(revision, METAL_REVISION, "REVISION after writes outside the map")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"host_link registers: {checked} reads, {len(failures)} failures")
+    return len(failures)
+
+
 def example_packets(generator):
     """One packet of every command and report with random fields."""
     packets = [
@@ -201,6 +327,8 @@ def self_check(rounds, inject_error, seed):
             checked += 1
 
     print(f"host_link self-check: {checked} packets, {failures} failures")
+
+    failures += check_registers(generator)
     return failures == 0
 
 

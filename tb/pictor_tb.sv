@@ -39,15 +39,16 @@ module pictor_tb;
   localparam int REGISTER_PACKET_ERRORS = 8'h0E;
   localparam int REGISTER_REPORT_DROPS = 8'h0F;
   localparam int REGISTER_CAPABILITY = 8'h10;
-  localparam int REGISTERS = 17;
+  localparam int REGISTER_REVISION = 8'h11;
+  localparam int REGISTERS = 18;
 
   // Reset values and implemented bits of the register file
   localparam int RESET_VALUE [REGISTERS] = '{16'h504E, 16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h000A,
                                              16'h0008, 16'h002E, 16'h0018, 16'h0018, 16'h000B, 16'h008C,
-                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, 16'h0824};
+                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, 16'h0824, 16'h0000};
   localparam int WRITABLE [REGISTERS] = '{16'h0000, 16'h0000, 16'h0000, 16'h0007, 16'h0003, 16'h000F,
                                           16'h000F, 16'h00FF, 16'h00FF, 16'h00FF, 16'h00FF, 16'hFFFF,
-                                          16'h00FF, 16'h00FF, 16'h0000, 16'h0000, 16'h0000};
+                                          16'h00FF, 16'h00FF, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
 
   localparam real FRAME_NS = 10.0e6;
   localparam real GSM_FRAME_NS = 1250.0 * SYMBOL_NS;
@@ -635,7 +636,7 @@ module pictor_tb;
     int value;
     $display("%0.1f ns: register reset values", $realtime);
     for (int a = 0; a < REGISTERS; a++) check_register(a, RESET_VALUE[a], "reset value");
-    check_register(8'h11, 0, "unused address");
+    check_register(8'h12, 0, "unused address");
     check_register(8'h7F, 0, "unused address");
     check_register(8'hFF, 0, "unused address");
     if (irq !== 1'b0) fail("irq set after reset");
@@ -873,6 +874,7 @@ module pictor_tb;
     int value;
     byte unsigned bad_packet [$];
     int capability_writes [3] = '{16'hFFFF, 16'h0000, 16'hF7DB};
+    int revision_writes [3] = '{16'hFFFF, 16'h000F, 16'h0001};
     watchdog_ns = 3.0e6;
 
     // Write CAPABILITY with ones, zeros and its complement, then check every register
@@ -885,15 +887,27 @@ module pictor_tb;
     end
     for (int a = 0; a < REGISTERS; a++) check_register(a, RESET_VALUE[a], "after WRITEs to CAPABILITY");
 
+    // Write REVISION with ones, its field and its lowest bit
+    $display("%0.1f ns: REVISION after reset and after writes", $realtime);
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after reset");
+    foreach (revision_writes[k]) begin
+      write_register(REGISTER_REVISION, revision_writes[k]);
+      check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION],
+                     $sformatf("REVISION after a WRITE of 0x%04h", revision_writes[k]));
+    end
+    for (int a = 0; a < REGISTERS; a++) check_register(a, RESET_VALUE[a], "after WRITEs to REVISION");
+
     $display("%0.1f ns: reset of minimum length alone", $realtime);
     write_register(REGISTER_DC_SHIFT, 3);
     write_register(REGISTER_IRQ_ENABLE, 7);
     write_register(REGISTER_GSM_TIMEOUT, 2);
     write_register(REGISTER_CAPABILITY, 16'h0000);
+    write_register(REGISTER_REVISION, 16'h000F);
     check_register(REGISTER_DC_SHIFT, 3, "before reset");
     pulse_reset(RESET_MINIMUM_NS);
     first_access("reset alone");
     check_register(REGISTER_CAPABILITY, RESET_VALUE[REGISTER_CAPABILITY], "CAPABILITY after a second reset");
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after a second reset");
     check_register(REGISTER_IRQ_ENABLE, RESET_VALUE[REGISTER_IRQ_ENABLE], "reset alone");
     check_register(REGISTER_GSM_TIMEOUT, RESET_VALUE[REGISTER_GSM_TIMEOUT], "reset alone");
 
@@ -1238,6 +1252,8 @@ module pictor_tb;
     int count;
     int codes [3];
     watchdog_ns = 110.0e6;
+    $display("%0.1f ns: REVISION after reset", $realtime);
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after reset");
     read_capability();
     $display("FIGURE num_correlators %0d", num_correlators);
     codes[0] = random_code(-1);
@@ -1256,6 +1272,7 @@ module pictor_tb;
     $display("FIGURE power_from_ns %0.0f", start_ns);
     #1.0e6;
     check_status_running(16'h0005, "UMTS search");
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION in a UMTS search");
     begin
       bit found;
       take_report(first, found, REPORT_UMTS_CELL, REPORT_GSM_CELL, REPORT_NO_CELL, 6.0 * FRAME_NS);
@@ -1323,6 +1340,11 @@ module pictor_tb;
     check_search_interrupt("weak search done");
     read_register(REGISTER_STATUS, value);
     if (value != 16'h0108) fail($sformatf("STATUS 0x%04h after a new search, expected one exclusion", value));
+
+    $display("%0.1f ns: REVISION after the searches and after a WRITE", $realtime);
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after UMTS searches");
+    write_register(REGISTER_REVISION, 16'hFFFF);
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after a WRITE of 0xFFFF");
   endtask
 
   // GSM searches, soft resets in running searches and with every chain idle, noise-only searches
@@ -1614,6 +1636,9 @@ module pictor_tb;
       if (field16(r, 7) != position) fail($sformatf("clean cell a quarter turn later: frame position %0d, expected %0d", field16(r, 7), position));
     end
     check_search_interrupt("GSM search of the clean cell a quarter turn later done");
+
+    $display("%0.1f ns: REVISION after GSM searches", $realtime);
+    check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after GSM searches");
   endtask
 
   initial begin : main
