@@ -44,6 +44,7 @@ include flow/scan.mk
 include flow/back.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/spares.mk
 include flow/figures.mk
 
 # Rebuild every result to the final layout, then run sign-off and the own sign-off scripts

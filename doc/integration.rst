@@ -335,6 +335,52 @@ The models cover the functional mode only. The scan shift is given by the Scan t
 The figures are a model of the final layout at each corner and are not signed off by
 themselves, so sign-off's timing of the layout remains the reference.
 
+Metal-only changes
+------------------
+
+From release 1.2 the base layers take a later fix in the metal layers only. The layout
+holds clusters of spare cells on a 222 um grid (Specification, section Spare cells), and
+``make handoff`` lists every spare cell in the hand-off set as spares.csv, with its cell,
+cluster and lower-left corner in um. Every placed register lies within 160 um of a
+cluster.
+
+A metal-only change is made on the routed database of the release, never by a new run of
+the flow, because a new run would move the base layers. Take it as follows:
+
+1. Write the fix in the RTL and synthesize it, so that the changed logic is known as cells.
+2. Pick spare cells of those functions in the clusters nearest the changed registers.
+   Every input of a spare is tied to one of its cluster's tie cells, and every output is
+   open.
+3. On the database, disconnect the chosen spares' inputs from the ties and connect them to
+   the fix's nets, connect their outputs, and remove the old connections that the fix
+   replaces. The cells stay where they are.
+4. Reroute only the touched nets (incremental global route, the wires of the touched nets
+   destroyed, detailed route), and write the GDS again.
+5. Sign the change off as a new run. Equivalence then compares the changed netlist with the
+   synthesized fix, and every layout check runs on the whole die. The base layers (Activ,
+   GatPoly and the implants) of the new GDS must equal those of the release.
+
+A spare flop is held in reset, with its clock and scan pins tied low. Used as a register, it
+needs its clock from a nearby leaf of the tree, its reset from the reset net, and its scan
+input tied low, since it is in no scan chain. The change in clock load on that leaf is small
+but must be timed.
+
+Metal revision
+--------------
+
+Read REVISION (0x11) to tell one metal revision from another. Each of its four bits is wired
+from the output of a tie-low cell, and a tie-high cell sits against it on the same row with
+its output open. To set a bit in a metal revision, move the bit's net from the tie-low
+cell's L_LO to the tie-high cell's L_HI, which changes Metal1 and the vias above the two
+cells only. The instances are
+``u_core.u_config_regs.u_metal_revision.u_bit<n>_low`` and ``..._high`` for bit n.
+
+The sign-off of such a change compares the changed netlist with the RTL of the new
+revision, in which the bit's tie is changed the same way. ``scripts/revision_read.py
+--flip n`` makes that change in a netlist and reads REVISION back over the host link in a
+four-state simulation. The landing checks use it to show that bit 0 moved to its high tie
+reads back as 0x0001.
+
 Open items
 ----------
 

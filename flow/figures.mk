@@ -8,7 +8,7 @@ CONGESTION_TABLE ?= $(BUILD_DIR)/reports/6_global_route_congestion.csv
 DUMP_LAYOUT := openroad -python -exit -threads 1 scripts/figures/dump_layout.py
 DRAW_FIGURE := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/figures/draw_figures.py
 
-.PHONY: figures
+.PHONY: figures spare-figure
 
 # Draw from the databases that the build folder holds. The target runs no flow stage, so run it
 # after make final.
@@ -27,3 +27,15 @@ figures:
 	  -rd image=$(FIGURE_DIR)/placement_density.png
 	$(DRAW_FIGURE) -rd figure=congestion -rd layout=$(FIGURE_BUILD)/6_global_route.json \
 	  -rd table=$(CONGESTION_TABLE) -rd image=$(FIGURE_DIR)/congestion.png
+
+# Draw the spare clusters and their 160 um reach over the final layout
+SPARE_LIST ?= $(BUILD_DIR)/reports/spares/spares.csv
+FIGURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach size,512x32 256x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+  $(ADC_VIEWS)/adc_dual10.lef
+
+spare-figure: spare-list
+	@test -f $(BUILD_DIR)/6_final.def || { echo "spare-figure: $(BUILD_DIR)/6_final.def is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/figures/spare_grid.py -rd source=$(BUILD_DIR)/6_final.def \
+	  -rd lefs="$(FIGURE_LEFS)" -rd spares=$(SPARE_LIST) -rd image=$(FIGURE_DIR)/spares.png -rd width=1000

@@ -8,6 +8,7 @@ import hashlib
 import importlib.util
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -71,6 +72,7 @@ def main():
     parser.add_argument("--views", default="views/adc_dual10")
     parser.add_argument("--adc-gds", default="build/adc_dual10/adc_dual10.gds")
     parser.add_argument("--chip-views", default="build/handoff_views", help="folder of the chip's abstract and timing models")
+    parser.add_argument("--spares", default=None, help="spare list of the closing layout (make spare-list)")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
 
@@ -83,6 +85,8 @@ def main():
              ("netlist/6_final.v", build / "6_final.v"),
              ("reports/6_final_density.txt", build / "reports" / "6_final_density.txt"),
              ("reports/scan_chains.txt", build / "reports" / "scan_chains.txt")]
+    spares = Path(args.spares) if args.spares else build / "reports" / "spares" / "spares.csv"
+    items.append(("reports/spares.csv", spares))
     for mode in settings.get("mode", []):
         for sdc in mode["sdc"]:
             items.append((f"constraints/{Path(sdc).name}", Path(sdc)))
@@ -139,6 +143,13 @@ def main():
     for key in (relative(build / "6_final.gds"), relative(odb)):
         if key not in judged:
             problems.append(f"sign-off's report lists no {key}")
+
+    # Take the spare list only from this layout, written after it
+    written_from = re.match(r"# Spare cells of (.+?), written by ", spares.read_text())
+    if not written_from or Path(written_from.group(1)).resolve() != odb.resolve():
+        problems.append(f"{spares} is not the spare list of {odb}; run make spare-list")
+    elif spares.stat().st_mtime < odb.stat().st_mtime:
+        problems.append(f"{spares} is older than {odb}; run make spare-list")
     problems += check_layout(build / "6_final.gds")
     if problems:
         for problem in problems:

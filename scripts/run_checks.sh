@@ -49,6 +49,11 @@ run_check early signoff_check build/signoff/ci-early --early build/pictor/4_scan
 run_check floorplan python3 scripts/check_floorplan.py --odb build/pictor/4_scan.odb --before-tree --tolerance 0.5
 run_check reset-x python3 scripts/reset_xcheck.py --netlist build/pictor/1_synth.v
 run_check scan-shift make scan-shift
+run_check spares make check-spares-self-test NUM_CORES="$NUM_CORES"
+run_check revision-read python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --out build/checks/revision_read
+# A metal-only change of bit 0 must read back as 1, so the check must fail on it
+run_check revision-read-flipped bash -c "python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --flip 0 \
+  --out build/checks/revision_flipped | grep -q 'FAIL REVISION reads 0x0001, expected 0x0000'"
 
 echo "checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"

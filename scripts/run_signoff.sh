@@ -45,6 +45,8 @@ run_check clocks env CLOCK_STAGE=6_eco openroad -exit -no_init scripts/clock_rep
 run_check clock-gates openroad -exit -no_init scripts/clock_gate_report.tcl
 run_check floorplan python3 scripts/check_floorplan.py --odb build/pictor/6_final.odb --tolerance 0.5
 run_check reset-x python3 scripts/reset_xcheck.py --netlist build/pictor/6_final.v
+run_check spares openroad -exit -no_init scripts/check_spares.tcl
+run_check revision-read python3 scripts/revision_read.py --netlist build/pictor/6_final.v --out build/checks/revision_read
 run_check scan-shift python3 scripts/scan_shift_sim.py --netlist build/pictor/6_final.v --chains build/pictor/reports/scan_chains.txt --out build/scan/final
 
 echo "checks failed: ${failed_names[*]:-none}"

@@ -158,9 +158,20 @@ Spare cells
 
 Clusters of spare cells lie on a square grid over the standard-cell area, so that a later
 fix can be made in the metal layers only. The grid has a pitch of 222 um and starts 111 um
-from the core's lower-left corner. A grid point is left out where a cluster's 30 um by
-12 um box would touch an SRAM halo, the ADC's 40 um keep-out, a placement blockage or the
-host output region. Every placed register must then lie within 160 um of a cluster's centre.
+from the core's lower-left corner, so that its 8 columns and 8 rows leave equal margins.
+A cluster's box is 30 um by 12 um around its grid point. Grown by 8 um on every side, since
+legalization moves cluster cells that far, it must lie in the core and may not touch a
+macro, an SRAM halo, the ADC's 40 um keep-out, another hard placement blockage or the host
+output region. The soft blockages of the west channels do not count, so a cluster can stand
+in a channel beside the wrapper registers. Where a grid
+point is blocked, its cluster may move to the nearest clear spot within half a pitch, in
+steps of 6 um. Such moved clusters are added one at a time, each where it reaches the most
+registers that are still farther than 157 um (the pitch divided by the square root of 2)
+from every cluster, until none is left. The plan is made after global placement from the
+registers' places and kept in the database, and the spare check reads it from there.
+Every placed register must then lie within 160 um of a cluster, measured from the register's
+centre to the cluster's nearest cell. The spare check also reports the distance to the
+cluster's centre.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +179,11 @@ host output region. Every placed register must then lie within 160 um of a clust
    * - Cell
      - In each cluster
      - Inputs tied to
-   * - sg13g2_nand2_1
-     - 2
-     - low
-   * - sg13g2_nor2_1, sg13g2_xnor2_1
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_xnor2_1
      - 1 each
      - low
-   * - sg13g2_a21oi_1, sg13g2_o21ai_1
-     - 1 each
+   * - sg13g2_a21oi_1
+     - 1
      - high
    * - sg13g2_mux2_1
      - 1
@@ -190,14 +198,17 @@ host output region. Every placed register must then lie within 160 um of a clust
      - 2, 1
      - (sources of the ties above, 8 loads each at most)
 
-A cluster takes 173.3 um2. The mix follows the final netlist's use of cell functions, in
-which two-input NAND, NOR and the AND-OR-invert types lead the gates, and a flop of the
-kind that every register uses. The clusters are added after global placement and
-legalized with the rest. Gates and ties are dont_touch, so repair, hold repair and the ECO
-stage leave them. The flop is not, because the clock tree builder stops on a dont_touch
-flop. Its clock and reset are tied, so the tree, the scan stitcher and the reset network
-never see it. Every spare output is left open. Instance names begin with ``spare_`` and
-carry the cluster's column and row (``spare_x3_y5_nand2_a``).
+A cluster takes 157.9 um2. The gates are the functions that lead the final netlist of
+release 1.1, counted by function over its 75,606 cells: about 13,800 two-input NANDs,
+6,300 two-input NORs, 6,300 inverters, 6,200 AND-OR-inverts, 5,800 OR-AND-inverts, 3,900
+XOR and XNOR gates and 1,200 two-input multiplexers. The flop is the scan flop that 8,933
+of its 8,935 registers use. An OR-AND-invert and a second NAND were left out to keep the
+spares within about 9,000 um2, or 0.4 points of utilization. The clusters are added after global placement and legalized
+with the rest. Gates and ties are dont_touch, so repair, hold repair and the ECO stage
+leave them. The flop is not, because the clock tree builder stops on a dont_touch flop. Its
+clock and reset are tied, so the tree, the scan stitcher and the reset network never see
+it. Every spare output is left open. Instance names begin with ``spare_`` and carry the
+column and row of the cluster's grid point (``spare_x3_y5_nand2``).
 
 Power grid
 ~~~~~~~~~~

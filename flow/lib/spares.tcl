@@ -1,17 +1,22 @@
 # Spare cells and tie pairs
 
-# Boxes that no cluster may touch, in dbu: macro halos, the ADC keep-out, blockages and regions
+# Boxes that no cluster may touch, in um: macros, the ADC keep-out, hard blockages (the SRAM halos
+# among them) and regions. Soft blockages are left out: they keep the global placer's logic out of
+# the west channels, and a cluster there is legalized like any other cell.
 proc spare_keepouts {} {
-  global halo adc_cell_keepout
+  global adc_cell_keepout
   set block [ord::get_db_block]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set margin [expr {[$inst getName] eq "u_adc" ? $adc_cell_keepout : $halo}]
+      set margin [expr {[$inst getName] eq "u_adc" ? $adc_cell_keepout : 0.0}]
       lappend boxes [grown_box $inst $margin]
     }
   }
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
   }
@@ -23,49 +28,173 @@ proc spare_keepouts {} {
   return $boxes
 }
 
-# Grid points whose cluster box lies in the core and clear of every keep-out, as {column row x y} in um
-proc spare_sites {} {
-  global spare_pitch spare_offset spare_box
-  set core [[ord::get_db_block] getCoreArea]
-  set x0 [ord::dbu_to_microns [$core xMin]]
-  set y0 [ord::dbu_to_microns [$core yMin]]
-  set x1 [ord::dbu_to_microns [$core xMax]]
-  set y1 [ord::dbu_to_microns [$core yMax]]
+# Whether a cluster box centred at x, y, grown by the legalization margin, lies in the core and
+# clear of every keep-out
+proc spare_box_clear {x y keepouts core} {
+  global spare_box spare_margin
   lassign $spare_box width height
+  set width [expr {$width + 2 * $spare_margin}]
+  set height [expr {$height + 2 * $spare_margin}]
+  lassign $core x0 y0 x1 y1
+  set bx0 [expr {$x - $width / 2}]
+  set by0 [expr {$y - $height / 2}]
+  set bx1 [expr {$x + $width / 2}]
+  set by1 [expr {$y + $height / 2}]
+  if {$bx0 < $x0 || $by0 < $y0 || $bx1 > $x1 || $by1 > $y1} {
+    return 0
+  }
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$bx0 < $kx1 && $bx1 > $kx0 && $by0 < $ky1 && $by1 > $ky0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_core {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]
+}
+
+# Grid points as {column row x y clear} in um
+proc spare_grid {} {
+  global spare_pitch spare_offset
+  lassign [spare_core] x0 y0 x1 y1
   set keepouts [spare_keepouts]
-  set sites {}
+  set points {}
   for {set row 0} {$y0 + $spare_offset + $row * $spare_pitch < $y1} {incr row} {
     for {set column 0} {$x0 + $spare_offset + $column * $spare_pitch < $x1} {incr column} {
       set x [expr {$x0 + $spare_offset + $column * $spare_pitch}]
       set y [expr {$y0 + $spare_offset + $row * $spare_pitch}]
-      set box [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
-      if {[lindex $box 0] < $x0 || [lindex $box 1] < $y0 || [lindex $box 2] > $x1 || [lindex $box 3] > $y1} {
+      lappend points [list $column $row $x $y [spare_box_clear $x $y $keepouts [list $x0 $y0 $x1 $y1]]]
+    }
+  }
+  return $points
+}
+
+# The nearest clear centre within half a pitch of a blocked grid point, or {} if there is none
+proc spare_slide {x y} {
+  global spare_pitch spare_slide_step
+  set keepouts [spare_keepouts]
+  set core [spare_core]
+  set reach [expr {int($spare_pitch / 2 / $spare_slide_step)}]
+  set best {}
+  for {set i -$reach} {$i <= $reach} {incr i} {
+    for {set j -$reach} {$j <= $reach} {incr j} {
+      set distance [expr {hypot($i, $j) * $spare_slide_step}]
+      if {$best ne {} && $distance >= [lindex $best 0]} {
         continue
       }
-      set clear 1
-      foreach keepout $keepouts {
-        lassign $keepout kx0 ky0 kx1 ky1
-        if {[lindex $box 0] < $kx1 && [lindex $box 2] > $kx0 && [lindex $box 1] < $ky1 && [lindex $box 3] > $ky0} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        lappend sites [list $column $row $x $y]
+      set cx [expr {$x + $i * $spare_slide_step}]
+      set cy [expr {$y + $j * $spare_slide_step}]
+      if {[spare_box_clear $cx $cy $keepouts $core]} {
+        set best [list $distance $cx $cy]
       }
     }
   }
+  return [lrange $best 1 end]
+}
+
+# Register centres in um, spares left out
+proc spare_registers {} {
+  global spare_prefix
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {([string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]) &&
+        ![string match $spare_prefix* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend registers [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return $registers
+}
+
+# Plan the sites: every clear grid point, then blocked grid points moved to the nearest clear spot
+# within half a pitch, one at a time where they reach the most registers that are still farther
+# than spare_reach from every site. The plan is kept in the database for the spare check.
+proc plan_spare_sites {} {
+  global spare_reach
+  set sites {}
+  set moved {}
+  foreach point [spare_grid] {
+    lassign $point column row x y clear
+    if {$clear} {
+      lappend sites [list $column $row $x $y]
+    } elseif {[set spot [spare_slide $x $y]] ne {}} {
+      lappend moved [list $column $row {*}$spot]
+    }
+  }
+  set far {}
+  foreach register [spare_registers] {
+    lassign $register rx ry
+    set covered 0
+    foreach site $sites {
+      if {hypot([lindex $site 2] - $rx, [lindex $site 3] - $ry) <= $spare_reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend far $register
+    }
+  }
+  puts "Spare plan: [llength $sites] clear grid points leave [llength $far] registers beyond $spare_reach um"
+  while {[llength $far]} {
+    set best {}
+    set best_count 0
+    foreach site $moved {
+      set count 0
+      foreach register $far {
+        if {hypot([lindex $site 2] - [lindex $register 0], [lindex $site 3] - [lindex $register 1]) <= $spare_reach} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $site
+        set best_count $count
+      }
+    }
+    if {$best eq {}} {
+      puts "Spare plan: [llength $far] registers stay beyond $spare_reach um"
+      break
+    }
+    lappend sites $best
+    set moved [lsearch -all -inline -not -exact $moved $best]
+    set still_far {}
+    foreach register $far {
+      if {hypot([lindex $best 2] - [lindex $register 0], [lindex $best 3] - [lindex $register 1]) > $spare_reach} {
+        lappend still_far $register
+      }
+    }
+    set far $still_far
+    puts [format "Spare plan: grid point x%d_y%d moved to (%.1f, %.1f) um reaches %d registers" {*}$best $best_count]
+  }
+  odb::dbStringProperty_create [ord::get_db_block] spare_sites $sites
   return $sites
 }
 
-# Create one cluster at each site: ties first, then the gates and the flop on two rows beside them
+# The sites planned at insertion, from the database
+proc spare_sites {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] spare_sites]
+  if {$property eq "NULL"} {
+    error "the database holds no spare plan"
+  }
+  return [$property getValue]
+}
+
+# Create one cluster at each site: ties first, then the gates and the flop on two rows beside them.
+# Supplies are joined before dont_touch is set, because global_connect skips dont_touch cells.
 proc insert_spares {} {
   global spare_prefix spare_ties spare_cells spare_box
   set block [ord::get_db_block]
   set db [ord::get_db]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set kept {}
   set count 0
-  foreach site [spare_sites] {
+  foreach site [plan_spare_sites] {
     lassign $site column row x y
     set cluster ${spare_prefix}x${column}_y${row}
     set members {}
@@ -73,9 +202,9 @@ proc insert_spares {} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${cluster}_tie_$tie]
       set net [odb::dbNet_create $block ${cluster}_$tie]
       [$inst findITerm $pin] connect $net
-      $inst setDoNotTouch 1
       set tie_net($tie) $net
       lappend members $inst
+      lappend kept $inst $net
     }
     foreach {name master pins} $spare_cells {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${cluster}_$name]
@@ -84,12 +213,9 @@ proc insert_spares {} {
       }
       # Flops stay free of dont_touch, because the tree builder stops on one
       if {![[$db findMaster $master] isSequential]} {
-        $inst setDoNotTouch 1
+        lappend kept $inst
       }
       lappend members $inst
-    }
-    foreach tie [array names tie_net] {
-      $tie_net($tie) setDoNotTouch 1
     }
 
     # Lay the members out on two rows from the site's lower-left corner; legalization snaps them
@@ -105,6 +231,10 @@ proc insert_spares {} {
       set line [expr {1 - $line}]
     }
     incr count
+  }
+  global_connect
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
   puts "Inserted $count spare clusters of [expr {[llength $spare_ties] / 3 + [llength $spare_cells] / 3}] cells"
   return $count

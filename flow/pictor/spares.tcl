@@ -2,11 +2,21 @@
 
 set spare_prefix spare_
 
-# Grid over the core, in um from the core's lower-left corner; a cluster is dropped where its box
-# would touch a macro halo, the ADC keep-out, a placement blockage or a region
+# Grid over the core, in um from the core's lower-left corner; a cluster box may not touch a macro
+# halo, the ADC keep-out, a hard placement blockage or a region
 set spare_pitch 222.0
 set spare_offset 111.0
 set spare_box {30.0 12.0}
+
+# Legalization moved cluster cells up to 8 um off their box (route-11 trial), so the box is kept
+# this far from the core's edge and every keep-out
+set spare_margin 8.0
+
+# A blocked grid point's cluster moves up to half a pitch, in these steps, where it reaches
+# registers that are farther than spare_reach from every other cluster's centre. The reach is the
+# farthest that a point of an open grid square lies from its corners (pitch / sqrt 2).
+set spare_slide_step 6.0
+set spare_reach 157.0
 
 # One cluster: name, cell and the tie on each input. Each tie drives eight inputs at most, the
 # fanout limit of the kit's Liberty. The flop is held in reset with its clock low.
@@ -16,12 +26,10 @@ set spare_ties {
   high sg13g2_tiehi L_HI
 }
 set spare_cells {
-  nand2_a sg13g2_nand2_1 {A low_a B low_a}
-  nand2_b sg13g2_nand2_1 {A low_a B low_a}
+  nand2 sg13g2_nand2_1 {A low_a B low_a}
   nor2 sg13g2_nor2_1 {A low_a B low_a}
   xnor2 sg13g2_xnor2_1 {A low_a B low_a}
   a21oi sg13g2_a21oi_1 {A1 high A2 high B1 high}
-  o21ai sg13g2_o21ai_1 {A1 high A2 high B1 high}
   mux2 sg13g2_mux2_1 {A0 high A1 high S low_b}
   inv sg13g2_inv_2 {A low_b}
   buf sg13g2_buf_2 {A low_b}
