@@ -96,3 +96,92 @@ foreach iterm [$inverter getITerms] {
   }
 }
 puts "ECO: [$inverter getName] now [[$inverter getMaster] getName]"
+
+# Put a diode on the nearest free site beside each gate that the routing stage left over its
+# antenna ratio, and route the net again with the ECO's other nets. On route-11 the stage's three
+# rounds of repair left a hold buffer's input over the Metal2 ratio with three diodes beside it;
+# a fourth diode and new wires cleared it.
+set antenna_file $report_dir/6_eco_antenna_before.txt
+check_antennas -report_file $antenna_file
+set antenna_pins {}
+set handle [open $antenna_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    set pin_name {}
+  } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name mterm_name]} {
+    set pin_name [list $net_name $inst_name $mterm_name]
+  } elseif {[string match *VIOLATED* $line] && $pin_name ne {}} {
+    dict set antenna_pins $pin_name 1
+  }
+}
+close $handle
+
+# The free site nearest to a point on the rows within reach, clear of cells and hard blockages
+proc free_site {x y width reach} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - $y) > $reach} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set first [expr {max([$row_box xMin], (($x - $reach - [$row_box xMin]) / $site_width) * $site_width + [$row_box xMin])}]
+    for {set site_x $first} {$site_x + $width <= min([$row_box xMax], $x + $reach)} {incr site_x $site_width} {
+      set distance [expr {abs($site_x - $x) + abs([$row_box yMin] - $y)}]
+      if {$best ne {} && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set clear 1
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$site_x < $bx1 && $site_x + $width > $bx0 && [$row_box yMin] < $by1 && [$row_box yMin] + $height > $by0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $distance $site_x [$row_box yMin] [$row getOrient]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach pin [lsort [dict keys $antenna_pins]] {
+  lassign $pin net_name inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  lassign [$iterm getAvgXY] found x y
+  set site [free_site $x $y [$diode_master getWidth] [ord::microns_to_dbu 20.0]]
+  if {$site eq {}} {
+    error "ECO: no free site within 20 um of $inst_name/$mterm_name for its diode"
+  }
+  lassign $site site_x site_y orient
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$count]
+  $diode setOrient $orient
+  $diode setLocation $site_x $site_y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  lappend eco_cells [$diode getName]
+  lappend eco_nets [[$iterm getNet] getName]
+  puts [format "ECO: %s at (%.2f, %.2f) for %s/%s on %s" [$diode getName] \
+    [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $site_y] $inst_name $mterm_name $net_name]
+  incr count
+}
+puts "ECO: $count antenna diodes placed beside their gates"
