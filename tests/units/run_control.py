@@ -19,7 +19,7 @@ PACKAGE_ONLY = UNIT / "stand_in_package.sv"
 SRAM_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
                "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_core_behavioral_bm_bist"]
 RTL = ["clock_buffer", "clock_gate", "clock_mux", "reset_sync", "scan_mux", "sync_2ff",
-       "adc_dual10", "clock_reset", "host_fifo", "host_rx", "packet_parser", "config_regs",
+       "adc_dual10", "clock_reset", "host_fifo", "host_rx", "packet_parser", "metal_revision", "config_regs",
        "report_queue", "host_tx", "search_sequencer", "frame_timer", "pictor_core", "pictor"]
 
 
