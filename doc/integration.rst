@@ -245,8 +245,9 @@ Hand-off views
 ``make handoff`` writes the hand-off set from the closing layout into build/handoff: the
 GDS with seal ring and fill, the final netlist, the SDC of each mode, the SPEF of each
 corner, the ADC views that the chip is built with (abstract, Liberty at three corners and
-the behavioral model), the Pad list, the scan test note and a manifest with each file's
-size and SHA-256. The chip's own abstract and timing models are described below.
+the behavioral model), the Pad list, the scan test note, the spare list and a manifest with
+each file's size and SHA-256. The chip's own abstract and timing models are described below,
+and the spare list under Metal-only changes.
 
 Chip abstract and timing models
 -------------------------------
@@ -384,8 +385,8 @@ reads back as 0x0001.
 Open items
 ----------
 
-The chip is not signed off. The items below come from run route-10, the closing layout of
-release 1.1, and stand in the sign-off pending list under their keys.
+The chip is not signed off. The items below come from run route-12, the closing layout of
+release 1.2, and stand in the sign-off pending list under their keys.
 
 .. list-table::
    :header-rows: 1
@@ -398,18 +399,20 @@ release 1.1, and stand in the sign-off pending list under their keys.
        supply pad, whose pad pin is on the supply net AVDD or AVSS, and Verilator refuses
        it. The pads as ports were tried and fail other checks (Runs, section ADC supply pads
        as ports). Equivalence stands in: the final netlist is proved equal to the synthesized
-       one, which passes every gate-simulation run, and the reset X check and the scan shift
-       simulation run on the final netlist.
+       one, which passes every gate-simulation run, and the reset X check, the revision read
+       and the scan shift simulation run on the final netlist.
    * - Power (pictor:power)
-     - Not measured by sign-off, for the same reason. The own check gives 41.1 mW at the
+     - Not measured by sign-off, for the same reason. The own check gives 40.9 mW at the
        slow corner from the RTL workload's activity mapped onto the final flops.
    * - Static drop (pictor:ir)
      - Not measured by sign-off. The own check, with OpenROAD's grid analysis fed at the
-       supply pads: VDD 0.62% and VSS 0.45% against 3%, AVDD 0.63% and AVSS 0.80% at 9 mA
+       supply pads: VDD 0.59% and VSS 0.45% against 3%, AVDD 0.63% and AVSS 0.80% at 9 mA
        against 2%.
 
-The bench's eight runs take 69 s together in route-10's sign-off (62 s in route-9's) against
-the 40 s aim, and hold is met with 50 ps of slack above the 50 ps uncertainty at the fast
-corner, on paths into the UMTS clock gate's branch (Runs, section Clock-gate branches).
+The bench's eight runs take 68 s together in route-12's sign-off against the 40 s aim,
+and hold is met with 58 ps of slack above the 50 ps uncertainty at the fast corner. The UMTS
+clock gate's branch still arrives late against the ungated registers (Runs, section
+Clock-gate branches). Utilization is 53.49%, 0.01 points inside the target's half point, so a
+change that adds cells must recover their area first.
 Sign-off also notes that its equivalence rests, for a few compare points in the FCCH detector
 and the DC removal, on random cycles rather than a proof.

@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the flat chip ``pictor`` at commit edd42a3 ("Run record figures of route-11
+..."). It changes the base layers once, so that later fixes can be made in the metal layers
+only. Its layout route-12 was built by ``make signoff`` from a clean clone of commit edd42a3
+into an empty build folder on 8 threads (7,086 s with sign-off and the own scripts).
+That run ended in::
+
+    SIGNOFF OPEN pictor (not signed off): 27 passed; open: gatesim, power, ir; not applicable: lock, frozen, levels, faults
+
+and the project's twelve own scripts passed. Later commits change documents, figures and the file list of the control unit bench, which
+``make signoff`` does not run.
+
+**The release is not signed off.** ``signoff run --release`` on commit edd42a3, in the same
+clone beside the whole run, in 3,662 s on 4 jobs, printed::
+
+    SIGNOFF FAIL pictor (not signed off): 27 passed; failed: gatesim, power, ir; not applicable: lock, frozen, levels, faults
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A read-only register REVISION at 0x11 gives the metal revision in bits 3 to 0, 0 in this
+  release. Each bit is wired from its own tie-low cell, with a tie-high cell against it on
+  the same row, so one metal-only change sets one bit (Interface, section Metal revision).
+  This is the only RTL change after freeze (Design review, section Changes after RTL
+  freeze). The model, the bench and a four-state read on the final netlist cover it.
+- 57 clusters of spare cells, 627 cells and 8,998 um2, stand on a 222 um grid over the
+  standard-cell area, 13 of them moved off grid points that a macro or halo blocks. Each
+  holds a NAND2, a NOR2, an XNOR2, an AND-OR-invert, a 2:1 multiplexer, an inverter and a
+  buffer of drive 2, a scan flop held in reset and three tie cells, with every input tied
+  and every output open. Every register lies within 142.1 um of a cluster (Specification,
+  section Spare cells).
+- The flow adds the clusters after global placement and keeps them out of the scan chains,
+  and the ECO stage puts a diode beside each gate that routing left over its antenna ratio.
+- New own sign-off scripts: the spare check (plan, ties, open outputs, chains, keep-outs,
+  dont_touch, register distance and the revision ties), with nine faulty cases, and the
+  revision read.
+- The hand-off set holds the spare list, and the integration notes say how a metal-only
+  change uses the spares and the revision register (Integration notes, sections
+  Metal-only changes and Metal revision).
+
+What the release contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off set of release 1.1, written again from route-12 by ``make handoff``
+(24 files, 414.3 MB, manifest naming route-12 and commit edd42a3), with the spare list added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - Spare list, reports/spares.csv
+     - written by scripts/check_spares.tcl from the final database: instance, cell, cluster,
+       lower-left corner in um and orientation of each of the 627 spare cells
+
+Figures
+~~~~~~~
+
+The figures of the release are those of the README's table, all from route-12. Against
+release 1.1, setup at the slow corner is +0.412 ns against +0.438, hold at the fast corner
++0.058 ns against +0.050, placed cells 76,289 against 75,606 and utilization 53.49% against 53.0%.
+
+Open at release
+~~~~~~~~~~~~~~~
+
+- Gate simulation of the final netlist, sign-off's power and its drop analysis, as 'tool:'
+  rows, as in release 1.1 and tried again with signoff 1.6d. Equivalence, the reset X check,
+  the revision read, the scan shift simulation and the own static-drop check stand in.
+- Utilization is 53.49%, 0.01 points inside the target's half point.
+- The bench's runs take 68 s together in route-12's sign-off against the 40 s aim.
+- Hold at the fast corner is 58 ps above the 50 ps uncertainty, and the UMTS clock
+  gate's branch still arrives late against the ungated registers; the tree's settings are
+  those of release 1.1.
+- The chip's Liberty models carry the latest output arrival from clk_main at the 10 pF board
+  load only, and no scan-mode model.
+- No metal-only change has yet been made on this base; the spares and the revision bits have
+  been checked on the layout and, for bit 0 and bit 2, in a netlist copy, not in a rerouted
+  database.
+
 Release 1.1
 -----------
 

@@ -24,20 +24,20 @@ Chains
    * - 0
      - scan_in[0]
      - ho_data[0]
-     - 2,231
-     - 4
      - 2,230
+     - 4
+     - 2,229
    * - 1
      - scan_in[1]
      - ho_data[1]
-     - 2,237
+     - 2,238
      - 5
-     - 2,236
+     - 2,237
    * - 2
      - scan_in[2]
      - ho_data[2]
      - 2,233
-     - 2
+     - 3
      - 2,233
    * - 3
      - scan_in[3]
@@ -52,12 +52,13 @@ as the flop in front of them, so their length is one cycle less than their flop 
 When you load a capture pattern, such a flop must get the same value as the flop in front
 of it.
 
-The figures come from the chain list of the run route-10 (the same as route-7's to route-9's), which the scan stage writes
+The figures come from the chain list of the run route-12, which the scan stage writes
 (``reports/scan_chains.txt``, one line a flop or latch in shift order). The lengths change
 whenever the design is placed again, so the chain list in the hand-off set, not this
 table, is the reference for a given layout. The shift simulation of that run's final
 netlist (``scripts/scan_shift_sim.py``) measured the same four lengths, with rst_n held
-high and after an rst_n pulse.
+high and after an rst_n pulse. The spare flops (``spare_*_flop``) lie on no chain: their
+scan enable and scan input are tied low with their clock and reset.
 
 Pins in each mode
 -----------------

@@ -512,7 +512,7 @@ nearest the planned size. Nothing else about the function changes.
 The counts below are measured at 4 correlators. Synthesis keeps the hierarchy until its
 cells are counted and then flattens, so placed cells are counted for the whole chip only.
 Placed cells include the scan flops, the clock tree, the hold and repair buffers and the
-ECO stage's cells, the ties and the antenna diodes, and leave out fill and decap cells.
+ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave out fill and decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +530,11 @@ ECO stage's cells, the ties and the antenna diodes, and leave out fill and decap
    * - cpich_bank (4 correlators)
      - 6,608
    * - host link, registers, sequencer, frame timer, clocks
-     - 5,060
+     - 5,068 (8 of them the revision ties)
    * - Chip (with pads and ties)
-     - 57,417 (sign-off counts 57,320 logic cells)
+     - 57,425 (sign-off counts 57,324 logic cells)
    * - Placed, final layout
-     - 75,606 cells, 1,172,939 um2 (route-10, as route-9)
+     - 76,289 cells with 627 spare cells, 1,183,462 um2 (route-12)
 
 
 .. include:: units/front_end.rst

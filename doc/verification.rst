@@ -127,7 +127,9 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        and a correlator that drops 8 chips of each symbol loses about 8%, so a fault in
        correlator 1 reports code 6. The frame position must lie within 2 samples of the
        one that the first report and the source timing give. STATUS, IRQ_STATUS, irq and
-       umts_strobe are checked throughout.
+       umts_strobe are checked throughout. REVISION is read after reset, during the first
+       UMTS search, after the last search and after a WRITE of 0xFFFF, and must always give
+       the model's metal revision, 0x0000.
      - R1, R2, R3, R6
    * - gsm_soft_reset
      - A GSM search stopped by a soft reset in the SCH capture, a soft reset with every
@@ -380,6 +382,17 @@ against the RTL at 4 correlators.
    * - comma_free_decoder, ssch_found without a reset (control)
      - ssch_found is only read with ssch_done, and every decode updates it.
      - Nothing, it changes no pin
+
+Metal revision on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench reads REVISION on the RTL in the workload, resets and lowest-level GSM runs. Sign-off's
+gate simulation of the final netlist does not build (Integration notes, section Open items),
+so ``scripts/revision_read.py`` reads REVISION on a netlist in a four-state Icarus simulation
+with the kit's cell models. It resets the chip, sends READ packets for ID and REVISION on the
+host input pins and decodes the REGISTER reports on the host output pins. The landing checks
+run it on the scan-stage netlist, as it is and with bit 0 moved to its high tie, which must
+read 0x0001 and fail. The own sign-off scripts run it on the final netlist.
 
 What was run
 ~~~~~~~~~~~~

@@ -314,13 +314,15 @@ to ``build/checks/core_drop/core_drop.txt`` and a map of each core rail to ``doc
 check fails when a drop is over its limit, when a file is missing, or when a report line cannot
 be read.
 
-The figures below were measured on route-10, the closing layout of release 1.1 (2,487 um die,
+The figures below were measured on route-12, the closing layout of release 1.2 (2,487 um die,
 four scrambling-code correlators), by the check that ``make signoff`` runs on
 ``build/pictor/6_final.odb`` with its ``6_eco.spef``. The RTL that gave the workload is the
-RTL of that layout. Of its 8,950 flops and latches, 8,900 (99.4%) were matched by name, and the
-other 50 took the mean of the matched flops in their scope. In this workload the GSM and equalizer
-clock gates stay closed nearly all the time, so the GSM datapath adds almost nothing to the
-load. The check took 134 s on three threads, after the SAIF run.
+RTL of that layout. Of its 9,008 flops and latches, 8,900 (98.8%) were matched by name, and the
+other 108 took the mean of the matched flops in their scope. The 57 spare flops are among those
+108, so they are counted as toggling although they are held in reset, which overstates the
+power by a few tenths of a percent. In this workload the GSM and equalizer clock gates stay
+closed nearly all the time, so the GSM datapath adds almost nothing to the load. The check
+took 109 s on three threads, after the SAIF run.
 
 .. list-table::
    :header-rows: 1
@@ -330,11 +332,11 @@ load. The check took 134 s on three threads, after the SAIF run.
    * - Workload
      - ``+test=workload``, 85.4 ms of simulated time
    * - Flops and latches matched by name
-     - 8,900 of 8,950 (99.4%), and 50 by their scope's mean
+     - 8,900 of 9,008 (98.8%), and 108 by their scope's mean
    * - Power at the slow corner
-     - 41.10 mW: sequential 17.70, combinational 6.35, clock 11.30, SRAMs 0.78, pads 4.91
+     - 40.90 mW: sequential 17.70, combinational 6.39, clock 11.10, SRAMs 0.78, pads 4.92
    * - Load on the core grid
-     - 36.20 mW, the power without the output pads' pad pins
+     - 36.00 mW, the power without the output pads' pad pins
 
 .. list-table::
    :header-rows: 1
@@ -347,14 +349,14 @@ load. The check took 134 s on three threads, after the SAIF run.
      - Limit (%)
    * - VDD
      - 1.08
-     - 36.2
-     - 6.66
-     - 0.62
+     - 36.0
+     - 6.34
+     - 0.59
      - 3
    * - VSS
      - 1.08
-     - 36.2
-     - 4.86
+     - 36.0
+     - 4.84
      - 0.45
      - 3
    * - AVDD
@@ -372,14 +374,14 @@ load. The check took 134 s on three threads, after the SAIF run.
 
 .. figure:: ../figures/core_drop_vdd.png
 
-   Static drop on VDD on route-10, the worst cell pin in each 20 um tile
+   Static drop on VDD on route-12, the worst cell pin in each 20 um tile
 
-The worst drop on both core rails lies in the logic north-east of the ADC, near (1,050, 900) um
-on VDD and (990, 890) um on VSS. Most of it comes from feeding each rail at ten pads only. On
+The worst drop on both core rails lies in the logic north-east of the ADC, near (970, 970) um
+on VDD and (1,110, 850) um on VSS. Most of it comes from feeding each rail at ten pads only. On
 the route-5 layout, with the whole core ring held at the supply instead (the solver's default,
 which feeds a net at all of its block pins), the drop was 1.58 mV on VDD and 1.50 mV on VSS,
 close to the sheet estimate under Power grid scaled to that current (1.4 mV); that variant was
-not run on route-10. With sign-off's slow-corner parasitics of route-10
+not run again. With sign-off's slow-corner parasitics of route-10
 (``slow_1p08V_125C.spef``, capacitance raised by 12%) in place of the ECO stage's, the power is
 41.50 mW, the grid load 36.60 mW, and the drops 6.77 mV (0.63%) on VDD and 4.92 mV (0.46%) on
 VSS. The strap figure of the ADC supply is about a quarter higher than the grid solver's, since
