@@ -118,8 +118,10 @@ Release 1.1 is the design at commit f744e2c, built and judged as route-10, and r
 the design at commit 74e3dc8, built and judged as route-9, each by `make signoff` from a
 clean clone of its commit; each `signoff run --release` printed SIGNOFF FAIL on the same
 three rows. Release 1.0's limits file holds the die-area window of its time (2,430 to 2,515
-um of side), which the frozen outline has since replaced. Each release builds from its own
-commit, and the release notes of all three are in doc/release_notes.rst.
+um of side), which the frozen outline has since replaced. A release is built by `make
+signoff` in a clean clone of its own commit, as route-9, route-10 and route-12 were; this
+release's runs did not rebuild the two older ones. The release notes of all three are in
+doc/release_notes.rst.
 
 ## Tools
 
