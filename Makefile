@@ -41,12 +41,13 @@ thresholds:
 include views/adc_dual10/adc_dual10.mk
 include flow/flow.mk
 include flow/scan.mk
+include flow/revision1.mk
 include flow/back.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/spares.mk
 include flow/figures.mk
 
-# Rebuild every result to the final layout, then run sign-off and the own sign-off scripts
-signoff: final adc-gds adc-rebuilt
+# Rebuild release 1.2's layout, patch it, then run sign-off and the own sign-off scripts
+signoff: synth final patch-repeat adc-gds adc-rebuilt
 	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh

@@ -14,14 +14,17 @@ route: $(BUILD_DIR)/6_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
 $(STAMP_DIR)/route.sha: $(BUILD_DIR)/5_cts.odb $(ROUTE_INPUTS)
-$(STAMP_DIR)/final.sha: $(BUILD_DIR)/6_eco.odb $(FINAL_INPUTS)
+FINAL_SOURCE ?= 6_eco
+export FINAL_SOURCE
+$(STAMP_DIR)/final.sha: $(BUILD_DIR)/$(FINAL_SOURCE).odb $(FINAL_INPUTS)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	@echo "Routing $(BLOCK)"
 	$(OPENROAD) $(FLOW_DIR)/route.tcl > $(LOG_DIR)/6_route.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_route.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/6_route.txt
 
-# The final database, DEF and netlist from the ECO stage's database, then the layout with seal ring and fill
+# The final database, DEF and netlist from the ECO or patch stage's database, then the layout with seal
+# ring and fill
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/final.sha
 	@echo "Writing the final layout of $(BLOCK)"
 	$(OPENROAD) $(FLOW_DIR)/finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_final.log; exit 1; }

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 set_thread_count [expr {min($threads, 8)}]
 
 set ::clock_tree_built 1
-load_stage 6_eco.odb
+load_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_eco"}].odb
 
 # Join the supply pins of every cell added since the grid
 global_connect

@@ -19,6 +19,7 @@ module config_regs #(
   input  logic        packet_error,
   input  logic [1:0]  report_drops_new,
   input  logic        search_done,
+  input  logic        search_reset,
   input  logic [15:0] status,
 
   // Settings
@@ -133,13 +134,20 @@ module config_regs #(
   // Interrupt status, an event wins over a clear in the same cycle
   assign irq_events = {report_drops_new != 2'd0, packet_error, search_done};
 
+  // SOFT_RESET clears search done in every cycle of search_reset and wins over a same-cycle event,
+  // because the report of that event is discarded with the queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 3'd0;
-    end else if (written(ADDRESS_IRQ_STATUS)) begin
-      irq_status <= (irq_status & ~register_write_data[2:0]) | irq_events;
     end else begin
-      irq_status <= irq_status | irq_events;
+      if (written(ADDRESS_IRQ_STATUS)) begin
+        irq_status <= (irq_status & ~register_write_data[2:0]) | irq_events;
+      end else begin
+        irq_status <= irq_status | irq_events;
+      end
+      if (search_reset) begin
+        irq_status[0] <= 1'b0;
+      end
     end
   end
 

@@ -218,6 +218,7 @@ module pictor_core #(
     .packet_error(packet_error),
     .report_drops_new({1'b0, report_drop} + {1'b0, done_overflow}),
     .search_done(sequencer_report_queued),
+    .search_reset(search_reset),
     .status(status),
     .adc_power_down(adc_pd),
     .strobes_off(strobes_off),
