@@ -1,6 +1,7 @@
 # Spare cell check
 
 set defaults [list SPARE_ODB build/pictor/6_final.odb SPARE_OUT build/checks/spares \
+  SPARE_PATCH flow/revision1/changes.txt SPARE_APPLY_PATCH 0 \
   FLOW_DIR flow BLOCK pictor BUILD_DIR build/pictor ADC_VIEWS views/adc_dual10]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
@@ -8,6 +9,7 @@ foreach {name value} $defaults {
   }
 }
 set script [file normalize [info script]]
+set cases_dir [file join [file dirname [file dirname $script]] tests cases spares]
 set out $::env(SPARE_OUT)
 set start [clock seconds]
 
@@ -32,6 +34,10 @@ proc say {line} {
 proc problem {section message} {
   lappend ::problems [list $section $message]
   say "check_spares: FAIL $section: $message"
+}
+
+proc plural {count word} {
+  return "$count $word[expr {$count == 1 ? {} : {s}}]"
 }
 
 proc microns {value} {
@@ -96,6 +102,128 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Name the drivers of a net: output pins, and top ports that drive into the block
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend found [pin_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
+proc listed {inst_name pin} {
+  return [dict exists $::patch_pins "$inst_name $pin"]
+}
+
+# Describe each pin of a spare that is off its tied state, leaving out the pins that the patch
+# list names. A tie is off when its net reaches a pin that neither the plan nor the list puts there.
+proc off_plan_pins {inst} {
+  global planned_names patch_pins spare_ties
+  set name [$inst getName]
+  if {![dict exists $planned_names $name]} {
+    return {}
+  }
+  lassign [dict get $planned_names $name] cluster suffix master pins
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[listed $name $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {[$iterm getIoType] eq "INPUT"} {
+      set tie "no tie"
+      set expected {}
+      foreach {tie_name tie_master tie_pin} $spare_ties {
+        if {[dict exists $pins $pin] && [dict get $pins $pin] eq $tie_name} {
+          set tie ${cluster}_tie_$tie_name
+          set expected [list $tie/$tie_pin]
+        }
+      }
+      if {$net eq "NULL" || [drivers $net] ne $expected} {
+        lappend found "$pin on $net_name, planned on $tie"
+      }
+      continue
+    }
+    lassign [other_pins $iterm] loads ports
+    if {![string match tie_* $suffix]} {
+      if {[llength $loads] || $ports} {
+        lappend found "$pin drives $net_name with [expr {[llength $loads] + $ports}] other pins"
+      }
+      continue
+    }
+    set tie [string range $suffix 4 end]
+    foreach load $loads {
+      set load_name [[$load getInst] getName]
+      set load_pin [[$load getMTerm] getName]
+      set planned 0
+      if {[dict exists $planned_names $load_name]} {
+        lassign [dict get $planned_names $load_name] load_cluster load_suffix load_master load_pins
+        set planned [expr {$load_cluster eq $cluster && [dict exists $load_pins $load_pin] \
+          && [dict get $load_pins $load_pin] eq $tie}]
+      }
+      if {!$planned && !([listed $load_name $load_pin] && [dict get $patch_pins "$load_name $load_pin"] eq $net_name)} {
+        lappend found "$pin reaches [pin_name $load] on $net_name"
+      }
+    }
+    if {$ports} {
+      lappend found "$pin reaches $ports top ports"
+    }
+  }
+  return $found
+}
+
+# Read the patch list as {verb instance pin net line}, with an empty net for a disconnect and no
+# instance or pin for a reroute. Names are OpenDB names, so a bracket keeps its backslash and a
+# line is split on white space only.
+proc read_patch {path} {
+  set changes {}
+  set seen {}
+  set handle [open $path]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    lassign $fields verb inst_name pin net_name
+    if {$verb eq "connect" && [llength $fields] == 4} {
+      set change [list connect $inst_name $pin $net_name $number]
+    } elseif {$verb eq "disconnect" && [llength $fields] == 3} {
+      set change [list disconnect $inst_name $pin {} $number]
+    } elseif {$verb eq "reroute" && [llength $fields] == 2} {
+      lappend changes [list reroute {} {} $inst_name $number]
+      continue
+    } else {
+      problem patch "$path line $number is not a change: [string trim $line]"
+      continue
+    }
+    if {[dict exists $seen "$inst_name $pin"]} {
+      problem patch "$path line $number changes $inst_name/$pin again, after line [dict get $seen "$inst_name $pin"]"
+      continue
+    }
+    dict set seen "$inst_name $pin" $number
+    lappend changes $change
+  }
+  close $handle
+  if {![llength $changes]} {
+    problem patch "$path holds no change"
+  }
+  return $changes
+}
+
 # Find spare instances by name, sorted, for the faulty cases
 proc spare_instances {pattern} {
   set found {}
@@ -118,7 +246,6 @@ proc section {name title body} {
 
 # Run every faulty case on a fresh read of the database
 if {[info exists ::env(SPARE_SELF_TEST)] && $::env(SPARE_SELF_TEST) eq "1"} {
-  set cases_dir [file join [file dirname [file dirname $script]] tests cases spares]
   set cases {
     input_untied ties
     output_loaded outputs
@@ -129,25 +256,42 @@ if {[info exists ::env(SPARE_SELF_TEST)] && $::env(SPARE_SELF_TEST) eq "1"} {
     dont_touch_cleared dont_touch
     revision_apart revision
     plan_altered plan
+    spare_unlisted used
+    used_pin_moved patch
+    revision_low_kept revision
+    patch_unparsed patch
+    patch_missing patch
   }
   set ::env(SPARE_SELF_TEST) 0
+  set patch $::env(SPARE_PATCH)
   set wrong {}
-  set files [lsort [glob -nocomplain -directory $cases_dir *.tcl]]
-  if {[lsort [lmap file $files {file rootname [file tail $file]}]] ne [lsort [dict keys $cases]]} {
+
+  # Compare the case files with the list, leaving out the patch setup and the case that has no file
+  set files [glob -nocomplain -directory $cases_dir *.tcl *.txt]
+  set names [lmap file $files {file rootname [file tail $file]}]
+  set names [lsearch -all -inline -not -regexp $names {^(README|apply_patch)$}]
+  if {[lsort $names] ne [lsort [lsearch -all -inline -not [dict keys $cases] patch_missing]]} {
     puts "check_spares: the cases in $cases_dir differ from the list here"
     lappend wrong listing
   }
   file mkdir $out
-  puts "check_spares: self-test on $::env(SPARE_ODB)"
+  puts "check_spares: self-test on $::env(SPARE_ODB) with the patch list $patch"
+  if {$::env(SPARE_APPLY_PATCH) eq "1"} {
+    puts "check_spares: each run applies the patch list to the database first"
+  }
   foreach {name expected} [concat clean PASS $cases] {
     set case_start [clock seconds]
     set case_out [file join $out $name]
     set log [file join $out $name.log]
     file mkdir $case_out
     set ::env(SPARE_OUT) $case_out
-    if {$name eq "clean"} {
-      unset -nocomplain ::env(SPARE_CASE)
-    } else {
+    set ::env(SPARE_PATCH) $patch
+    unset -nocomplain ::env(SPARE_CASE)
+    if {$name eq "patch_missing"} {
+      set ::env(SPARE_PATCH) [file join $case_out absent.txt]
+    } elseif {[file exists [file join $cases_dir $name.txt]]} {
+      set ::env(SPARE_PATCH) [file join $cases_dir $name.txt]
+    } elseif {$name ne "clean"} {
       set ::env(SPARE_CASE) [file join $cases_dir $name.tcl]
     }
     set status 0
@@ -191,6 +335,21 @@ if {[info exists ::env(SPARE_SELF_TEST)] && $::env(SPARE_SELF_TEST) eq "1"} {
 
 set report {}
 set problems {}
+
+# Stop at once on a patch list that is missing or has a line that is not a change
+set patch_file $::env(SPARE_PATCH)
+set patch_changes {}
+set patch_pins {}
+if {![file isfile $patch_file]} {
+  problem patch "no patch list $patch_file"
+} elseif {[catch {read_patch $patch_file} patch_changes]} {
+  problem patch "$patch_file could not be read: $patch_changes"
+  set patch_changes {}
+}
+if {[llength $problems]} {
+  puts "check_spares: FAIL ([plural [llength $problems] problem])"
+  exit 1
+}
 if {![file exists $::env(SPARE_ODB)]} {
   puts "check_spares: FAIL, no database $::env(SPARE_ODB)"
   exit 1
@@ -205,6 +364,29 @@ read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 progress "loaded $::env(SPARE_ODB)"
+
+# Index the listed pins, and take the spares among them as used
+set used_spares {}
+foreach change $patch_changes {
+  lassign $change verb inst_name pin net_name
+  if {$verb eq "reroute"} {
+    continue
+  }
+  dict set patch_pins "$inst_name $pin" $net_name
+  if {[string match $spare_prefix* $inst_name] && $inst_name ni $used_spares} {
+    lappend used_spares $inst_name
+  }
+}
+progress "[plural [llength $patch_changes] change] in $patch_file, naming [plural [llength $used_spares] {spare cell}]"
+
+if {$::env(SPARE_APPLY_PATCH) eq "1"} {
+  progress "applying the patch list in this session"
+  if {[catch {source [file join $cases_dir apply_patch.tcl]} message]} {
+    puts "check_spares: FAIL patch: applying $patch_file stopped: $message"
+    puts "check_spares: FAIL (1 problem)"
+    exit 1
+  }
+}
 if {[info exists ::env(SPARE_CASE)] && $::env(SPARE_CASE) ne ""} {
   progress "applying $::env(SPARE_CASE)"
   if {[catch {source $::env(SPARE_CASE)} message]} {
@@ -346,6 +528,101 @@ section members "Clusters against the plan" {
   }
 }
 
+section patch "Pins named by the patch list" {
+  say "[plural [llength $patch_changes] change] in $patch_file"
+  set matched 0
+  set rerouted 0
+  foreach change $patch_changes {
+    lassign $change verb inst_name pin net_name number
+
+    # Check only that a rerouted net is there, since its pins stay as they were
+    if {$verb eq "reroute"} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        problem patch "line $number reroutes $net_name, which is not in the database"
+      } elseif {[llength [drivers $net]] != 1} {
+        problem patch "line $number reroutes $net_name, which has [llength [drivers $net]] drivers"
+      } else {
+        incr rerouted
+      }
+      continue
+    }
+    set where "line $number, $inst_name/$pin"
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      problem patch "$where: no such instance"
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      problem patch "$where: [[$inst getMaster] getName] has no such pin"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$verb eq "disconnect"} {
+      if {$net ne "NULL"} {
+        problem patch "$where is on [$net getName], listed as open"
+      } else {
+        incr matched
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      problem patch "$where is open, listed on $net_name"
+      continue
+    }
+    if {[$net getName] ne $net_name} {
+      problem patch "$where is on [$net getName], listed on $net_name"
+      continue
+    }
+
+    # Check that the listed net is driven once and has a load
+    set sources [drivers $net]
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - [llength $sources]}]
+    if {[llength $sources] != 1} {
+      problem patch "$where: $net_name has [llength $sources] drivers ([join $sources {, }])"
+    } elseif {$loads < 1} {
+      problem patch "$where: $net_name has no load"
+    } else {
+      incr matched
+    }
+  }
+  say "[plural [llength $used_spares] {used spare}], [plural $matched {listed pin}] as listed, [plural $rerouted {rerouted net}] found"
+  if {[llength $used_spares]} {
+    say [format "%-28s %-16s %-6s %s" "used spare" cell pin net]
+    foreach inst_name $used_spares {
+      set inst [$block findInst $inst_name]
+      set cell [expr {$inst eq "NULL" ? "missing" : [[$inst getMaster] getName]}]
+      foreach change $patch_changes {
+        lassign $change verb listed_inst pin net_name
+        if {$listed_inst eq $inst_name} {
+          say [format "%-28s %-16s %-6s %s" $inst_name $cell $pin [expr {$verb eq "disconnect" ? "open" : $net_name}]]
+        }
+      }
+    }
+  }
+}
+
+section used "Spares in their tied state" {
+  set off 0
+  foreach inst $spares {
+    set faults [off_plan_pins $inst]
+    if {![llength $faults]} {
+      continue
+    }
+    incr off
+    set name [$inst getName]
+    if {$name in $used_spares} {
+      foreach fault $faults {
+        problem used "$name, used, has $fault, which the patch list does not name"
+      }
+    } else {
+      problem used "$name is off its tied state ([join [lrange $faults 0 2] {, }]), but the patch list does not name it"
+    }
+  }
+  say "[expr {[llength $spares] - $off}] spare cells tied as planned or changed only as listed"
+}
+
 section ties "Inputs on their cluster's ties" {
   set tied 0
   set tie_nets 0
@@ -364,6 +641,9 @@ section ties "Inputs on their cluster's ties" {
         continue
       }
       set pin [[$iterm getMTerm] getName]
+      if {[listed $name $pin]} {
+        continue
+      }
       if {![info exists pin_tie($pin)]} {
         problem ties "[pin_name $iterm] has no tie in the plan"
         continue
@@ -402,6 +682,9 @@ section ties "Inputs on their cluster's ties" {
       }
       foreach load $loads {
         set load_name [[$load getInst] getName]
+        if {[listed $load_name [[$load getMTerm] getName]]} {
+          continue
+        }
         if {![info exists cluster_of($load_name)] || $cluster_of($load_name) ne $cluster || [$load getIoType] ne "INPUT"} {
           problem ties "[$net getName] of $name reaches [pin_name $load] outside its cluster's inputs"
         }
@@ -434,7 +717,7 @@ section outputs "Outputs unloaded" {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT"} {
+      if {[$iterm getIoType] ne "OUTPUT" || [listed [$inst getName] [[$iterm getMTerm] getName]]} {
         continue
       }
       lassign [other_pins $iterm] loads ports
@@ -446,7 +729,7 @@ section outputs "Outputs unloaded" {
       }
     }
   }
-  say "$free spare outputs unloaded"
+  say "$free spare outputs unloaded, besides those that the patch list names"
 }
 
 section scan "Scan chains" {
@@ -494,7 +777,7 @@ section scan "Scan chains" {
         continue
       }
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" || [listed [$inst getName] $pin]} {
         continue
       }
       lassign [other_pins $iterm] others ports
@@ -691,22 +974,44 @@ section revision "Revision tie pairs" {
       problem revision "$low (x $lx0 to $lx1) and $high (x $hx0 to $hx1) do not abut"
     }
 
-    # Check that the low cell drives logic beyond the pair and the high cell nothing
-    set output [$low_inst findITerm L_LO]
+    # Take the tie that the list connects as the bit's driver, else the low one on its own net
+    set low_pin [$low_inst findITerm L_LO]
+    set high_pin [$high_inst findITerm L_HI]
+    if {[listed $high L_HI] && [dict get $patch_pins "$high L_HI"] ne ""} {
+      lassign [list $high_pin $low_pin [dict get $patch_pins "$high L_HI"]] driver open bit_net
+    } elseif {[listed $low L_LO] && [dict get $patch_pins "$low L_LO"] ne ""} {
+      lassign [list $low_pin $high_pin [dict get $patch_pins "$low L_LO"]] driver open bit_net
+    } else {
+      set bit_net [expr {[$low_pin getNet] eq "NULL" ? "" : [[$low_pin getNet] getName]}]
+      lassign [list $low_pin $high_pin] driver open
+    }
+    set net [$driver getNet]
     set logic 0
-    foreach load [lindex [other_pins $output] 0] {
-      set load_inst [$load getInst]
-      if {[$load getIoType] eq "INPUT" && ![string match $spare_prefix* [$load_inst getName]] \
-          && [[$load_inst getMaster] getName] ni $tie_masters} {
-        incr logic
+    if {$bit_net eq "" || $net eq "NULL"} {
+      problem revision "[pin_name $driver] drives no net[expr {$bit_net eq {} ? {} : ", listed on $bit_net"}]"
+    } elseif {[$net getName] ne $bit_net} {
+      problem revision "[pin_name $driver] drives [$net getName], listed on $bit_net"
+    } else {
+      set sources [drivers $net]
+      if {$sources ne [list [pin_name $driver]]} {
+        problem revision "$bit_net is driven by [join $sources {, }], expected [pin_name $driver] alone"
+      }
+
+      # Count the loads beyond the pair
+      foreach load [lindex [other_pins $driver] 0] {
+        set load_inst [$load getInst]
+        if {[$load getIoType] eq "INPUT" && ![string match $spare_prefix* [$load_inst getName]] \
+            && [[$load_inst getMaster] getName] ni $tie_masters} {
+          incr logic
+        }
+      }
+      if {!$logic} {
+        problem revision "$bit_net of [pin_name $driver] reaches no logic"
       }
     }
-    if {!$logic} {
-      problem revision "$low/L_LO reaches no logic"
-    }
-    lassign [other_pins [$high_inst findITerm L_HI]] loads ports
+    lassign [other_pins $open] loads ports
     if {[llength $loads] || $ports} {
-      problem revision "$high/L_HI is loaded by [expr {[llength $loads] + $ports}] pins"
+      problem revision "[pin_name $open] is loaded by [expr {[llength $loads] + $ports}] pins, planned open"
     }
     foreach inst [list $low_inst $high_inst] {
       if {![$inst isDoNotTouch]} {
@@ -716,7 +1021,8 @@ section revision "Revision tie pairs" {
         problem revision "[$inst getName] has [join $loose {, }] off the supply nets"
       }
     }
-    say [format "%s at (%.2f, %.2f), %d loads beyond the pair" [regsub {_low$} $low {}] $lx0 $ly0 $logic]
+    say [format "%s at (%.2f, %.2f), %s drives %s with %d load%s beyond the pair" [regsub {_low$} $low {}] $lx0 $ly0 \
+      [[$driver getMTerm] getName] [expr {$bit_net eq {} ? {no net} : $bit_net}] $logic [expr {$logic == 1 ? {} : {s}}]]
   }
 }
 
@@ -725,18 +1031,18 @@ section list "Spare list" {
   foreach inst $spares {
     lassign [box_um $inst] x0 y0
     lappend rows [list [$inst getName] [[$inst getMaster] getName] $cluster_of([$inst getName]) \
-      [format %.3f $x0] [format %.3f $y0] [$inst getOrient]]
+      [format %.3f $x0] [format %.3f $y0] [$inst getOrient] [expr {[$inst getName] in $used_spares ? "yes" : "no"}]]
   }
 
   # Sort by cluster then instance
   set handle [open $out/spares.csv w]
-  puts $handle "# Spare cells of $::env(SPARE_ODB), written by scripts/check_spares.tcl (x_um and y_um give the lower-left corner)"
-  puts $handle "instance,cell,cluster,x_um,y_um,orientation"
+  puts $handle "# Spare cells of $::env(SPARE_ODB), written by scripts/check_spares.tcl (x_um and y_um give the lower-left corner, used names the spares that $patch_file connects)"
+  puts $handle "instance,cell,cluster,x_um,y_um,orientation,used"
   foreach row [lsort -dictionary -index 2 [lsort -dictionary -index 0 $rows]] {
     puts $handle [join $row ,]
   }
   close $handle
-  say "Wrote [llength $rows] spare cells to $out/spares.csv"
+  say "Wrote [llength $rows] spare cells, [llength [lsearch -all -index 6 $rows yes]] of them used, to $out/spares.csv"
 }
 
 say ""
