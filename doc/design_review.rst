@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below came with a concrete
 failing case. The plan was changed for each, and each is covered by the test or run named
-in the last column. A second review of the plan added findings S1 and S2.
+in the last column. A second review of the plan added findings S1 and S2, and a review of
+the release 1.3 plan added E1 to E4.
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +121,62 @@ in the last column. A second review of the plan added findings S1 and S2.
      - Stored energies are valid for FOLLOWUP_AGE frames (default 8, 0.2 samples at 1 ppm).
        An older follow-up accumulates a new frame first.
      - Bench run with a follow-up after the age limit.
+   * - E1
+     - A result report queued (the report queue's CRC write) in the cycle in which
+       SOFT_RESET executes raises search_done in the first cycle of search_reset. With the
+       event winning over the soft reset's clear, as it does over a write, the RTL would not
+       be equivalent to the AND at the register's D input that the layout makes, and
+       equivalence would fail hours into the closing run. A result report in flight would also arrive with a
+       state of IRQ_STATUS bit 0 that no document gives.
+     - high
+     - The clear wins in every cycle of search_reset and is written last in the RTL. A result
+       report in flight still arrives ahead of SOFT_RESET_DONE with bit 0 clear, and the host
+       takes every result report before SOFT_RESET_DONE as the aborted search's. Writes of 1
+       keep the rule that an event wins. The interface document lists the case among the
+       requests that meet.
+     - The bench's SOFT_RESET items against the model: SOFT_RESET in the cycle of the CRC
+       write, with and without a packet starting in the next cycle, and on each nibble of an
+       outgoing result report.
+   * - E2
+     - The patch stage reroutes on the routed database with the flow's routing layers
+       (Metal2 to Metal5), and the router moves neighbouring wires and clock trunks, which
+       FIXED and dont_touch do not prevent. Upper masks change, moved clock wires can use up
+       the +0.058 ns hold margin, and no cell may be added to repair it. No sign-off check
+       looks at the layers.
+     - high
+     - The touched nets are routed in a scratch session from the base DEF with every other
+       net held as special wiring, on Metal1 to Metal3 only, checked for antennas there and
+       spliced into the patched database. The frozen check holds Via3 to TopMetal2 unchanged.
+     - Sign-off's frozen check with layers Via3 to TopMetal2, and the mask list of the
+       patched GDS against the base.
+   * - E3
+     - The base is rebuilt in the same run and compared with nothing. The Makefile's default
+       of 4 threads differs from the 8 that route-12 used, and any tool change moves cells,
+       so the frozen placement and base-layer checks would pass against a base that differs
+       from the layers already made, and net names that the patch uses could disappear.
+     - high
+     - The base is rebuilt from release 1.2's commit on 8 threads, and the stage stops unless
+       its final DEF and netlist match the checksums of route-12 in release 1.2's hand-off
+       manifest.
+     - The base stage's checksum comparison with route-12's hand-off, which must fail once
+       on a changed input.
+   * - E4
+     - The four-state simulation of the final netlist needs IRQ_STATUS bit 0 set, which only
+       a finished search does (109,000 cycles to the SCH capture, 532,000 for a GSM timeout
+       of one frame). The revision read simulates about 2,400 cycles on 76,289 cells under a
+       one-hour limit, and a simulation that waits for a search would time out and fail
+       ``make signoff`` hours into the run.
+     - medium
+     - The simulation sets bit 0 by forcing the report queue's report-queued net for one
+       cycle, then sends SOFT_RESET and reads IRQ_STATUS and irq. The search path is left
+       to the bench and the next-state function to equivalence.
+     - The four-state final-netlist simulation that forces the report-queued net.
 
 Changes after RTL freeze
 ------------------------
 
-The RTL changed once after freeze, for release 1.2. The change and its cover are listed
-here in the form of the findings above.
+The RTL changed after freeze for release 1.2 (C1) and for release 1.3 (C2). Each change,
+its reason and its cover are listed here in the form of the findings above.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +196,18 @@ here in the form of the findings above.
      - Bench reads of REVISION after reset and after a search against the model; the
        final netlist's trace of each bit from its tie cell to the read logic; the spare
        check on the final layout; reset X check and scan shift on the final netlist.
+   * - C2
+     - A host aborts a GSM or UMTS search with SOFT_RESET after its result report is queued
+       and before reading it. SOFT_RESET discards the queued report, but IRQ_STATUS bit 0
+       keeps its state, and irq stays asserted for a report that never comes. The bench's
+       SOFT_RESET items expect bit 0 clear after SOFT_RESET_DONE, which release 1.2's RTL
+       does not give.
+     - medium
+     - SOFT_RESET clears IRQ_STATUS bit 0 in every cycle of search_reset, ahead of a
+       search-done event in the same cycle (E1), and REVISION reads 0x0001. In the layout, a
+       spare 2:1 multiplexer of the nearest cluster ANDs the D net of irq_status bit 0 with
+       the inverse of search_reset, and revision bit 0 moves from its tie-low to the tie-high
+       beside it. No cell is added, removed, resized or moved.
+     - The bench's SOFT_RESET items and REVISION reads against the model; equivalence of the
+       final netlist with the resynthesized RTL; the four-state final-netlist simulations of
+       the REVISION read and the SOFT_RESET clear; sign-off's frozen check against the base.

@@ -280,7 +280,8 @@ of an address outside the table returns 0.
      - W1C
      - 0x0000
      - bit 0 search done (a cell or NO_CELL report was queued), bit 1 packet error,
-       bit 2 report dropped. Writing 1 to a bit clears it.
+       bit 2 report dropped. Writing 1 to a bit clears it. SOFT_RESET clears bit 0
+       (section `Resets`_).
    * - 0x03
      - IRQ_ENABLE
      - RW
@@ -356,9 +357,9 @@ of an address outside the table returns 0.
    * - 0x11
      - REVISION
      - RO
-     - 0x0000
-     - bits 3 to 0: metal revision, 0 in the first base layers and changed only by a
-       metal-only revision (section Metal revision). Writes are ignored.
+     - 0x0001
+     - bits 3 to 0: metal revision, 1 in release 1.3, changed only by a metal-only
+       revision (section `Metal revision`_). Writes are ignored.
 
 Registers that hold a count or a threshold keep bits 7 to 0 only (FOLLOWUP_AGE,
 GSM_TIMEOUT and the four thresholds), and FCCH_RUN keeps all 16. ho_clk and the ADC's
@@ -373,8 +374,27 @@ Metal revision
 Each bit of the REVISION field is wired from its own tie cell, next to a tie cell of the
 other value, so a revision that changes only metal can set a bit by moving its wire to the
 other tie. Read REVISION together with ID to tell one metal revision of the chip from another.
-The field reads 0 in release 1.2 at every time, after reset, during and after a search.
-Addresses above 0x11 read 0x0000.
+The field holds its value at all times, after reset, during and after a search and after a
+WRITE. Addresses above 0x11 read 0x0000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - REVISION
+     - Release
+     - Change
+   * - 0x0000
+     - 1.2
+     - First release with the REVISION register and spare cells. SOFT_RESET leaves
+       IRQ_STATUS bit 0 as it is.
+   * - 0x0001
+     - 1.3
+     - Made in the metal and via layers of release 1.2. SOFT_RESET clears IRQ_STATUS
+       bit 0 (section `Resets`_).
+
+Release 1.1 has no REVISION register and returns 0x0000 at 0x11, as at any unused address.
+If REVISION reads 0x0000, write 1 to IRQ_STATUS bit 0 after SOFT_RESET_DONE to clear it.
 
 Searches
 --------
@@ -445,6 +465,12 @@ Requests that meet
    * - SOFT_RESET while a report is being sent
      - The report in flight is completed whole. Queued reports behind it are discarded,
        then SOFT_RESET_DONE is sent.
+   * - SOFT_RESET in the cycle in which a search's result report is queued, or while a
+       result report is being sent
+     - The soft reset's clear of IRQ_STATUS bit 0 wins over the search-done event of that
+       cycle, and bit 0 is 0 when SOFT_RESET_DONE is sent. A result report in flight, or one queued in that cycle
+       and sent at once, still arrives whole ahead of SOFT_RESET_DONE, with bit 0 clear.
+       Take every result report that arrives before SOFT_RESET_DONE as the aborted search's.
    * - A packet with more than one fault
      - One PACKET_ERROR report, with the first reason that applies in this order: no whole
        byte (2), unknown command code (3), odd nibble count or wrong length (2), bad CRC (1).
@@ -474,10 +500,15 @@ onwards. There is no pin that resets one clock domain alone: if hi_clk is stoppe
 host side simply stays in reset until two edges have passed.
 
 SOFT_RESET resets the search engine (GSM and UMTS chains, CPICH bank, search sequencer)
-and the report queue for 16 clk_main cycles, with every clock gate open. The host link,
-its FIFO, the registers and the frame timer keep their state, and the front end keeps
-running, so gsm_strobe and umts_strobe keep following the cell found last.
-SOFT_RESET_DONE is sent when it has finished.
+and the report queue for 16 clk_main cycles, with every clock gate open. In each of those
+cycles it also clears IRQ_STATUS bit 0 (search done), and the clear wins over a search-done
+event in the same cycle (section `Requests that meet`_). A write of 1 to IRQ_STATUS still
+loses to an event. irq follows IRQ_STATUS and IRQ_ENABLE as at any other time, and falls
+within two ho_clk periods of the clear when no other enabled bit is set. IRQ_STATUS bits 1
+and 2, IRQ_ENABLE, the counters and every other register keep their state, as do the host
+link, its FIFO and the frame timer. The front end keeps running, so gsm_strobe and
+umts_strobe keep following the cell found last. SOFT_RESET_DONE is sent when the soft reset
+has finished.
 
 Scan
 ----

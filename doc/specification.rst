@@ -121,6 +121,16 @@ finishes the packet in flight. The front end and the frame timer keep running, s
 the sample counters keep their phase and the strobes keep following the cell found last.
 Sixteen cycles cover every pipeline that it clears, with every clock gate held open.
 
+From release 1.3 (metal revision 1), ``config_regs`` also takes ``search_reset`` and clears
+IRQ_STATUS bit 0 in every cycle in which it is high. The clear is written after the event
+and write terms of the register, so it wins over a search-done event in the same cycle.
+Such an event arises when the report queue writes a result report's CRC byte in the cycle
+in which SOFT_RESET executes, because ``search_done`` then rises in the first cycle of
+``search_reset``. IRQ_STATUS bits 1 and 2, IRQ_ENABLE, the counters and every other
+register keep their state. In the layout, a spare 2:1 multiplexer of the nearest cluster
+drives the D input of irq_status bit 0, with the former D net on one input, a tie-low on
+the other and a tap of the search_reset buffer tree on its select.
+
 ADC interface
 -------------
 

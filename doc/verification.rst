@@ -129,7 +129,7 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        one that the first report and the source timing give. STATUS, IRQ_STATUS, irq and
        umts_strobe are checked throughout. REVISION is read after reset, during the first
        UMTS search, after the last search and after a WRITE of 0xFFFF, and must always give
-       the model's metal revision, 0x0000.
+       the model's metal revision, 0x0001.
      - R1, R2, R3, R6
    * - gsm_soft_reset
      - A GSM search stopped by a soft reset in the SCH capture, a soft reset with every
@@ -180,8 +180,8 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        tried on other seeds, where a one-sample difference would make the check fail.
      - R12
    * - host_link
-     - Reset values of every register (CAPABILITY 0x0824 included) and of unused addresses
-       (0x11, 0x7F, 0xFF), write and read-back of every
+     - Reset values of every register (CAPABILITY 0x0824 and REVISION 0x0001 included) and
+       of unused addresses (0x12, 0x7F, 0xFF), write and read-back of every
        implemented bit, ADC power down through CONTROL, back-to-back packets, each packet
        error reason and its count, IRQ_STATUS and irq, report queue overflow and
        REPORT_DROPS, BUSY for every search command during a search, a soft reset in a
@@ -201,13 +201,26 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        0, where rst_n bypasses the synchronizers and must clear irq at once. The pin checks
        of ho_clk and conv_clk are off in test mode, because clk_main drives both there.
      - R7
+   * - SOFT_RESET items
+     - A search is run to its result report, and SOFT_RESET is timed to execute in the cycle
+       in which the report queue writes the report's CRC byte, once with a packet starting
+       in the next cycle and once without. SOFT_RESET is also landed on each nibble of an
+       outgoing result report. In every case each report before SOFT_RESET_DONE must be
+       whole, irq must be 0 by SOFT_RESET_DONE when only bit 0 is enabled, IRQ_STATUS bit 0
+       must read 0 after SOFT_RESET_DONE, and IRQ_STATUS bits 1 and 2, IRQ_ENABLE and the
+       counters must keep their values. The reports and register values are checked against
+       the model. Release 1.2's RTL leaves bit 0 set, which these items must report as a
+       failure.
+     - E1, C2
    * - (every run)
      - The ADC model's valid window around the capture edge and its conv_clk assertions.
      - R9
 
 The review findings R5, R8, R10, R11 and R13 are covered by the scan simulation, the
 floorplan script, the synthesis reports and sign-off's timing and electrical checks, not by
-this bench.
+this bench. E2 and E3 are covered by the frozen check and the base stage's checksum
+comparison, and E4 by the final-netlist simulation of the SOFT_RESET clear (section
+`Metal revision on the netlists`_).
 
 Running the bench
 -----------------
@@ -390,9 +403,18 @@ The bench reads REVISION on the RTL in the workload, resets and lowest-level GSM
 gate simulation of the final netlist does not build (Integration notes, section Open items),
 so ``scripts/revision_read.py`` reads REVISION on a netlist in a four-state Icarus simulation
 with the kit's cell models. It resets the chip, sends READ packets for ID and REVISION on the
-host input pins and decodes the REGISTER reports on the host output pins. The landing checks
-run it on the scan-stage netlist, as it is and with bit 0 moved to its high tie, which must
-read 0x0001 and fail. The own sign-off scripts run it on the final netlist.
+host input pins and decodes the REGISTER reports on the host output pins. REVISION must read
+0x0001, the model's metal revision. The landing checks run it on the scan-stage netlist, as
+it is and with bit 0 moved to its other tie, where the read must fail. The own sign-off
+scripts run it on the final netlist.
+
+For the same reason a second four-state simulation of the final netlist checks the
+SOFT_RESET clear. A search does not fit its time (a GSM timeout of one frame alone is
+532,000 cycles), so it sets IRQ_STATUS bit 0 by forcing the report queue's report-queued
+net for one cycle. It expects IRQ_STATUS to read 0x0001 and irq to be 1, sends SOFT_RESET,
+waits for SOFT_RESET_DONE, and then expects IRQ_STATUS to read 0x0000 and irq to be 0.
+The search path is left to the bench, and the next-state function of the register to
+equivalence.
 
 What was run
 ~~~~~~~~~~~~
@@ -417,4 +439,7 @@ Each new check was also run once against a faulty design (tests/cases/bench) and
 there. The raised CPICH threshold of the aged follow-up was run once without its write,
 and the follow-up then reported the cell. Coverage, gate simulation and the other
 checks were not run for this change.
+
+The runs above predate release 1.3. The SOFT_RESET items, the REVISION value 0x0001 and the
+final-netlist simulation of the SOFT_RESET clear are not part of them.
 
