@@ -39,3 +39,22 @@ spare-figure: spare-list
 	@test -f $(BUILD_DIR)/6_final.def || { echo "spare-figure: $(BUILD_DIR)/6_final.def is missing"; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/figures/spare_grid.py -rd source=$(BUILD_DIR)/6_final.def \
 	  -rd lefs="$(FIGURE_LEFS)" -rd spares=$(SPARE_LIST) -rd image=$(FIGURE_DIR)/spares.png -rd width=1000
+
+# Draw the patch region of metal revision 1: the touched nets' wiring that the patch removed, kept and
+# added, from the base and patched final databases. scripts/figures/dump_layout.py compares the two,
+# and scripts/figures/draw_figures.py draws doc/figures/patch_region.png. The target runs no flow
+# stage, so run it after make patch final.
+PATCH_FIGURE_BASE ?= $(BASE_BUILD)/6_final.odb
+PATCH_FIGURE_PLAN ?= $(PATCH_DIR)/plan.json
+
+.PHONY: patch-figure
+
+patch-figure:
+	@for input in $(BUILD_DIR)/6_final.odb $(PATCH_FIGURE_BASE) $(PATCH_FIGURE_PLAN); do \
+	  test -f $$input || { echo "patch-figure: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(FIGURE_BUILD) $(FIGURE_DIR)
+	$(DUMP_LAYOUT) --base $(PATCH_FIGURE_BASE) --plan $(PATCH_FIGURE_PLAN) $(BUILD_DIR)/6_final.odb \
+	  $(FIGURE_BUILD)/patch_region.json
+	$(DRAW_FIGURE) -rd figure=patch -rd layout=$(FIGURE_BUILD)/patch_region.json \
+	  -rd image=$(FIGURE_DIR)/patch_region.png

@@ -3,7 +3,8 @@
 # Run in KLayout with its Qt painter, which needs a platform plugin but no display:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/figures/draw_figures.py \
 #     -rd figure=floorplan -rd layout=3_pdn.json -rd image=doc/figures/floorplan.png
-# figure is floorplan, density or congestion, and congestion also takes -rd table=<heat map csv>.
+# figure is floorplan, density, congestion or patch. congestion also takes -rd table=<heat map csv>, and
+# patch needs a dump written with --base and --plan.
 import csv
 import json
 import math
@@ -40,6 +41,11 @@ COLOURS = {
     "macro mask": "#d9d9d9",
     "outline": "#000000",
     "muted": "#555555",
+    "removed": "#d62728",
+    "kept": "#2ca02c",
+    "new": "#1f5fb4",
+    "cell": "#c8c8c8",
+    "used cell": "#fdd49e",
 }
 
 # Sequential palettes, given by their anchor colours
@@ -659,6 +665,267 @@ def draw_congestion(outline, table, image):
     canvas.save(image, sources, footer(canvas, y + 44, sources))
 
 
+# Patch region of a metal revision
+
+PATCH_KINDS = [("removed", "removed, base only"), ("kept", "kept, in both"), ("new", "new, patched only")]
+
+# Shade towards white (above 0) or black (below 0), and line style, of each routing layer
+LAYER_STYLES = {
+    "Metal1": (0.45, pya.Qt.DotLine),
+    "Metal2": (0.0, pya.Qt.SolidLine),
+    "Metal3": (-0.35, pya.Qt.DashLine),
+    "Metal4": (-0.6, pya.Qt.DashDotLine),
+}
+
+
+def shaded(name, amount):
+    base = colour(name)
+    target = 255 if amount > 0 else 0
+    step = abs(amount)
+    return pya.QColor(round(base.red + step * (target - base.red)), round(base.green + step * (target - base.green)),
+                      round(base.blue + step * (target - base.blue)))
+
+
+def wire_pen(kind, layer, width):
+    amount, style = LAYER_STYLES.get(layer, (-0.6, pya.Qt.DashDotDotLine))
+    pen = pya.QPen(shaded(kind, amount))
+    pen.setWidthF(width)
+    pen.setStyle(style)
+    pen.setCapStyle(pya.Qt.FlatCap)
+    return pen
+
+
+def wire_sample(kind, layer):
+    def draw(canvas, rect):
+        canvas.painter.setPen(wire_pen(kind, layer, 4.0))
+        middle = rect.center().y
+        canvas.painter.drawLine(pya.QPointF(rect.left, middle), pya.QPointF(rect.right, middle))
+    return draw
+
+
+def via_sample(kind):
+    def draw(canvas, rect):
+        centre = rect.center()
+        canvas.painter.fillRect(pya.QRectF(centre.x - 4, centre.y - 4, 8, 8), shaded(kind, -0.35))
+    return draw
+
+
+def draw_wiring(view, nets, minimum):
+    """Segments as centre lines at their width or at least minimum pixels, vias as squares, removed first."""
+    painter = view.painter
+    via_size = max(0.38 * view.scale, 6.0)
+    layers = sorted(LAYER_STYLES) + ["other"]
+    for kind, _ in PATCH_KINDS:
+        shapes = [shape for net in nets for shape in net["shapes"] if shape["kind"] == kind]
+        shapes.sort(key=lambda shape: layers.index(shape["layer"]) if shape["layer"] in layers else len(layers))
+        for shape in shapes:
+            if shape["via"]:
+                continue
+            x0, y0, x1, y1 = shape["box"]
+            if x1 - x0 >= y1 - y0:
+                start, end = (x0, (y0 + y1) / 2.0), (x1, (y0 + y1) / 2.0)
+            else:
+                start, end = ((x0 + x1) / 2.0, y0), ((x0 + x1) / 2.0, y1)
+            painter.setPen(wire_pen(kind, shape["layer"], max(min(x1 - x0, y1 - y0) * view.scale, minimum)))
+            painter.drawLine(pya.QPointF(*view.point(*start)), pya.QPointF(*view.point(*end)))
+        for shape in shapes:
+            if shape["via"]:
+                x, y = view.point(shape["box"][0], shape["box"][1])
+                painter.fillRect(pya.QRectF(x - via_size / 2.0, y - via_size / 2.0, via_size, via_size),
+                                 shaded(kind, -0.35))
+
+
+def free_spot(taken, candidates, width, height, bounds=None):
+    """The first candidate text box, given by its left baseline point, that overlaps no taken box and lies
+    within bounds."""
+    for x, y in candidates:
+        box = [x - 3, y - height, x + width + 3, y + 0.35 * height]
+        if bounds and not (bounds[0] <= box[0] and box[2] <= bounds[2] and bounds[1] <= box[1] and box[3] <= bounds[3]):
+            continue
+        if not any(overlaps(box, other) for other in taken):
+            taken.append(box)
+            return x, y
+    x, y = candidates[0]
+    taken.append([x - 3, y - height, x + width + 3, y + 0.35 * height])
+    return x, y
+
+
+def label_used_cells(view, used, taken):
+    """Name, master and pin change of each used cell, beside it on the side towards the window centre."""
+    canvas = view.canvas
+    size = 19
+    centre_x = (view.left + view.right) / 2.0
+    for cell in used:
+        rect = view.rect(cell["box"])
+        changes = ([f"{', '.join(cell['moved'])} moved"] if cell["moved"] else []) + \
+                  ([f"{', '.join(cell['connected'])} connected"] if cell["connected"] else []) + \
+                  ([f"{', '.join(cell['opened'])} left open"] if cell["opened"] else []) + \
+                  [f"drives {short_name(net)}" for net in cell["drives"]]
+        lines = [short_name(cell["name"]), f"{cell['master'].replace('sg13g2_', '')}, {'; '.join(changes)}"]
+        width = max(canvas.text_width(line, size, bold=index == 0) for index, line in enumerate(lines))
+        height = size * 1.3 * len(lines)
+        right = rect.center().x < centre_x
+        x = rect.right + 40 if right else rect.left - 40 - width
+        candidates = [(x, rect.center().y + step * size * 1.3) for step in (0, -2, 2, -4, 4, -6, 6, 8, -8)]
+        x, y = free_spot(taken, [(x, y - height + size * 1.3 + size * 0.35) for x, y in candidates], width, height)
+        anchor = (rect.right if right else rect.left, rect.center().y)
+        canvas.line(anchor, (x - 4 if right else x + width + 4, y - height / 2.0 + size * 0.6), "outline", 1.5)
+
+        # Back the block once, since a backing per line would cover the underscores above it
+        canvas.painter.fillRect(pya.QRectF(x - 4, y - height - size * 0.1, width + 8, height + size * 0.3),
+                                pya.QColor(255, 255, 255, 225))
+        for index, line in enumerate(lines):
+            canvas.text(x, y - height + size * 1.3 * (index + 1) - size * 0.3, line, size, bold=index == 0)
+
+
+def label_nets(view, nets, taken, size):
+    """Each net's name beside the middle of its longest segment in the view."""
+    canvas = view.canvas
+    for net in nets:
+        segments = [shape for shape in net["shapes"] if not shape["via"] and overlaps(shape["box"], view.window)]
+        if not segments:
+            continue
+        box = max(segments, key=lambda shape: max(shape["box"][2] - shape["box"][0],
+                                                  shape["box"][3] - shape["box"][1]))["box"]
+        name = short_name(net["name"])
+        width = canvas.text_width(name, size)
+        x0, y0 = view.point(box[0], box[1])
+        x1, y1 = view.point(box[2], box[3])
+        if x1 - x0 >= y0 - y1:
+            candidates = [(x0 + fraction * (x1 - x0) - width / 2.0, y1 + offset)
+                          for fraction in (0.5, 0.3, 0.7, 0.15, 0.85, 0.05, 0.95) for offset in (-6, size + 6)]
+        else:
+            candidates = [(x + 6 if side else x - width - 6, y1 + fraction * (y0 - y1))
+                          for fraction in (0.5, 0.3, 0.7, 0.15, 0.85, 0.05, 0.95) for side in (True, False)
+                          for x in (x0,)]
+        x, y = free_spot(taken, candidates, width, size, [view.left, view.top, view.right, view.bottom])
+        canvas.text(x, y, name, size, backing=True, name="muted")
+
+
+def scale_bar(view, x, y):
+    """A bar of a round length near a fifth of the view's width, from pixel x y."""
+    span = (view.window[2] - view.window[0]) / 5.0
+    length = max(step for step in (0.5, 1, 2, 5, 10, 20, 50, 100, 200, 500) if step <= span or step == 0.5)
+    pixels = length * view.scale
+    canvas = view.canvas
+    canvas.painter.fillRect(pya.QRectF(x - 8, y - 30, pixels + 16, 44), pya.QColor(255, 255, 255, 225))
+    canvas.painter.fillRect(pya.QRectF(x, y, pixels, 5), colour("outline"))
+    for end in (x, x + pixels):
+        canvas.line((end, y - 6), (end, y + 5), "outline", 2.0)
+    canvas.text(x + pixels / 2.0, y - 10, f"{length:g} um", 20, bold=True, align="centre")
+
+
+def within(net, window):
+    return all(window[0] <= shape["box"][0] and shape["box"][2] <= window[2] and
+               window[1] <= shape["box"][1] and shape["box"][3] <= window[3] for shape in net["shapes"])
+
+
+def draw_region(view, patch, used_names, minimum):
+    view.clip()
+    view.fill(view.window, pya.QColor("#ffffff"))
+    for cell in patch["cells"]:
+        if cell["name"] in used_names:
+            continue
+        view.frame(cell["box"], "cell", 1.0)
+    for cell in patch["used"]:
+        view.fill(cell["box"], colour("used cell"))
+    draw_wiring(view, patch["nets"], minimum)
+    for cell in patch["used"]:
+        view.frame(cell["box"], "outline", 2.0)
+    view.unclip()
+    view.frame(view.window, "outline", 2.0)
+
+
+def draw_patch(outline, image):
+    patch = outline.get("patch")
+    if not patch:
+        fail(f"{outline['database']} was dumped without --base and --plan")
+    nets = patch["nets"]
+    used = patch["used"]
+    used_names = {cell["name"] for cell in used}
+    canvas = Canvas(WIDTH, 2000)
+    canvas.text(24, 50, f"{outline['design']}: patch region, wiring of the touched nets before and after the patch",
+                34, bold=True)
+    view = View(canvas, patch["window"], 20, 80, 1240)
+    draw_region(view, patch, used_names, 3.0)
+
+    # Enlarge the cluster of the spare that the patch uses, and mark where it lies
+    spares = [cell for cell in used if cell["name"].startswith("spare_")]
+    inset_view = None
+    if spares:
+        prefix = spares[0]["name"].rsplit("_", 1)[0] + "_"
+        cluster = [cell["box"] for cell in patch["cells"] if cell["name"].startswith(prefix)]
+        window = grown([min(box[0] for box in cluster), min(box[1] for box in cluster),
+                        max(box[2] for box in cluster), max(box[3] for box in cluster)], 4.0)
+        inset_view = View(canvas, window, view.right + 40, view.top + 30, WIDTH - 24 - view.right - 40)
+        draw_region(inset_view, patch, used_names, 2.5)
+        inset_taken = []
+        for cell in patch["cells"]:
+            inside = window[0] <= cell["box"][0] and cell["box"][2] <= window[2] and \
+                window[1] <= cell["box"][1] and cell["box"][3] <= window[3]
+            if not cell["name"].startswith(prefix) or not inside:
+                continue
+            name = cell["name"][len(prefix):]
+            rect = inset_view.rect(cell["box"])
+            width = canvas.text_width(name, 15)
+            vertical = width > rect.width * 0.9
+            centre = rect.center()
+            if vertical:
+                canvas.text(centre.x + 5, centre.y, name, 15, align="centre", rotate=-90.0, name="muted")
+                inset_taken.append([centre.x - 10, centre.y - width / 2.0, centre.x + 10, centre.y + width / 2.0])
+            else:
+                canvas.text(centre.x, rect.bottom - 6, name, 15, align="centre", name="muted")
+                inset_taken.append([centre.x - width / 2.0, rect.bottom - 22, centre.x + width / 2.0, rect.bottom - 2])
+        label_nets(inset_view, [net for net in nets if within(net, window)], inset_taken, 16)
+        scale_bar(inset_view, inset_view.left + 20, inset_view.bottom - 14)
+        canvas.text(inset_view.left, inset_view.top - 12, f"A: {prefix.rstrip('_')} spare cluster, enlarged",
+                    22, bold=True)
+        view.frame(window, "outline", 2.0, dashed=True)
+        rect = view.rect(window)
+        canvas.text(rect.right + 6, rect.top - 4, "A", 24, bold=True, backing=True)
+
+    # Label the used cells and the nets that leave the cluster
+    taken = [[view.rect(cell["box"]).left, view.rect(cell["box"]).top, view.rect(cell["box"]).right,
+              view.rect(cell["box"]).bottom] for cell in used]
+    label_nets(view, [net for net in nets if not inset_view or not within(net, inset_view.window)], taken, 17)
+    label_used_cells(view, used, taken)
+    scale_bar(view, view.left + 24, view.bottom - 20)
+
+    # List the kinds by layer beside the main view
+    layers = sorted({shape["layer"] for net in nets for shape in net["shapes"] if not shape["via"]})
+    entries = []
+    for kind, label in PATCH_KINDS:
+        for layer in layers:
+            if any(shape["kind"] == kind and shape["layer"] == layer for net in nets for shape in net["shapes"]):
+                entries.append((wire_sample(kind, layer), f"{label}, {layer}"))
+        entries.append((via_sample(kind), f"{label}, via"))
+    entries += [(fill_sample(pya.QColor("#ffffff"), "cell"), "standard cell"),
+                (fill_sample(colour("used cell"), "outline"), "cell that the patch uses")]
+    legend_top = (inset_view.bottom if inset_view else view.top) + 40
+    legend_bottom = legend(canvas, entries, view.right + 40, legend_top, 1, 400, 20)
+
+    # Count the shapes of each kind, and the nets of each plan mode
+    counts = {kind: [0, 0] for kind, _ in PATCH_KINDS}
+    for net in nets:
+        for shape in net["shapes"]:
+            counts[shape["kind"]][1 if shape["via"] else 0] += 1
+    new_layers = sorted({shape["layer"] for net in nets for shape in net["shapes"]
+                         if shape["kind"] == "new" and not shape["via"]})
+    rerouted = sum(net["mode"] == "reroute" for net in nets)
+    summary = (f"The {len(nets)} nets of the patch plan, compared shape by shape between the base and the patched "
+               f"database. {rerouted} nets were routed again whole and {len(nets) - rerouted} kept their wiring and "
+               f"gained a branch. The patch removed {counts['removed'][0]} segments and {counts['removed'][1]} vias, "
+               f"kept {counts['kept'][0]} segments and {counts['kept'][1]} vias, and added {counts['new'][0]} "
+               f"segments and {counts['new'][1]} vias on {', '.join(new_layers)}. Segments are drawn as centre lines "
+               f"at least 3 px wide. Wire patch rectangles cannot be read through the wire path iterator, so they "
+               f"are not drawn. The window is the touched wiring and the used cells with a margin.")
+    y = paragraph(canvas, 24, max(view.bottom, legend_bottom) + 46, summary, 24, WIDTH - 48)
+    sources = [outline["database"], patch["base"], patch["plan"]]
+    print(f"draw_figures: patch removed {counts['removed']}, kept {counts['kept']}, new {counts['new']} "
+          f"segments and vias over {len(nets)} nets")
+    canvas.save(image, sources, footer(canvas, y + 44, sources))
+
+
 figure = setting("figure")
 outline = load(setting("layout"))
 target = setting("image")
@@ -670,6 +937,8 @@ try:
         draw_density(outline, target)
     elif figure == "congestion":
         draw_congestion(outline, setting("table"), target)
+    elif figure == "patch":
+        draw_patch(outline, target)
     else:
         fail(f"unknown figure {figure}")
 finally:

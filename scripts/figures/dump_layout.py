@@ -11,17 +11,28 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("output")
 parser.add_argument("--bin", type=float, default=0.0, help="density bin in um, 0 for no density grid")
+parser.add_argument("--base", help="unpatched database, to compare the touched nets' wiring with")
+parser.add_argument("--plan", help="patch plan that names the touched nets")
+parser.add_argument("--margin", type=float, default=15.0, help="margin in um round the patch region")
 args = parser.parse_args(sys.argv[1:])
+if bool(args.base) != bool(args.plan):
+    sys.exit("dump_layout: --base and --plan go together")
+for path in [args.database] + ([args.base, args.plan] if args.base else []):
+    if not os.path.isfile(path):
+        sys.exit(f"dump_layout: {path} is missing")
 
-if not os.path.isfile(args.database):
-    sys.exit(f"dump_layout: {args.database} is missing")
-print(f"dump_layout: reading {args.database}", flush=True)
-database = odb.dbDatabase.create()
-odb.read_db(database, args.database)
-chip = database.getChip()
-if chip is None or chip.getBlock() is None:
-    sys.exit(f"dump_layout: {args.database} holds no block")
-block = chip.getBlock()
+
+def read_block(path):
+    print(f"dump_layout: reading {path}", flush=True)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        sys.exit(f"dump_layout: {path} holds no block")
+    return database, chip.getBlock()
+
+
+database, block = read_block(args.database)
 units = block.getDbUnitsPerMicron()
 
 
@@ -146,6 +157,104 @@ if args.bin > 0.0:
                           "row_area": row_area.round(3).tolist()}
     print(f"dump_layout: {rows} x {columns} bins of {args.bin:g} um, cell area {cell_area.sum():.0f} um2, "
           f"free row area {row_area.sum():.0f} um2", flush=True)
+
+
+def wiring(net):
+    """The net's wire segments and vias, keyed by layer and position in database units."""
+    shapes = {}
+    wire = net.getWire() if net is not None else None
+    if wire is None:
+        return shapes
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                x, y = box.getViaXY()
+                cuts = [part.getTechLayer().getName() for part in via.getBoxes()
+                        if part.getTechLayer().getType() == "CUT"]
+                layer = cuts[0] if cuts else via.getName()
+                shapes[("via", via.getName(), x, y)] = {"via": True, "layer": layer,
+                                                        "box": [x / units, y / units, x / units, y / units]}
+            else:
+                layer = box.getTechLayer().getName()
+                shapes[(layer,) + edges(box)] = {"via": False, "layer": layer, "box": microns(box)}
+    return shapes
+
+
+def pins(net):
+    if net is None:
+        return set()
+    return {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+
+
+def instance_entry(inst):
+    return {"name": inst.getName(), "master": inst.getMaster().getName(), "box": microns(inst.getBBox())}
+
+
+# Compare each touched net's wiring and pins in both databases. Wire patch rectangles (RECT in the
+# DEF) are not reachable through dbWirePathItr, so they are left out of the picture.
+if args.base:
+    with open(args.plan) as handle:
+        plan = json.load(handle)
+    if not plan:
+        sys.exit(f"dump_layout: {args.plan} names no net")
+    base_database, base_block = read_block(args.base)
+    nets = []
+    moves = {}
+    drivers = {}
+    for name, entry in plan.items():
+        old_net, new_net = base_block.findNet(name), block.findNet(name)
+        if new_net is None:
+            sys.exit(f"dump_layout: net {name} is not in {args.database}")
+        old, new = wiring(old_net), wiring(new_net)
+        shapes = ([dict(old[key], kind="removed") for key in old.keys() - new.keys()] +
+                  [dict(old[key], kind="kept") for key in old.keys() & new.keys()] +
+                  [dict(new[key], kind="new") for key in new.keys() - old.keys()])
+        nets.append({"name": name, "mode": entry.get("mode", "reroute"), "shapes": shapes})
+        old_pins, new_pins = pins(old_net), pins(new_net)
+        for inst, pin in old_pins ^ new_pins:
+            moves.setdefault(inst, {}).setdefault(pin, set()).add("new" if (inst, pin) in new_pins else "old")
+        if entry.get("mode") == "keep":
+            for iterm in new_net.getITerms():
+                if iterm.isOutputSignal():
+                    drivers.setdefault(iterm.getInst().getName(), []).append(name)
+        counts = {kind: sum(shape["kind"] == kind for shape in shapes) for kind in ("removed", "kept", "new")}
+        print(f"dump_layout: {name} ({entry.get('mode')}) removed {counts['removed']}, kept {counts['kept']}, "
+              f"new {counts['new']} shapes", flush=True)
+
+    # Name the cells that the patch uses: every cell with a moved pin, and the drivers of kept nets
+    used = []
+    for name in sorted(moves.keys() | drivers.keys()):
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"dump_layout: instance {name} is not in {args.database}")
+        pin_moves = moves.get(name, {})
+        used.append(dict(instance_entry(inst),
+                         moved=sorted(pin for pin, sides in pin_moves.items() if sides == {"old", "new"}),
+                         connected=sorted(pin for pin, sides in pin_moves.items() if sides == {"new"}),
+                         opened=sorted(pin for pin, sides in pin_moves.items() if sides == {"old"}),
+                         drives=drivers.get(name, [])))
+
+    # Frame the touched wiring and the used cells with a margin
+    boxes = [shape["box"] for net in nets for shape in net["shapes"]] + [cell["box"] for cell in used]
+    window = [min(box[0] for box in boxes) - args.margin, min(box[1] for box in boxes) - args.margin,
+              max(box[2] for box in boxes) + args.margin, max(box[3] for box in boxes) + args.margin]
+    cells = []
+    for inst in block.getInsts():
+        kind = inst.getMaster().getType()
+        if inst.isPlaced() and kind.startswith("CORE") and kind != "CORE_SPACER":
+            box = microns(inst.getBBox())
+            if box[0] < window[2] and window[0] < box[2] and box[1] < window[3] and window[1] < box[3]:
+                cells.append(instance_entry(inst))
+    outline["patch"] = {"base": args.base, "plan": args.plan, "window": window, "nets": nets, "used": used,
+                        "cells": cells}
+    print(f"dump_layout: patch window {window[0]:.1f} {window[1]:.1f} {window[2]:.1f} {window[3]:.1f} um, "
+          f"{len(used)} used cells, {len(cells)} cells in the window", flush=True)
 
 with open(args.output, "w") as handle:
     json.dump(outline, handle)
