@@ -342,45 +342,87 @@ Metal-only changes
 From release 1.2 the base layers take a later fix in the metal layers only. The layout
 holds clusters of spare cells on a 222 um grid (Specification, section Spare cells), and
 ``make handoff`` lists every spare cell in the hand-off set as spares.csv, with its cell,
-cluster and lower-left corner in um. Every placed register lies within 160 um of a
-cluster.
+cluster, lower-left corner in um and whether a patch uses it (column ``used``). Every
+placed register lies within 160 um of a cluster.
 
-A metal-only change is made on the routed database of the release, never by a new run of
-the flow, because a new run would move the base layers. Take it as follows:
+Release 1.3 is the first such change: SOFT_RESET clears IRQ_STATUS bit 0 (Interface,
+section Resets), and REVISION reads 0x0001. It was made on route-12, the layout of release
+1.2, as follows.
 
-1. Write the fix in the RTL and synthesize it, so that the changed logic is known as cells.
-2. Pick spare cells of those functions in the clusters nearest the changed registers.
-   Every input of a spare is tied to one of its cluster's tie cells, and every output is
-   open.
-3. On the database, disconnect the chosen spares' inputs from the ties and connect them to
-   the fix's nets, connect their outputs, and remove the old connections that the fix
-   replaces. The cells stay where they are.
-4. Reroute only the touched nets (incremental global route, the wires of the touched nets
-   destroyed, detailed route), and write the GDS again.
-5. Sign the change off as a new run. Equivalence then compares the changed netlist with the
-   synthesized fix, and every layout check runs on the whole die. The base layers (Activ,
-   GatPoly and the implants) of the new GDS must equal those of the release.
+1. The RTL takes the fix, with the clear written last so that it wins, and is synthesized
+   as usual. That netlist is the reference of sign-off's equivalence check.
+2. The base is rebuilt from release 1.2's commit on 8 threads, and the stage stops unless
+   its final DEF, netlist and database equal route-12's checksums
+   (``flow/revision1/base.sha256``), because the new masks must fit the base layers that
+   were already made.
+3. The patch list ``flow/revision1/changes.txt`` names each change by instance, pin and
+   net. The spare mux2 of the cluster nearest irq_status bit 0 (spare_x6_y3_mux2) takes the
+   register's old D net on A0, a tie-low on A1 and a tap of search_reset's buffer tree
+   (net19619, whose seven loads leave room under the fanout limit of 8) on S, and drives
+   the register's D. Revision bit 0 moves from its tie-low to the tie-high beside it. One
+   neighbour (_00568_), whose Metal2 wire crosses the mux's output pin, is freed for
+   rerouting.
+4. ``flow/revision1/patch.py`` applies the list to the base database. A touched net that
+   loses a pin and is wired on Metal1 to Metal3 only is rerouted whole. A net that only
+   gains a pin keeps its wiring, and a net wired higher keeps all of it but the via on the
+   removed pin, so that no mask above Metal3 changes.
+5. In a scratch session from the DEF, every other net is turned into special wiring, which
+   the router cannot move, and each kept wire stands in as a pin of its net. The touched
+   nets are routed on Metal1 to Metal3, the antenna check runs there, and the new wiring is
+   spliced into the patched database. The stage is run twice and must write the same DEF.
+6. The final stage writes the DEF, netlist and GDS again. The GDS fill is drawn on a fixed
+   grid, so it changes only beside new or removed wires.
+7. Sign-off judges the patched layout as a whole. Its frozen check compares it with the
+   base database and passes only if no cell is moved, resized, added or removed in
+   placement, the base layers and the clock tree are unchanged, and every layer from Via3
+   up is unchanged. ``make mask-list`` lists the GDS layers whose shapes differ from the
+   base, with their counts, and fails on any layer outside Metal1 to Metal3, Via1, Via2 and
+   their fill.
+
+The next change is made the same way on release 1.3's layout. Write its lines into a new
+patch list in a flow variant of its own, point the base stage at release 1.3's commit and
+checksums, and pick spares that ``spares.csv`` does not mark as used. The spare check
+reads the patch list, checks that each listed pin is on its listed net and fails on a spare
+that is changed but not listed. Pick a tap or driver whose net keeps at most 7 loads, and
+note that a net already wired above Metal3 must keep its wiring. If the router cannot
+reach a pin past held wiring, free the blocking neighbour with a ``reroute`` line, which
+works only for a net wired on Metal1 to Metal3.
 
 A spare flop is held in reset, with its clock and scan pins tied low. Used as a register, it
 needs its clock from a nearby leaf of the tree, its reset from the reset net, and its scan
 input tied low, since it is in no scan chain. The change in clock load on that leaf is small
-but must be timed.
+but must be timed, and the frozen check counts a flop added to the tree.
 
 Metal revision
 --------------
 
 Read REVISION (0x11) to tell one metal revision from another. Each of its four bits is wired
-from the output of a tie-low cell, and a tie-high cell sits against it on the same row with
-its output open. To set a bit in a metal revision, move the bit's net from the tie-low
-cell's L_LO to the tie-high cell's L_HI, which changes Metal1 and the vias above the two
-cells only. The instances are
-``u_core.u_config_regs.u_metal_revision.u_bit<n>_low`` and ``..._high`` for bit n.
+from the output of one cell of a tie pair, a tie-low and a tie-high on the same row. The
+instances are ``u_core.u_config_regs.u_metal_revision.u_bit<n>_low`` and ``..._high`` for
+bit n.
 
-The sign-off of such a change compares the changed netlist with the RTL of the new
-revision, in which the bit's tie is changed the same way. ``scripts/revision_read.py
---flip n`` makes that change in a netlist and reads REVISION back over the host link in a
-four-state simulation. The landing checks use it to show that bit 0 moved to its high tie
-reads back as 0x0001.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - REVISION
+     - Bits on their high tie
+   * - 1.2
+     - 0x0000
+     - none
+   * - 1.3
+     - 0x0001
+     - bit 0
+
+To set a bit in a metal revision, move the bit's net from the tie-low cell's L_LO to the
+tie-high cell's L_HI. This changes Metal1 to Metal3 and their vias near the two cells only,
+and the wiring to the read multiplexer stays. The RTL of the new revision changes the
+bit's tie the same way, so that equivalence holds. ``scripts/revision_read.py`` reads
+REVISION over the host link in a four-state simulation of the final netlist and expects
+the reference model's metal revision. With ``--flip n`` it moves bit n to the other tie of
+its pair in a copy of the netlist, and the sign-off scripts use it to show that bit 0 moved
+back to its low tie fails.
 
 Open items
 ----------

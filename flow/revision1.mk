@@ -70,3 +70,11 @@ patch-repeat: $(BUILD_DIR)/6_patch.odb
 	@$(FLOW_DIR)/revision1/patch.sh $(BASE_BUILD) $(PATCH_REPEAT_DIR)/patch $(PATCH_REPEAT_DIR) $(PATCH_CHANGES)
 	@cmp $(BUILD_DIR)/6_patch.def $(PATCH_REPEAT_DIR)/6_patch.def && \
 	  echo "patch-repeat: both runs wrote the same 6_patch.def"
+
+# List the GDS layers whose shapes differ between the base and the patched layout
+.PHONY: mask-list
+mask-list:
+	$(PYTHON_EXE) scripts/mask_list.py --base $(BASE_BUILD)/6_final.gds --patched $(BUILD_DIR)/6_final.gds \
+	  --patch-layers --csv $(BUILD_DIR)/reports/mask_list.csv --table $(BUILD_DIR)/reports/mask_list.rst
+
+handoff: mask-list

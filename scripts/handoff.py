@@ -87,6 +87,8 @@ def main():
              ("reports/scan_chains.txt", build / "reports" / "scan_chains.txt")]
     spares = Path(args.spares) if args.spares else build / "reports" / "spares" / "spares.csv"
     items.append(("reports/spares.csv", spares))
+    items += [("reports/mask_list.csv", build / "reports" / "mask_list.csv"),
+              ("reports/mask_list.rst", build / "reports" / "mask_list.rst")]
     for mode in settings.get("mode", []):
         for sdc in mode["sdc"]:
             items.append((f"constraints/{Path(sdc).name}", Path(sdc)))

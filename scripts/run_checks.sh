@@ -49,11 +49,15 @@ run_check early signoff_check build/signoff/ci-early --early build/pictor/4_scan
 run_check floorplan python3 scripts/check_floorplan.py --odb build/pictor/4_scan.odb --before-tree --tolerance 0.5
 run_check reset-x python3 scripts/reset_xcheck.py --netlist build/pictor/1_synth.v
 run_check scan-shift make scan-shift
-run_check spares make check-spares-self-test NUM_CORES="$NUM_CORES"
+# The release's patch list names route-12's nets, so the self-test on a new placement takes its own
+run_check spares make check-spares-self-test NUM_CORES="$NUM_CORES" SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt
 run_check revision-read python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --out build/checks/revision_read
-# A metal-only change of bit 0 must read back as 1, so the check must fail on it
+# Bit 0 moved back to its low tie must read 0x0000, so the check must fail on it
 run_check revision-read-flipped bash -c "python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --flip 0 \
-  --out build/checks/revision_flipped | grep -q 'FAIL REVISION reads 0x0001, expected 0x0000'"
+  --out build/checks/revision_flipped | grep -q 'FAIL REVISION reads 0x0000, expected 0x0001'"
+run_check soft-reset python3 scripts/soft_reset_sim.py --netlist build/pictor/4_scan.v --out build/checks/soft_reset_sim
+run_check mask-list-self-test python3 scripts/mask_list.py --self-test --self-test-dir build/checks/mask_list_self_test
+run_check base-check-self-test flow/revision1/base_check_self_test.sh
 
 echo "checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
