@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=umts_exclusion",
-      "+test=gsm_lowest_level"
+      "+test=gsm_lowest_level",
+      "+test=soft_reset_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,13 @@ PACKET_ERROR_LENGTH = 2
 PACKET_ERROR_COMMAND = 3
 
 # Metal revision of this release, read in REVISION bits 3 to 0
-METAL_REVISION = 0
+METAL_REVISION = 1
+
+# IRQ_STATUS bits and the length of a soft reset in clk_main cycles
+IRQ_SEARCH_DONE = 0x0001
+IRQ_PACKET_ERROR = 0x0002
+IRQ_REPORT_DROP = 0x0004
+SOFT_RESET_CYCLES = 16
 
 # Register map, with the bits that a WRITE keeps (RW) or clears with a 1 (W1C)
 Register = collections.namedtuple("Register", "address name access reset bits")
@@ -188,6 +194,31 @@ class RegisterFile:
         elif register.access == "W1C":
             self.values[address] &= ~(data & register.bits)
 
+    def clock(self, write=None, events=0, search_reset=False):
+        """One clk_main cycle of IRQ_STATUS: a W1C write, the events of the cycle and SOFT_RESET."""
+        address = REGISTER_BY_NAME["IRQ_STATUS"].address
+        value = self.values[address]
+        if write is not None:
+            value &= ~(write & REGISTER_BY_NAME["IRQ_STATUS"].bits)
+
+        # An event wins over a write of 1 to its bit
+        value |= events & REGISTER_BY_NAME["IRQ_STATUS"].bits
+
+        # SOFT_RESET clears search done in each of its cycles and wins over a search-done event
+        if search_reset:
+            value &= ~IRQ_SEARCH_DONE
+        self.values[address] = value
+
+    def soft_reset(self, events=None):
+        """SOFT_RESET as the registers see it: 16 cycles of search_reset, with the events of each cycle."""
+        events = list(events or [])
+        for cycle in range(SOFT_RESET_CYCLES):
+            self.clock(events=events[cycle] if cycle < len(events) else 0, search_reset=True)
+
+    def irq(self):
+        status = self.values[REGISTER_BY_NAME["IRQ_STATUS"].address]
+        return bool(status & self.values[REGISTER_BY_NAME["IRQ_ENABLE"].address])
+
     def serve(self, packet):
         """Answer one command packet: a READ gives its REGISTER report, a WRITE nothing."""
         fields = decode_command(packet)
@@ -249,6 +280,42 @@ def check_registers(generator):
         write(address, 0xFFFF)
         expect(address, 0, "address outside the map")
     expect(revision, METAL_REVISION, "REVISION after writes outside the map")
+
+    # Interrupt status against events, W1C writes and SOFT_RESET
+    irq_status = REGISTER_BY_NAME["IRQ_STATUS"].address
+    irq_enable = REGISTER_BY_NAME["IRQ_ENABLE"].address
+    every_bit = IRQ_SEARCH_DONE | IRQ_PACKET_ERROR | IRQ_REPORT_DROP
+    cases = [
+        ("every event", [dict(events=every_bit)], every_bit),
+        ("a W1C write of ones", [dict(events=every_bit), dict(write=every_bit)], 0),
+        ("an event with a W1C write of its bit", [dict(events=every_bit), dict(write=every_bit, events=IRQ_SEARCH_DONE)],
+         IRQ_SEARCH_DONE),
+        ("SOFT_RESET", [dict(events=every_bit), dict(search_reset=True)], IRQ_PACKET_ERROR | IRQ_REPORT_DROP),
+        ("search done in a SOFT_RESET cycle", [dict(search_reset=True, events=IRQ_SEARCH_DONE)], 0),
+        ("other events in a SOFT_RESET cycle", [dict(search_reset=True, events=every_bit)], IRQ_PACKET_ERROR | IRQ_REPORT_DROP),
+        ("search done after SOFT_RESET", [dict(search_reset=True), dict(events=IRQ_SEARCH_DONE)], IRQ_SEARCH_DONE),
+    ]
+    for what, cycles, expected in cases:
+        registers.reset()
+        for cycle in cycles:
+            registers.clock(**cycle)
+        expect(irq_status, expected, f"IRQ_STATUS after {what}")
+
+    # A search done in the first cycle of a whole SOFT_RESET, with bits 1 and 2 and the enables kept
+    registers.reset()
+    write(irq_enable, every_bit)
+    registers.clock(events=IRQ_PACKET_ERROR | IRQ_REPORT_DROP)
+    registers.soft_reset(events=[IRQ_SEARCH_DONE])
+    expect(irq_status, IRQ_PACKET_ERROR | IRQ_REPORT_DROP, "IRQ_STATUS after a SOFT_RESET that meets search done")
+    expect(irq_enable, every_bit, "IRQ_ENABLE after SOFT_RESET")
+    registers.reset()
+    registers.clock(events=IRQ_SEARCH_DONE)
+    irq_before = registers.irq()
+    registers.soft_reset()
+    checked += 1
+    if not irq_before or registers.irq():
+        failures.append(f"irq with search done enabled: {irq_before} before SOFT_RESET, {registers.irq()} after")
+    expect(revision, METAL_REVISION, "REVISION after SOFT_RESET")
 
     for failure in failures:
         print(f"FAIL {failure}")

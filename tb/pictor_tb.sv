@@ -42,10 +42,13 @@ module pictor_tb;
   localparam int REGISTER_REVISION = 8'h11;
   localparam int REGISTERS = 18;
 
+  // Metal revision of this release, as in the reference model
+  localparam int METAL_REVISION = 1;
+
   // Reset values and implemented bits of the register file
   localparam int RESET_VALUE [REGISTERS] = '{16'h504E, 16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h000A,
                                              16'h0008, 16'h002E, 16'h0018, 16'h0018, 16'h000B, 16'h008C,
-                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, 16'h0824, 16'h0000};
+                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, 16'h0824, METAL_REVISION};
   localparam int WRITABLE [REGISTERS] = '{16'h0000, 16'h0000, 16'h0000, 16'h0007, 16'h0003, 16'h000F,
                                           16'h000F, 16'h00FF, 16'h00FF, 16'h00FF, 16'h00FF, 16'hFFFF,
                                           16'h00FF, 16'h00FF, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
@@ -874,7 +877,7 @@ module pictor_tb;
     int value;
     byte unsigned bad_packet [$];
     int capability_writes [3] = '{16'hFFFF, 16'h0000, 16'hF7DB};
-    int revision_writes [3] = '{16'hFFFF, 16'h000F, 16'h0001};
+    int revision_writes [3] = '{16'hFFFF, 16'h000F, 16'h0000};
     watchdog_ns = 3.0e6;
 
     // Write CAPABILITY with ones, zeros and its complement, then check every register
@@ -887,7 +890,7 @@ module pictor_tb;
     end
     for (int a = 0; a < REGISTERS; a++) check_register(a, RESET_VALUE[a], "after WRITEs to CAPABILITY");
 
-    // Write REVISION with ones, its field and its lowest bit
+    // Write REVISION with ones, its field and zeros
     $display("%0.1f ns: REVISION after reset and after writes", $realtime);
     check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after reset");
     foreach (revision_writes[k]) begin
@@ -1641,6 +1644,281 @@ module pictor_tb;
     check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after GSM searches");
   endtask
 
+  // Soft reset against a search result
+
+  typedef struct {
+    bit result_first;
+    int registers_first;
+    bit irq_rose;
+    real result_ns;
+    real command_end_ns;
+    real irq_fall_ns;
+    int irq_status;
+  } replay_t;
+
+  localparam int SEARCH_DONE = 16'h0001;
+  localparam int KEPT_BITS = 16'h0006;
+
+  // The result of the replayed search is queued between the release and this time
+  localparam real REPLAY_RESULT_BEFORE_NS = 5.5e6;
+
+  real irq_rise_ns = -1.0;
+  real irq_fall_ns = -1.0;
+
+  always @(posedge irq) irq_rise_ns = $realtime;
+  always @(negedge irq) irq_fall_ns = $realtime;
+
+  // Start from rst_n on a fixed clk_main phase with hi_clk stopped, so that every replay puts the
+  // search result in the same clk_main cycle after the release. The SOFT_RESET restarts hi_clk at
+  // reset_at_ns after the release, after `reads` READs sent back to back. A negative reset_at_ns
+  // lets the search end. With clear_by_write, a W1C write of search done ends on the same hi_clk
+  // edge as the SOFT_RESET would, so the parser takes both in the same cycle.
+  task automatic replay_search(input real reset_at_ns, input int reads, input bit set_kept_bits, output replay_t outcome,
+                               input bit clear_by_write = 1'b0);
+    real release_ns;
+    real restart_ns;
+    real done_ns;
+    report_t got [$];
+    report_t r;
+    int value;
+    outcome.result_first = 1'b0;
+    outcome.registers_first = 0;
+    outcome.irq_rose = 1'b0;
+    outcome.result_ns = -1.0;
+    outcome.command_end_ns = -1.0;
+    outcome.irq_fall_ns = -1.0;
+
+    // Reset on a fixed phase of both clocks
+    wait (!host_busy);
+    wait (!host_clock_enable);
+    @(posedge clk_main);
+    #1.0;
+    assert_reset();
+    #(RESET_MINIMUM_NS);
+    release_reset();
+    release_ns = $realtime;
+    adc_source_pkg::noise_state = 32'h2545_f491 ^ seed;
+    forget_reports_before_reset();
+    reports.delete();
+    wait_host_ready();
+    write_register(REGISTER_GSM_TIMEOUT, 1);
+    send_command(COMMAND_GSM_SEARCH);
+
+    // Set packet error and report drop while the search runs
+    if (set_kept_bits) begin
+      byte unsigned bad_packet [$];
+      bad_packet = '{COMMAND_READ, REGISTER_ID};
+      bad_packet.push_back(crc8(bad_packet) ^ 8'h01);
+      send_bytes(bad_packet, 1'b0);
+      for (int k = 0; k < 16; k++) send_read(REGISTER_ID);
+      #20000.0;
+      reports.delete();
+      read_register(REGISTER_REPORT_DROPS, value);
+      check_register(REGISTER_IRQ_STATUS, KEPT_BITS, "packet error and report drop in a search");
+    end
+
+    if (reset_at_ns < 0.0) begin
+      expect_report(r, REPORT_NO_CELL, REPLAY_RESULT_BEFORE_NS, "replayed search");
+      outcome.result_ns = r.start_ns - release_ns;
+      outcome.result_first = 1'b1;
+      return;
+    end
+
+    // SOFT_RESET, with hi_clk stopped until then
+    restart_ns = release_ns + reset_at_ns - real'(reads) * 7.0 * HOST_PERIOD_NS - (clear_by_write ? 6.0 * HOST_PERIOD_NS : 0.0);
+    if (restart_ns < $realtime + 10.0) begin
+      fail($sformatf("replay: SOFT_RESET at %0.1f ns comes before the search has started", reset_at_ns));
+      return;
+    end
+    #(restart_ns - $realtime);
+    if (host_clock_enable || host_busy) fail("replay: hi_clk still running before the SOFT_RESET");
+    irq_rise_ns = -1.0;
+    irq_fall_ns = -1.0;
+    for (int k = 0; k < reads; k++) send_read(REGISTER_DC_SHIFT);
+    if (clear_by_write) begin
+      write_register(REGISTER_IRQ_STATUS, SEARCH_DONE);
+      outcome.command_end_ns = command_end_ns;
+      #2000.0;
+      outcome.irq_rose = irq_rise_ns >= 0.0;
+      outcome.irq_fall_ns = irq_fall_ns >= 0.0 ? irq_fall_ns - outcome.command_end_ns : -1.0;
+      expect_report(r, REPORT_NO_CELL, 20000.0, "replayed search with a W1C write");
+      reports.delete();
+      read_register(REGISTER_IRQ_STATUS, value);
+      outcome.irq_status = value;
+      return;
+    end
+    send_command(COMMAND_SOFT_RESET);
+    outcome.command_end_ns = command_end_ns;
+    expect_report(r, REPORT_SOFT_RESET_DONE, 20000.0, "replayed SOFT_RESET");
+    done_ns = r.start_ns;
+    outcome.irq_rose = irq_rise_ns >= 0.0;
+    outcome.irq_fall_ns = irq_fall_ns >= 0.0 ? irq_fall_ns - outcome.command_end_ns : -1.0;
+    if (irq !== 1'b0) fail($sformatf("replay: irq %b at SOFT_RESET_DONE with only search done enabled", irq));
+
+    // Result and register reports ahead of SOFT_RESET_DONE
+    got = reports;
+    reports.delete();
+    foreach (got[k]) begin
+      if (got[k].start_ns > done_ns) fail($sformatf("replay: %s after SOFT_RESET_DONE", report_text(got[k])));
+      else if (got[k].code == REPORT_NO_CELL && got[k].data[1] == 8'h10 && got[k].data[2] == 4) outcome.result_first = 1'b1;
+      else if (got[k].code == REPORT_REGISTER && got[k].data[1] == REGISTER_DC_SHIFT) outcome.registers_first++;
+      else fail($sformatf("replay: unexpected %s before SOFT_RESET_DONE", report_text(got[k])));
+    end
+
+    // Search done must read 0 after SOFT_RESET_DONE, whatever the search did
+    read_register(REGISTER_IRQ_STATUS, value);
+    outcome.irq_status = value;
+    if (value != (set_kept_bits ? KEPT_BITS : 0)) begin
+      fail($sformatf("replay: IRQ_STATUS 0x%04h after SOFT_RESET_DONE, expected 0x%04h", value, set_kept_bits ? KEPT_BITS : 0));
+    end
+    check_register(REGISTER_IRQ_ENABLE, RESET_VALUE[REGISTER_IRQ_ENABLE], "IRQ_ENABLE after a replayed SOFT_RESET");
+    expect_quiet(real'(reads + 1) * 2000.0, "after a replayed SOFT_RESET");
+  endtask
+
+  function automatic string replay_text(replay_t outcome);
+    string result = "none";
+    string interrupt = "stayed low";
+    if (outcome.result_first) result = "before SOFT_RESET_DONE";
+    if (outcome.irq_rose) interrupt = "rose";
+    return $sformatf("result %s, %0d REGISTER reports, irq %s, IRQ_STATUS 0x%04h", result, outcome.registers_first, interrupt,
+                     outcome.irq_status);
+  endfunction
+
+  task automatic test_soft_reset_irq();
+    replay_t calibration;
+    replay_t outcome;
+    replay_t boundary;
+    replay_t written;
+    report_t done;
+    real early_ns;
+    real late_ns;
+    real middle_ns;
+    int value;
+    int replays = 0;
+    watchdog_ns = 200.0e6;
+
+    $display("%0.1f ns: REVISION after reset", $realtime);
+    check_register(REGISTER_REVISION, METAL_REVISION, "REVISION after reset");
+    umts_carrier(100.0);
+
+    // Replay the search to its end to find the time of its result
+    $display("%0.1f ns: GSM search on noise with GSM_TIMEOUT 1, replayed from rst_n, to its NO_CELL", $realtime);
+    replay_search(-1.0, 0, 1'b0, calibration);
+    $display("%0.1f ns: result report starts %0.1f ns after the release", $realtime, calibration.result_ns);
+    check_register(REGISTER_REVISION, METAL_REVISION, "REVISION after a GSM search");
+    check_search_interrupt("replayed search done");
+
+    // Bisect the SOFT_RESET time down to a third of a clk_main period. The execute cycle moves
+    // by at most one cycle per step, so the earliest time that still gives the result is the
+    // first cycle whose result survives: the CRC write cycle when host_tx pops at once, else
+    // the next. The control unit bench probes which one it is.
+    $display("%0.1f ns: SOFT_RESET times around the result, bisected to a third of a clk_main period", $realtime);
+    early_ns = calibration.result_ns - 3000.0;
+    late_ns = calibration.result_ns;
+    replay_search(early_ns, 0, 1'b0, outcome);
+    replays++;
+    $display("%0.1f ns: SOFT_RESET at %0.2f ns: %s", $realtime, early_ns, replay_text(outcome));
+    if (outcome.result_first) fail("SOFT_RESET 3 us before the result did not stop the search");
+    replay_search(late_ns, 0, 1'b0, boundary);
+    replays++;
+    $display("%0.1f ns: SOFT_RESET at %0.2f ns: %s", $realtime, late_ns, replay_text(boundary));
+    if (!boundary.result_first) fail("SOFT_RESET during the result report lost the report in flight");
+    while (late_ns - early_ns > period_ns / 3.0) begin
+      middle_ns = (early_ns + late_ns) / 2.0;
+      replay_search(middle_ns, 0, 1'b0, outcome);
+      replays++;
+      $display("%0.1f ns: SOFT_RESET at %0.2f ns: %s", $realtime, middle_ns, replay_text(outcome));
+      if (outcome.result_first) begin
+        late_ns = middle_ns;
+        boundary = outcome;
+      end else begin
+        early_ns = middle_ns;
+      end
+    end
+
+    $display("%0.1f ns: earliest SOFT_RESET that the result survives, host output idle: restart at %0.2f ns, %0.2f ns earlier gives none",
+             $realtime, late_ns, late_ns - early_ns);
+    if (!boundary.result_first) fail("earliest SOFT_RESET with a result: the result did not arrive ahead of SOFT_RESET_DONE");
+    if (boundary.irq_rose) fail("earliest SOFT_RESET with a result: irq rose, so search done was set against the clear");
+
+    $display("%0.1f ns: the same SOFT_RESET behind a READ report", $realtime);
+    replay_search(late_ns, 1, 1'b0, outcome);
+    replays++;
+    $display("%0.1f ns: %s", $realtime, replay_text(outcome));
+    if (outcome.registers_first != 1) fail("SOFT_RESET behind a READ: the REGISTER report did not arrive");
+    if (outcome.result_first) fail("SOFT_RESET behind a READ: the result arrived ahead of SOFT_RESET_DONE");
+    if (outcome.irq_rose) fail("SOFT_RESET behind a READ: irq rose");
+
+    // Shift by whole ho_clk periods, which keeps the phase of hi_clk to clk_main
+    $display("%0.1f ns: SOFT_RESET on each nibble of the result report", $realtime);
+    for (int nibble = 1; nibble <= 9; nibble++) begin
+      replay_search(late_ns + real'(3 * nibble) * period_ns, 0, 1'b0, outcome);
+      replays++;
+      $display("%0.1f ns: SOFT_RESET %0d cycles after the result was queued: %s", $realtime, 3 * nibble, replay_text(outcome));
+      if (!outcome.result_first) fail($sformatf("SOFT_RESET on nibble %0d of the result: the report in flight was lost", nibble));
+    end
+
+    // Three READ reports ahead of the result keep it queued until the SOFT_RESET. A W1C write of
+    // search done, taken in the same cycle as that SOFT_RESET, times irq against a clear one cycle
+    // earlier: SOFT_RESET clears from the cycle after it, so irq may fall one ho_clk period later.
+    $display("%0.1f ns: SOFT_RESET with the result queued behind READ reports, packet error and report drop set", $realtime);
+    replay_search(late_ns + 20.0 * period_ns, 3, 1'b1, outcome);
+    replays++;
+    $display("%0.1f ns: %s, irq fell %0.1f ns after the packet", $realtime, replay_text(outcome), outcome.irq_fall_ns);
+    if (!outcome.irq_rose) fail("queued result: irq did not rise, so the result was not queued before the SOFT_RESET");
+    if (outcome.result_first) fail("queued result: the result report arrived ahead of SOFT_RESET_DONE");
+    $display("%0.1f ns: the same with a W1C write of search done in place of the SOFT_RESET", $realtime);
+    replay_search(late_ns + 20.0 * period_ns, 3, 1'b1, written, 1'b1);
+    replays++;
+    $display("%0.1f ns: irq fell %0.1f ns after the W1C write, %0.1f ns after the SOFT_RESET", $realtime,
+             written.irq_fall_ns, outcome.irq_fall_ns);
+    if (!written.irq_rose || written.irq_fall_ns < 0.0 || written.irq_status != KEPT_BITS) begin
+      fail($sformatf("queued result: the W1C write of search done left IRQ_STATUS 0x%04h", written.irq_status));
+    end
+    if (outcome.irq_fall_ns < written.irq_fall_ns || outcome.irq_fall_ns > written.irq_fall_ns + 3.0 * period_ns + 0.1) begin
+      fail($sformatf("queued result: irq fell %0.1f ns after the SOFT_RESET packet, more than one ho_clk period after a W1C write (%0.1f ns)",
+                     outcome.irq_fall_ns, written.irq_fall_ns));
+    end
+    $display("%0.1f ns: %0d replays", $realtime, replays);
+
+    // Bits 1 and 2 and their enables stay through SOFT_RESET
+    $display("%0.1f ns: packet error and report drop kept through SOFT_RESET, every bit enabled", $realtime);
+    write_register(REGISTER_IRQ_ENABLE, 16'h0007);
+    check_register(REGISTER_IRQ_STATUS, KEPT_BITS, "before SOFT_RESET");
+    wait_irq(1'b1, "packet error and report drop enabled");
+    irq_fall_ns = -1.0;
+    send_command(COMMAND_SOFT_RESET);
+    expect_report(done, REPORT_SOFT_RESET_DONE, 20000.0, "SOFT_RESET with bits 1 and 2 set");
+    if (irq_fall_ns >= 0.0 || irq !== 1'b1) fail("irq fell in a SOFT_RESET with packet error and report drop set");
+    check_register(REGISTER_IRQ_STATUS, KEPT_BITS, "after SOFT_RESET");
+    check_register(REGISTER_IRQ_ENABLE, 16'h0007, "IRQ_ENABLE after SOFT_RESET");
+    check_register(REGISTER_GSM_TIMEOUT, 1, "GSM_TIMEOUT after SOFT_RESET");
+    write_register(REGISTER_IRQ_STATUS, KEPT_BITS);
+    wait_irq(1'b0, "packet error and report drop cleared");
+    check_register(REGISTER_IRQ_STATUS, 0, "after a W1C write");
+
+    // Clear search done by SOFT_RESET with every bit enabled
+    $display("%0.1f ns: search done through SOFT_RESET with every bit enabled, REVISION during a search", $realtime);
+    send_command(COMMAND_GSM_SEARCH);
+    #20000.0;
+    check_register(REGISTER_REVISION, METAL_REVISION, "REVISION during a GSM search");
+    check_status_running(16'h0003, "GSM search");
+    begin
+      report_t r;
+      expect_report(r, REPORT_NO_CELL, 6.0e6, "GSM search after SOFT_RESET");
+    end
+    wait_irq(1'b1, "search done");
+    check_register(REGISTER_IRQ_STATUS, SEARCH_DONE, "search done");
+    send_command(COMMAND_SOFT_RESET);
+    expect_report(done, REPORT_SOFT_RESET_DONE, 20000.0, "SOFT_RESET after search done");
+    if (irq !== 1'b0) fail("irq still set after SOFT_RESET cleared search done");
+    check_register(REGISTER_IRQ_STATUS, 0, "search done after SOFT_RESET");
+    check_register(REGISTER_IRQ_ENABLE, 16'h0007, "IRQ_ENABLE after the second SOFT_RESET");
+    check_register(REGISTER_REVISION, METAL_REVISION, "REVISION after SOFT_RESET");
+    write_register(REGISTER_IRQ_ENABLE, RESET_VALUE[REGISTER_IRQ_ENABLE]);
+    write_register(REGISTER_GSM_TIMEOUT, RESET_VALUE[REGISTER_GSM_TIMEOUT]);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1672,6 +1950,7 @@ module pictor_tb;
       "resets": test_resets();
       "umts_exclusion": test_umts_exclusion();
       "gsm_lowest_level": test_gsm_lowest_level();
+      "soft_reset_irq": test_soft_reset_irq();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #1000.0;

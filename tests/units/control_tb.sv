@@ -317,6 +317,9 @@ module control_tb;
     rst_n = 1'b1;
   endtask
 
+  // Metal revision, from the reference model
+  logic [15:0] metal_revision = 16'h0000;
+
   // Register reset values, writes and reserved bits
   task automatic test_registers();
     logic [15:0] reset_values [16] = '{16'h504E, 16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h000A,
@@ -332,7 +335,7 @@ module control_tb;
     read_check(8'h10, 16'h0824);
     write_register(8'h10, 16'hFFFF);
     read_check(8'h10, 16'h0824);
-    read_check(8'h11, 16'h0000);
+    read_check(8'h11, metal_revision);
     read_check(8'hFF, 16'h0000);
     for (int address = 3; address < 14; address++) begin
       write_register(8'(address), 16'hFFFF);
@@ -532,6 +535,100 @@ module control_tb;
     received.delete();
   endtask
 
+  // Cycles of the result's CRC write, the GSM_SEARCH and the parser's SOFT_RESET execute
+  longint main_cycle = 0;
+  longint result_queued_cycle = -1;
+  longint search_cycle = -1;
+  longint soft_reset_cycle = -1;
+  bit popped_next = 1'b0;
+  bit irq_rose = 1'b0;
+
+  always @(posedge clk_main) begin
+    main_cycle++;
+    if (u_dut.u_core.u_report_queue.write_state == 2'd3 && u_dut.u_core.u_report_queue.source_sequencer &&
+        !u_dut.u_core.search_reset) begin
+      result_queued_cycle = main_cycle;
+    end
+    if (u_dut.u_core.gsm_search) search_cycle = main_cycle;
+    if (soft_reset_cycle == main_cycle - 1) popped_next = u_dut.u_core.u_report_queue.queue_pop;
+    if (u_dut.u_core.u_packet_parser.done_add) soft_reset_cycle = main_cycle;
+  end
+
+  always @(posedge irq) irq_rose = 1'b1;
+
+  // Soft reset in the cycle of a result's CRC write, with and without host_tx popping the result
+  // in the next cycle. Each attempt moves the result by the cycles that it missed by, and a READ
+  // ahead of every other attempt varies the host output.
+  task automatic test_soft_reset_result();
+    int saved = stand_in_pkg::fcch_cycles;
+    int result_cycles;
+    int hits [2] = '{0, 0};
+    int attempts = 0;
+    int fcch [2];
+    bit busy;
+    longint missed;
+    bit result_seen;
+    $display("TEST soft reset in the cycle of a result's CRC write");
+    write_register(8'h02, 16'h0007);
+    read_check(8'h03, 16'h0001);
+
+    // Time the result of a whole search
+    search_cycle = -1;
+    result_queued_cycle = -1;
+    command(8'h10);
+    wait_reports(1, 400);
+    received.delete();
+    result_cycles = int'(result_queued_cycle - search_cycle);
+    $display("soft reset result: GSM result queued %0d cycles after the search started", result_cycles);
+    write_register(8'h02, 16'h0001);
+    fcch = '{saved, saved};
+
+    begin
+      while ((hits[0] == 0 || hits[1] == 0) && attempts < 40) begin
+        attempts++;
+        busy = attempts % 2;
+        stand_in_pkg::fcch_cycles = fcch[busy];
+        search_cycle = -1;
+        result_queued_cycle = -1;
+        soft_reset_cycle = -1;
+        irq_rose = 1'b0;
+        command(8'h10);
+        #((result_cycles - 40) * 2 * MAIN_HALF);
+        if (busy) read_register(8'h05);
+        command(8'h30);
+        wait_reports(1 + busy, 20);
+        quiet(3);
+        missed = soft_reset_cycle - (search_cycle + result_cycles + stand_in_pkg::fcch_cycles - saved);
+        if (result_queued_cycle >= 0) missed = soft_reset_cycle - result_queued_cycle;
+        result_seen = 1'b0;
+        while (received.size() > 0 && received[0].data[0] != 8'hC0) begin
+          result_seen |= received[0].data[0] == 8'h90;
+          void'(received.pop_front());
+        end
+        expect_report(make_packet(8'hC0, 1), "SOFT_RESET_DONE after a result");
+        expect_nothing("after SOFT_RESET_DONE");
+        check(irq === 1'b0, "irq low after SOFT_RESET");
+        read_check(8'h02, 16'h0000);
+
+        // Check the same-cycle case against the stated outcome
+        if (result_queued_cycle >= 0 && result_queued_cycle == soft_reset_cycle) begin
+          hits[popped_next]++;
+          $display("soft reset result: SOFT_RESET and CRC write in cycle %0d, %s, %s, result %s, irq %s", soft_reset_cycle,
+                   busy ? "READ ahead" : "no READ", popped_next ? "popped in the next cycle" : "not popped",
+                   result_seen ? "sent" : "discarded", irq_rose ? "rose" : "low");
+          check(!irq_rose, "irq stays low when SOFT_RESET meets search done");
+          check(result_seen == popped_next, "result sent exactly when popped in the next cycle");
+        end
+
+        // Move the result onto the SOFT_RESET cycle, and step through the phases of hi_clk
+        fcch[busy] += int'(missed) + (missed == 0 ? 1 : 0);
+      end
+      check(hits[0] > 0 && hits[1] > 0, $sformatf("SOFT_RESET in the CRC write cycle: %0d hits popped next, %0d not, in %0d attempts",
+                                                 hits[1], hits[0], attempts));
+    end
+    stand_in_pkg::fcch_cycles = saved;
+  endtask
+
   // SOFT_RESET packets back to back at the highest rate
   task automatic test_soft_reset_storm();
     $display("TEST soft reset storm");
@@ -673,7 +770,11 @@ module control_tb;
 
   initial begin
     // Assert rst_n just after power-up, so that the random start state is cleared by an edge
-    $display("control_tb: reset");
+    if (!$value$plusargs("revision=%d", metal_revision)) begin
+      $display("FAIL no +revision given");
+      errors++;
+    end
+    $display("control_tb: reset, metal revision %0d expected", metal_revision);
     #1000;
     rst_n = 1'b0;
     #100000;
@@ -685,6 +786,7 @@ module control_tb;
     if (!$test$plusargs("host_only")) begin
       test_searches();
       test_soft_reset_search();
+      test_soft_reset_result();
     end
     test_soft_reset_storm();
     test_soft_reset_sweep();

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--output", default=str(BUILD / "obj"))
     parser.add_argument("--seed", type=int, default=1,
                         help="seed of the random power-up state")
+    parser.add_argument("--jobs", type=int, default=4, help="build threads")
     parser.add_argument("--real-groups", action="store_true",
                         help="use the processing groups of the RTL folder and run the host link tests")
     arguments = parser.parse_args()
@@ -50,7 +51,7 @@ def main():
     else:
         sources += [str(pathlib.Path(arguments.rtl) / f"{name}.sv") for name in RTL]
     sources.append(str(ROOT / "tests" / "units" / "control_tb.sv"))
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "control_tb",
+    command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--top-module", "control_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
                "--x-assign", "unique", "--x-initial", "unique", "--x-initial-edge", "-DFUNCTIONAL",
                "--Mdir", arguments.output, "-o", "control_tb"] + sources
@@ -64,11 +65,12 @@ def main():
     # Simulate
     print(f"run_control: simulating from a random power-up state, seed {arguments.seed}")
     simulation = subprocess.run([str(pathlib.Path(arguments.output) / "control_tb"),
-                                 "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
+                                 "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}",
+                                 f"+revision={host_link.METAL_REVISION}"]
                                 + (["+host_only"] if arguments.real_groups else []),
                                 capture_output=True, text=True)
     log = simulation.stdout
-    (BUILD / "control_tb.log").write_text(log + simulation.stderr)
+    (pathlib.Path(arguments.output).parent / "control_tb.log").write_text(log + simulation.stderr)
     reports = 0
     failures = 0
     for line in log.splitlines():
