@@ -11,7 +11,8 @@ CHIP_MODELS := $(addprefix chip-model-,$(CHIP_CORNERS))
 # The layout, netlist and parasitics are inputs here, never targets: a missing one must stop the
 # hand-off rather than start a flow run. RUN_NAME names the run in the manifest (local if unset).
 handoff: chip-views
-	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD_DIR) --signoff $(SIGNOFF_DIR) --chip-views $(CHIP_VIEWS) --out $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD_DIR) --signoff $(SIGNOFF_DIR) --chip-views $(CHIP_VIEWS) \
+	  --scan-chains $(SCAN_CHAINS) --out $(HANDOFF_DIR)
 
 # Write the chip's abstract and timing models from the closing layout
 chip-views: chip-lef $(CHIP_MODELS)

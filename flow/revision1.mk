@@ -21,9 +21,10 @@ PATCH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(ADC_VIEWS)/adc_dual10.lef
 export PATCH_TECH_LEF PATCH_LEFS
 
-# The final layout is the patched one
+# The final layout is the patched one, whose scan chains are the base's
 FINAL_SOURCE := 6_patch
 export FINAL_SOURCE
+SCAN_CHAINS := $(BASE_BUILD)/reports/scan_chains.txt
 
 .PHONY: base patch patch-repeat
 
@@ -62,8 +63,6 @@ $(BUILD_DIR)/6_patch.odb: $(STAMP_DIR)/patch.sha
 	    > $(LOG_DIR)/6_patch_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_patch_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^6_patch" $(LOG_DIR)/6_patch_$${mode}_$$corner.log; \
 	done; done
-	@mkdir -p $(BUILD_DIR)/reports
-	@cp $(BASE_BUILD)/reports/scan_chains.txt $(BUILD_DIR)/reports/scan_chains.txt
 
 # Run the patch stage a second time from the same base and compare what both runs write
 patch-repeat: $(BUILD_DIR)/6_patch.odb

@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--adc-gds", default="build/adc_dual10/adc_dual10.gds")
     parser.add_argument("--chip-views", default="build/handoff_views", help="folder of the chip's abstract and timing models")
     parser.add_argument("--spares", default=None, help="spare list of the closing layout (make spare-list)")
+    parser.add_argument("--scan-chains", default=None, help="scan chain list of the closing layout's scan stage")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
 
@@ -84,7 +85,8 @@ def main():
     items = [("layout/6_final.gds", build / "6_final.gds"),
              ("netlist/6_final.v", build / "6_final.v"),
              ("reports/6_final_density.txt", build / "reports" / "6_final_density.txt"),
-             ("reports/scan_chains.txt", build / "reports" / "scan_chains.txt")]
+             ("reports/scan_chains.txt",
+              Path(args.scan_chains) if args.scan_chains else build / "reports" / "scan_chains.txt")]
     spares = Path(args.spares) if args.spares else build / "reports" / "spares" / "spares.csv"
     items.append(("reports/spares.csv", spares))
     items += [("reports/mask_list.csv", build / "reports" / "mask_list.csv"),

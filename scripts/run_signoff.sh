@@ -56,7 +56,7 @@ run_check soft-reset-unpatched bash -c "python3 scripts/soft_reset_sim.py --netl
   --changes tests/cases/soft_reset/clear_disabled.txt --out build/checks/soft_reset_disabled \
   | grep -q 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006'"
 run_check mask-list make mask-list
-run_check scan-shift python3 scripts/scan_shift_sim.py --netlist build/pictor/6_final.v --chains build/pictor/reports/scan_chains.txt --out build/scan/final
+run_check scan-shift python3 scripts/scan_shift_sim.py --netlist build/pictor/6_final.v --chains build/base/src/build/pictor/reports/scan_chains.txt --out build/scan/final
 
 echo "checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
