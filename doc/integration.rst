@@ -427,8 +427,8 @@ back to its low tie fails.
 Open items
 ----------
 
-The chip is not signed off. The items below come from run route-12, the closing layout of
-release 1.2, and stand in the sign-off pending list under their keys.
+The chip is not signed off. The items below come from run route-13, the closing layout of
+release 1.3, and stand in the sign-off pending list under their keys.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +441,8 @@ release 1.2, and stand in the sign-off pending list under their keys.
        supply pad, whose pad pin is on the supply net AVDD or AVSS, and Verilator refuses
        it. The pads as ports were tried and fail other checks (Runs, section ADC supply pads
        as ports). Equivalence stands in: the final netlist is proved equal to the synthesized
-       one, which passes every gate-simulation run, and the reset X check, the revision read
-       and the scan shift simulation run on the final netlist.
+       one, which passes every gate-simulation run, and the reset X check, the revision read,
+       the SOFT_RESET simulation and the scan shift simulation run on the final netlist.
    * - Power (pictor:power)
      - Not measured by sign-off, for the same reason. The own check gives 40.9 mW at the
        slow corner from the RTL workload's activity mapped onto the final flops.
@@ -451,7 +451,7 @@ release 1.2, and stand in the sign-off pending list under their keys.
        supply pads: VDD 0.59% and VSS 0.45% against 3%, AVDD 0.63% and AVSS 0.80% at 9 mA
        against 2%.
 
-The bench's eight runs take 68 s together in route-12's sign-off against the 40 s aim,
+The bench's nine runs take 96 s together in route-13's sign-off against the 40 s aim,
 and hold is met with 58 ps of slack above the 50 ps uncertainty at the fast corner. The UMTS
 clock gate's branch still arrives late against the ungated registers (Runs, section
 Clock-gate branches). Utilization is 53.49%, 0.01 points inside the target's half point, so a

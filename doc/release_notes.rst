@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the flat chip ``pictor`` at commit f8f3057, metal revision 1 of release
+1.2's layout. Its layout route-13 was built by ``make signoff`` from a clean clone of commit
+f8f3057 into an empty build folder on 8 threads (8,353 s with sign-off and the own
+scripts): the run rebuilt route-12 from commit edd42a3, found it equal to route-12's
+checksums, patched it in metal and judged the patched layout. That run ended in::
+
+    SIGNOFF OPEN pictor (not signed off): 28 passed; open: gatesim, power, ir; not applicable: lock, levels, faults
+
+and the project's 16 own scripts passed. Later commits change documents and figures only.
+
+**The release is not signed off.** ``signoff run --release`` on commit f8f3057, in the same
+clone beside the whole run, in 3,973 s on 4 jobs, printed::
+
+    SIGNOFF FAIL pictor (not signed off): 28 passed; failed: gatesim, power, ir; not applicable: lock, levels, faults
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SOFT_RESET clears IRQ_STATUS bit 0 (search done) in every cycle of search_reset, and the
+  clear wins over a search-done event in the same cycle. A result report already in flight
+  still arrives ahead of SOFT_RESET_DONE, with bit 0 clear, and the host takes every
+  result report before SOFT_RESET_DONE as the aborted search's. Writes of 1 to IRQ_STATUS
+  still lose to an event, and bits 1 and 2, IRQ_ENABLE and the counters keep their state
+  (Interface, sections Registers, Requests that meet and Resets). This is the second RTL
+  change after freeze (Design review, section Changes after RTL freeze).
+- REVISION reads 0x0001.
+- The change is made in the metal layers of route-12 alone: a spare mux2 gates irq_status
+  bit 0's D with search_reset, revision bit 0 moves to its tie-high, and seven nets are
+  routed again on Metal1 to Metal3 with every other net held. No cell is added, moved,
+  resized or removed, and the base layers and every mask from Via3 up are route-12's
+  (Integration notes, section Metal-only changes).
+- The flow builds release 1.2's layout from its own commit and stops unless it equals
+  route-12's checksums, then patches it in a scripted stage that writes the same DEF twice.
+- New own sign-off scripts: the SOFT_RESET simulation of the final netlist and the mask
+  list. The spare check reads the patch list and marks the used spares, and the revision
+  read expects the model's metal revision.
+- The bench has a ninth run, soft_reset_irq, and the control unit bench meets SOFT_RESET in
+  the cycle of the report queue's CRC write.
+
+What the release contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off set of release 1.2, written again from route-13 by ``make handoff``
+(26 files, 414.3 MB, manifest naming route-13 and commit f8f3057), with these
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - Mask list, reports/mask_list.csv and reports/mask_list.rst
+     - written by scripts/mask_list.py from route-12's GDS and the patched one: each GDS
+       layer whose shapes differ, with its shape counts
+   * - Spare list, reports/spares.csv
+     - written by scripts/check_spares.tcl, now with a column ``used`` that marks the spare
+       that the patch uses
+
+Figures
+~~~~~~~
+
+The figures of the release are those of the README's table, all from route-13. Against
+release 1.2, the worst setup, hold and recovery are unchanged (+0.412, +0.058 and
++0.504 ns), the placed cells and cell area are the same, and the wire is 623 um longer.
+The setup path into irq_status bit 0 lost about 0.66 ns to the patch and keeps 3.8 ns.
+
+Open at release
+~~~~~~~~~~~~~~~
+
+- Gate simulation of the final netlist, sign-off's power and its drop analysis, as 'tool:'
+  rows, as in release 1.2. Equivalence, the reset X check, the revision read, the SOFT_RESET
+  simulation, the scan shift simulation and the own static-drop check stand in.
+- Utilization is 53.49%, 0.01 points inside the target's half point.
+- The bench's runs take 96 s together against the 40 s aim.
+- The main bench meets SOFT_RESET in the cycle of the queue's CRC write by timing alone, and
+  the final-netlist simulation forces the report-queued net instead of running a search.
+- Hold at the fast corner is 58 ps above the 50 ps uncertainty, and the UMTS clock gate's
+  branch still arrives late against the ungated registers.
+- The chip's Liberty models carry the latest output arrival from clk_main at the 10 pF board
+  load only, and no scan-mode model.
+
 Release 1.2
 -----------
 
@@ -13,7 +97,9 @@ That run ended in::
     SIGNOFF OPEN pictor (not signed off): 27 passed; open: gatesim, power, ir; not applicable: lock, frozen, levels, faults
 
 and the project's twelve own scripts passed. Later commits change documents, figures and the file list of the control unit bench, which
-``make signoff`` does not run.
+``make signoff`` does not run. Commit edd42a3's own landing checks do not pass, because its
+control unit bench does not build: the bench's file list lacks metal_revision, which
+config_regs instantiates. Commit 9d4d4ac mended the list and changed no design file.
 
 **The release is not signed off.** ``signoff run --release`` on commit edd42a3, in the same
 clone beside the whole run, in 3,662 s on 4 jobs, printed::

@@ -143,7 +143,8 @@ the pointer synchronizers are reset flops, so whichever domain leaves reset firs
 empty FIFO.
 
 The soft reset ``search_reset`` is a 16-cycle pulse from the parser. It goes to the
-four gated groups, the search sequencer and the report queue. The front end and the frame
+four gated groups, the search sequencer, the report queue and the register file, where it
+clears IRQ_STATUS bit 0. The front end and the frame
 timer keep running, so the sample counters keep their phase. While it is high every
 clock-gate enable is on.
 
@@ -254,12 +255,15 @@ Registers
 When an IRQ_STATUS bit is set by an event in the cycle in which a WRITE clears it, the
 bit stays set. IRQ_STATUS bit 0 is set when the sequencer's cell or NO_CELL report is
 written into the report queue, bit 1 on a dropped packet and bit 2 on a dropped report.
+While ``search_reset`` is high, bit 0 is cleared in every cycle, and this clear is written
+last so that it wins over a search-done event in the same cycle, because SOFT_RESET
+discards the report that raised it.
 The OR of the enabled bits is registered on clk_main at ho_step and copied by the
 falling-edge clk_ho register ``irq_out``, so irq follows an event within 5 clk_main cycles.
 
 REVISION holds no flop. ``metal_revision`` gives each of its four bits a pair of kit tie
-cells (``u_bit0_low`` and ``u_bit0_high`` for bit 0, and so on), and the bit's net leaves
-the low cell. Both cells carry the keep attribute, and the flow marks them and the bit nets
+cells (``u_bit0_low`` and ``u_bit0_high`` for bit 0, and so on). The bit's net leaves the
+high cell for bit 0, which metal revision 1 set, and the low cell for bits 3 to 1. Both cells carry the keep attribute, and the flow marks them and the bit nets
 dont_touch, so synthesis cannot fold the bit into the read multiplexer and tie splitting
 cannot replace the cell. The placement stage puts each pair side by side on one row. Moving
 the bit's wire from one cell's output to the other's sets the bit in a metal-only revision.
