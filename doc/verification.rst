@@ -201,16 +201,20 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        0, where rst_n bypasses the synchronizers and must clear irq at once. The pin checks
        of ho_clk and conv_clk are off in test mode, because clk_main drives both there.
      - R7
-   * - SOFT_RESET items
-     - A search is run to its result report, and SOFT_RESET is timed to execute in the cycle
-       in which the report queue writes the report's CRC byte, once with a packet starting
-       in the next cycle and once without. SOFT_RESET is also landed on each nibble of an
-       outgoing result report. In every case each report before SOFT_RESET_DONE must be
-       whole, irq must be 0 by SOFT_RESET_DONE when only bit 0 is enabled, IRQ_STATUS bit 0
-       must read 0 after SOFT_RESET_DONE, and IRQ_STATUS bits 1 and 2, IRQ_ENABLE and the
-       counters must keep their values. The reports and register values are checked against
-       the model. Release 1.2's RTL leaves bit 0 set, which these items must report as a
-       failure.
+   * - SOFT_RESET items (run soft_reset_irq; control unit bench)
+     - The bench run soft_reset_irq restarts from rst_n on a fixed clk_main phase, so that a
+       one-frame GSM search on noise queues its NO_CELL report in the same cycle each time,
+       and moves SOFT_RESET by restarting hi_clk. It finds by bisection the earliest SOFT_RESET
+       that the report survives, lands SOFT_RESET on each nibble of the outgoing report, and
+       sends SOFT_RESET with the report queued behind READ reports. The control unit bench
+       probes the queue's CRC write and lands SOFT_RESET in that cycle exactly, once with the
+       report popped in the next cycle and once without. In every case each report before
+       SOFT_RESET_DONE must be whole, irq must be 0 by SOFT_RESET_DONE when only bit 0 is
+       enabled, IRQ_STATUS bit 0 must read 0 after SOFT_RESET_DONE, and IRQ_STATUS bits 1 and
+       2, IRQ_ENABLE and the counters must keep their values, against the model. Release
+       1.2's RTL leaves bit 0 set, which these items report as a failure. The main bench
+       cannot look inside the design, so its same-cycle case rests on timing, and its case
+       behind READ reports does not meet the CRC-write cycle.
      - E1, C2
    * - (every run)
      - The ADC model's valid window around the capture edge and its conv_clk assertions.
@@ -440,6 +444,10 @@ there. The raised CPICH threshold of the aged follow-up was run once without its
 and the follow-up then reported the cell. Coverage, gate simulation and the other
 checks were not run for this change.
 
-The runs above predate release 1.3. The SOFT_RESET items, the REVISION value 0x0001 and the
-final-netlist simulation of the SOFT_RESET clear are not part of them.
+The runs above predate release 1.3. In route-13's sign-off the bench's nine runs passed in
+96 s, with the SOFT_RESET items and REVISION 0x0001, mutants caught 86.7% of all and 95% of
+the control unit's, and coverage reached 99.42% of lines and 98.66% of branches. The
+final-netlist simulations of the REVISION read and the SOFT_RESET clear passed on route-13's
+netlist and failed on the faulty inputs that the sign-off scripts give them (Runs, section
+Release 1.3 closing run).
 
