@@ -2,13 +2,16 @@
 
 BLOCK ?= pictor
 NUM_CORES ?= 4
-DESIGN_JSON ?= design.json
+# Each part's design file: the first part's at the root, the derivative's under designs/
+DESIGN_JSON ?= $(if $(filter pictor,$(BLOCK)),design.json,designs/$(BLOCK).json)
 FLOW_DIR := flow
 BUILD_DIR ?= build/$(BLOCK)
 STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
 SDC_FILE ?= constraints/func.sdc
 SCAN_SDC ?= constraints/scan.sdc
+# The scan chain list that shift checks and the hand-off read; the patched first part reads its base's
+SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
 
 # The ADC's abstract and timing views
 ADC_VIEWS ?= views/adc_dual10

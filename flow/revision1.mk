@@ -21,10 +21,12 @@ PATCH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(ADC_VIEWS)/adc_dual10.lef
 export PATCH_TECH_LEF PATCH_LEFS
 
-# The final layout is the patched one, whose scan chains are the base's
+# The first part's final layout is the patched one, whose scan chains are the base's
+ifeq ($(BLOCK),pictor)
 FINAL_SOURCE := 6_patch
 export FINAL_SOURCE
 SCAN_CHAINS := $(BASE_BUILD)/reports/scan_chains.txt
+endif
 
 .PHONY: base patch patch-repeat
 
@@ -76,4 +78,7 @@ mask-list:
 	$(PYTHON_EXE) scripts/mask_list.py --base $(BASE_BUILD)/6_final.gds --patched $(BUILD_DIR)/6_final.gds \
 	  --patch-layers --csv $(BUILD_DIR)/reports/mask_list.csv --table $(BUILD_DIR)/reports/mask_list.rst
 
+# The first part's hand-off holds the mask list against its base
+ifeq ($(BLOCK),pictor)
 handoff: mask-list
+endif

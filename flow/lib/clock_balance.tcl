@@ -266,3 +266,99 @@ proc balance_port_registers {clocks corner band buffer_master max_rounds ports_i
   puts "clock balance: $inserted buffers on port registers' clock pins"
   return $inserted
 }
+
+# Clock gate, or root, that a register's clock net hangs from
+proc clock_branch {net gate_master} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return root
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $gate_master} {
+      return [$driver getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return root
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Mean arrival of each branch of a clock at a corner, in ns, as a dict from gate (or root) name
+proc branch_means {clock corner gate_master} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set sums [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} {
+      continue
+    }
+    set branch [clock_branch [[sta::sta_to_db_pin $pin] getNet] $gate_master]
+    dict lappend sums $branch [expr {[dict get $corners $corner] * 1e9}]
+  }
+  return [dict map {branch values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Balance each clock gate's branch against the ungated registers of its clock. The tree builder
+# gives the registers a tree of their own from the clock's source net, and hangs the gates three
+# buffers down another one, so the large gated branches arrive late: a late gate takes its clock
+# from the source net, and then every branch that is early by more than the tolerance gets one
+# buffer ahead of it a round (the registers' tree ahead of its root buffer) until all meet the latest.
+proc balance_gate_branches {clock corner gate_master tolerance buffer_master max_rounds} {
+  set block [ord::get_db_block]
+  set register_root [$block findInst clkbuf_regs_0_$clock]
+  if {$register_root eq "NULL"} {
+    error "gate balance: no register tree root clkbuf_regs_0_$clock"
+  }
+  set source_net [[$register_root findITerm A] getNet]
+  lassign [$register_root getLocation] root_x root_y
+
+  estimate_parasitics -placement
+  set means [branch_means $clock $corner $gate_master]
+  set root_mean [dict get $means root]
+  dict for {gate mean} $means {
+    puts [format "gate balance: %-60s %.3f ns, %+.0f ps from the root" $gate $mean [expr {($mean - $root_mean) * 1000}]]
+    if {$gate eq "root" || $mean - $root_mean <= $tolerance} {
+      continue
+    }
+    set pin [[$block findInst $gate] findITerm CLK]
+    $pin disconnect
+    $pin connect $source_net
+    puts "gate balance: $gate now takes [$source_net getName]"
+  }
+
+  set inserted 0
+  set register_pin [get_pins [$register_root getName]/A]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set means [branch_means $clock $corner $gate_master]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {gate mean} $means {
+      puts [format "gate balance round %d: %-60s %.3f ns, %+.0f ps from the latest" $round $gate $mean \
+        [expr {($mean - $latest) * 1000}]]
+      if {$latest - $mean > $tolerance} {
+        lappend early $gate
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach gate $early {
+      if {$gate eq "root"} {
+        set inst $register_root
+        set pin $register_pin
+      } else {
+        set inst [$block findInst $gate]
+        set pin [get_pins $gate/CLK]
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $buffer_master -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name gate_balance_$inserted -net_name gate_balance_net_$inserted
+      incr inserted
+    }
+  }
+  puts "gate balance: $inserted buffers ahead of the clock branches"
+  return $inserted
+}
