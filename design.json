@@ -91,6 +91,10 @@
       "+test=umts_exclusion",
       "+test=gsm_lowest_level",
       "+test=soft_reset_irq"
+    ],
+    "defines": [
+      "NUM_CORRELATORS=4",
+      "CHIP=pictor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -279,6 +279,94 @@ def gsm_case(cell, seed, frames=14, index_base=None, registers=REGISTERS, trace=
     return result, truth, index_base
 
 
+# CPICH dwell across a frame boundary, with the bench's source
+
+BENCH_SAMPLE_NS = 1000.0 / 7.68
+
+
+def bench_umts_source(code, frame_ns, cpich_rms, sync_rms, frequency, phase, noise_rms, count, rng):
+    """ADC samples of one cell as the testbench makes them: chips held for two samples, sampled at
+    t = k * BENCH_SAMPLE_NS, frame start at frame_ns, levels in LSB rms per rail."""
+    t = np.arange(count) * BENCH_SAMPLE_NS
+    chip = np.floor((t - frame_ns) / (2 * BENCH_SAMPLE_NS)).astype(np.int64) % signals.FRAME_CHIPS
+    slot = chip // signals.SLOT_CHIPS
+    slot_chip = chip % signals.SLOT_CHIPS
+    bits_i, bits_q = cpich_bank.code_bits(code)
+    zi = 1.0 - 2.0 * bits_i[chip]
+    zq = 1.0 - 2.0 * bits_q[chip]
+    scale = cpich_rms / math.sqrt(2.0)
+    value = scale * (zi - zq) + 1j * scale * (zi + zq)
+
+    # Add P-SCH and S-SCH as the bench does, on both rails
+    sync = slot_chip < signals.SYNC_CHIPS
+    psch = umts_searcher.psch_code()
+    ssch = np.array([umts_searcher.ssch_code(number) for number in range(1, 17)])
+    number = np.array(umts_searcher.COMMA_FREE_TABLE[code // 8])[slot[sync]]
+    level = sync_rms * (psch[slot_chip[sync]] + ssch[number - 1, slot_chip[sync]])
+    value[sync] += level + 1j * level
+
+    value *= np.exp(1j * (2 * math.pi * frequency * t * 1.0e-9 + phase))
+    value += noise_rms * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+
+    # Round half away from zero, as int'() does
+    adc_i = np.clip(np.sign(value.real) * np.floor(np.abs(value.real) + 0.5), -512, 511).astype(np.int64)
+    adc_q = np.clip(np.sign(value.imag) * np.floor(np.abs(value.imag) + 0.5), -512, 511).astype(np.int64)
+    return adc_i, adc_q
+
+
+def dwell_energy(sample_i, sample_q, dwell_start, slot, code, restart=True):
+    """CPICH energy of one code over a dwell from chip 0 of a slot; without restart the code runs on
+    past chip 38,399 instead of starting again, as generators that miss the frame boundary would."""
+    if restart:
+        return cpich_bank.scale_energy(cpich_bank.correlate(sample_i, sample_q, 0, dwell_start, slot, code)["energy"])
+    x, y = cpich_bank.sequences()
+    chip = slot * cpich_bank.CHIPS_PER_SLOT + np.arange(cpich_bank.DWELL_CHIPS)
+    n = 16 * code
+    bits_i = x[(chip + n) % cpich_bank.GOLD_PERIOD] ^ y[chip % cpich_bank.GOLD_PERIOD]
+    shifted = (chip + cpich_bank.Q_SHIFT) % cpich_bank.GOLD_PERIOD
+    bits_q = x[(shifted + n) % cpich_bank.GOLD_PERIOD] ^ y[shifted]
+    sample = dwell_start + 2 * np.arange(cpich_bank.DWELL_CHIPS)
+    r_i = sample_i[sample]
+    r_q = sample_q[sample]
+    c_i = 1 - 2 * bits_i.astype(np.int64)
+    c_q = 1 - 2 * bits_q.astype(np.int64)
+    sum_i = (r_i * c_i + r_q * c_q).reshape(cpich_bank.DWELL_SYMBOLS, cpich_bank.SYMBOL_CHIPS).sum(axis=1)
+    sum_q = (r_q * c_i - r_i * c_q).reshape(cpich_bank.DWELL_SYMBOLS, cpich_bank.SYMBOL_CHIPS).sum(axis=1)
+    a = np.clip(sum_i >> cpich_bank.SYMBOL_SHIFT, -128, 127)
+    b = np.clip(sum_q >> cpich_bank.SYMBOL_SHIFT, -128, 127)
+    return cpich_bank.scale_energy(int(np.sum(a * a + b * b)))
+
+
+def frame_boundary(code, cpich_rms, sync_rms, frequency, phase, noise_rms, seeds, start_slot=14):
+    """Range of the reported CPICH energy for a dwell from start_slot over fractional frame timings,
+    both samples of the chip and several noise seeds, with and without the restart."""
+    lead = 4 * SLOT_SAMPLES
+    energies = {True: [], False: []}
+    for seed in range(seeds):
+        rng = np.random.default_rng(7000 + seed)
+        for fraction in np.arange(0.0, 1.0, 0.125):
+            frame_ns = (lead - 2 * start_slot * cpich_bank.CHIPS_PER_SLOT + fraction) * BENCH_SAMPLE_NS
+            count = lead + 9 * SLOT_SAMPLES + FILTER_FILL
+            adc_i, adc_q = bench_umts_source(code, frame_ns, cpich_rms, sync_rms, frequency, phase, noise_rms,
+                                             count, rng)
+            sample_i, sample_q = umts_front_end(adc_i, adc_q)
+            for restart in (True, False):
+                best = max(dwell_energy(sample_i, sample_q, lead + 1 + alignment - FILTER_DELAY, start_slot, code,
+                                        restart) for alignment in (0, 1))
+                energies[restart].append(best)
+    return {"energy_low": min(energies[True]), "energy_high": max(energies[True]),
+            "fault_low": min(energies[False]), "fault_high": max(energies[False])}
+
+
+def report_frame_boundary():
+    """Print the energy range that the bench's frame-boundary run takes from the model."""
+    print("CPICH dwell from slot 14 of code 511: CPICH 30, SCH 28, noise 20 LSB rms per rail, +900 Hz")
+    result = frame_boundary(511, 30.0, 28.0, 900.0, 0.7, 20.0, seeds=3)
+    print(f"energy {result['energy_low']} to {result['energy_high']} with the code restarting at chip 0 of the frame")
+    print(f"energy {result['fault_low']} to {result['fault_high']} with the code running on past the frame end")
+    return 0
+
+
 # Self-check
 
 def self_check(corrupt):
@@ -368,9 +456,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corrupt", action="store_true", help="check against a wrong truth")
     parser.add_argument("--calibrate", action="store_true", help="measure the GSM sample latency")
+    parser.add_argument("--frame-boundary", action="store_true",
+                        help="CPICH energy range of the bench's dwell across a frame boundary")
     arguments = parser.parse_args()
     if arguments.calibrate:
         return calibrate()
+    if arguments.frame_boundary:
+        return report_frame_boundary()
     return self_check(arguments.corrupt)
 
 

@@ -3,8 +3,10 @@
 
 import argparse
 import collections
+import json
 import random
 import sys
+from pathlib import Path
 
 POLYNOMIAL = 0x07
 
@@ -46,6 +48,17 @@ PACKET_ERROR_COMMAND = 3
 # Metal revision of this release, read in REVISION bits 3 to 0
 METAL_REVISION = 1
 
+# Build figures that CAPABILITY reports besides the correlator count
+EXCLUSION_ENTRIES = 8
+CODES_PER_GROUP = 8
+
+# Design files of the parts, each naming its correlator count in its bench defines
+ROOT = Path(__file__).resolve().parents[1]
+DESIGN_FILES = [ROOT / "design.json", *sorted((ROOT / "designs").glob("*.json"))]
+
+# CAPABILITY of the two parts, as the interface document and the eight-correlator part give them
+KNOWN_CAPABILITY = {4: 0x0824, 8: 0x0818}
+
 # IRQ_STATUS bits and the length of a soft reset in clk_main cycles
 IRQ_SEARCH_DONE = 0x0001
 IRQ_PACKET_ERROR = 0x0002
@@ -72,12 +85,39 @@ REGISTER_MAP = [
     Register(0x0D, "FOLLOWUP_AGE", "RW", 0x0008, 0x00FF),
     Register(0x0E, "PACKET_ERRORS", "RC", 0x0000, 0x0000),
     Register(0x0F, "REPORT_DROPS", "RC", 0x0000, 0x0000),
-    Register(0x10, "CAPABILITY", "RO", 0x0824, 0x0000),
+    Register(0x10, "CAPABILITY", "RO", None, 0x0000),
     Register(0x11, "REVISION", "RO", METAL_REVISION & 0x000F, 0x0000),
 ]
 
 REGISTER_BY_ADDRESS = {register.address: register for register in REGISTER_MAP}
 REGISTER_BY_NAME = {register.name: register for register in REGISTER_MAP}
+
+
+def capability(num_correlators):
+    """CAPABILITY of a part: exclusion entries, CPICH rounds per group and correlators."""
+    if not 4 <= num_correlators <= 8:
+        raise ValueError(f"NUM_CORRELATORS {num_correlators} is outside 4 to 8")
+    rounds = -(-CODES_PER_GROUP // num_correlators)
+    return (EXCLUSION_ENTRIES << 8) | (rounds << 4) | num_correlators
+
+
+def register_map(num_correlators):
+    """The register map of a part, with its CAPABILITY reset value."""
+    return [register._replace(reset=capability(num_correlators)) if register.name == "CAPABILITY" else register
+            for register in REGISTER_MAP]
+
+
+def design_correlators(path):
+    """NUM_CORRELATORS from the bench defines of a design file; a file without it is an error."""
+    bench = json.loads(Path(path).read_text()).get("bench") or {}
+    defines = bench.get("defines") or []
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    for define in defines:
+        name, _, value = str(define).partition("=")
+        if name.strip() == "NUM_CORRELATORS":
+            return int(value)
+    raise ValueError(f"{path}: the bench defines do not set NUM_CORRELATORS")
 
 
 class PacketError(Exception):
@@ -170,11 +210,12 @@ def from_nibbles(nibbles):
 class RegisterFile:
     """Registers as READ and WRITE packets see them, without the search engine."""
 
-    def __init__(self):
+    def __init__(self, num_correlators):
+        self.registers = register_map(num_correlators)
         self.reset()
 
     def reset(self):
-        self.values = {register.address: register.reset for register in REGISTER_MAP}
+        self.values = {register.address: register.reset for register in self.registers}
 
     def read(self, address):
         register = REGISTER_BY_ADDRESS.get(address)
@@ -230,11 +271,11 @@ class RegisterFile:
         return None
 
 
-def check_registers(generator):
-    """Reset values, writes and reads of the register map."""
+def check_registers(generator, num_correlators):
+    """Reset values, writes and reads of the register map of a part."""
     failures = []
     checked = 0
-    registers = RegisterFile()
+    registers = RegisterFile(num_correlators)
 
     def expect(address, expected, what):
         nonlocal checked
@@ -249,12 +290,21 @@ def check_registers(generator):
     revision = REGISTER_BY_NAME["REVISION"].address
 
     # Read every register after reset
-    for register in REGISTER_MAP:
+    for register in registers.registers:
         expect(register.address, register.reset, f"{register.name} after reset")
     expect(revision, METAL_REVISION, "metal revision after reset")
 
+    # Check CAPABILITY's fields against the part
+    value = capability(num_correlators)
+    fields = (value & 0xF, (value >> 4) & 0xF, (value >> 8) & 0xF, value >> 12)
+    checked += 1
+    if fields != (num_correlators, -(-8 // num_correlators), 8, 0):
+        failures.append(f"CAPABILITY 0x{value:04X} does not give {num_correlators} correlators, their rounds and 8 entries")
+    if num_correlators in KNOWN_CAPABILITY and value != KNOWN_CAPABILITY[num_correlators]:
+        failures.append(f"CAPABILITY 0x{value:04X}, expected 0x{KNOWN_CAPABILITY[num_correlators]:04X}")
+
     # Write each register with ones, a pattern, zeros and a random word
-    for register in REGISTER_MAP:
+    for register in registers.registers:
         for data in (0xFFFF, 0x5A3C, 0x0000, generator.randrange(1 << 16)):
             registers.reset()
             write(register.address, data)
@@ -319,7 +369,7 @@ def check_registers(generator):
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"host_link registers: {checked} reads, {len(failures)} failures")
+    print(f"host_link registers at {num_correlators} correlators: {checked} reads, {len(failures)} failures")
     return len(failures)
 
 
@@ -353,7 +403,7 @@ def example_packets(generator):
     return packets
 
 
-def self_check(rounds, inject_error, seed):
+def self_check(rounds, inject_error, seed, designs):
     generator = random.Random(seed)
     failures = 0
     checked = 0
@@ -395,7 +445,17 @@ def self_check(rounds, inject_error, seed):
 
     print(f"host_link self-check: {checked} packets, {failures} failures")
 
-    failures += check_registers(generator)
+    # Check each part's register map at the count that its design file sets
+    for design in designs:
+        try:
+            num_correlators = design_correlators(design)
+            value = capability(num_correlators)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            failures += 1
+            continue
+        print(f"{Path(design).name}: NUM_CORRELATORS {num_correlators}, CAPABILITY 0x{value:04X}")
+        failures += check_registers(generator, num_correlators)
     return failures == 0
 
 
@@ -407,6 +467,8 @@ def main():
                         help="flip one bit on the wire of every round-trip packet")
     parser.add_argument("--decode", nargs="+", metavar="HEX",
                         help="decode report packets given in hex")
+    parser.add_argument("--design", action="append", type=Path,
+                        help="design file whose bench defines give NUM_CORRELATORS (default: every part)")
     arguments = parser.parse_args()
 
     # Decode packets given on the command line
@@ -420,7 +482,8 @@ def main():
                 status = 1
         return status
 
-    return 0 if self_check(arguments.rounds, arguments.inject_error, arguments.seed) else 1
+    designs = arguments.design or DESIGN_FILES
+    return 0 if self_check(arguments.rounds, arguments.inject_error, arguments.seed, designs) else 1
 
 
 if __name__ == "__main__":

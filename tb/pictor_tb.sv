@@ -45,10 +45,24 @@ module pictor_tb;
   // Metal revision of this release, as in the reference model
   localparam int METAL_REVISION = 1;
 
+  // Correlator count of the part, from the bench defines of its design file
+  // A bench built without the define fails every run at its start rather than assume a part.
+`ifdef NUM_CORRELATORS
+  localparam int PART_CORRELATORS = `NUM_CORRELATORS;
+`else
+  localparam int PART_CORRELATORS = 0;
+`endif
+
+  // CAPABILITY of the part: exclusion entries, CPICH rounds and correlators
+  localparam int EXCLUSION_ENTRIES = 8;
+  localparam int PART_ROUNDS = PART_CORRELATORS > 0 ? (8 + PART_CORRELATORS - 1) / PART_CORRELATORS : 0;
+  localparam int PART_CAPABILITY = (EXCLUSION_ENTRIES << 8) | (PART_ROUNDS << 4) | PART_CORRELATORS;
+
   // Reset values and implemented bits of the register file
   localparam int RESET_VALUE [REGISTERS] = '{16'h504E, 16'h0000, 16'h0000, 16'h0001, 16'h0000, 16'h000A,
                                              16'h0008, 16'h002E, 16'h0018, 16'h0018, 16'h000B, 16'h008C,
-                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, 16'h0824, METAL_REVISION};
+                                             16'h000C, 16'h0008, 16'h0000, 16'h0000, PART_CAPABILITY,
+                                             METAL_REVISION};
   localparam int WRITABLE [REGISTERS] = '{16'h0000, 16'h0000, 16'h0000, 16'h0007, 16'h0003, 16'h000F,
                                           16'h000F, 16'h00FF, 16'h00FF, 16'h00FF, 16'h00FF, 16'hFFFF,
                                           16'h00FF, 16'h00FF, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
@@ -85,7 +99,8 @@ module pictor_tb;
   wire adc_qp;
   wire adc_qn;
 
-  pictor dut (
+  // The part's top module, named by the CHIP define of its design file
+  `CHIP dut (
     .clk_main(clk_main),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -876,7 +891,7 @@ module pictor_tb;
   task automatic test_resets();
     int value;
     byte unsigned bad_packet [$];
-    int capability_writes [3] = '{16'hFFFF, 16'h0000, 16'hF7DB};
+    int capability_writes [3] = '{16'hFFFF, 16'h0000, ~PART_CAPABILITY & 16'hFFFF};
     int revision_writes [3] = '{16'hFFFF, 16'h000F, 16'h0000};
     watchdog_ns = 3.0e6;
 
@@ -1222,6 +1237,9 @@ module pictor_tb;
     num_correlators = value & 16'h000F;
     cpich_rounds = (value >> 4) & 16'h000F;
     $display("%0.1f ns: CAPABILITY 0x%04h, %0d correlators, %0d CPICH rounds", $realtime, value, num_correlators, cpich_rounds);
+    if (value != PART_CAPABILITY) begin
+      fail($sformatf("CAPABILITY 0x%04h, expected 0x%04h for NUM_CORRELATORS %0d", value, PART_CAPABILITY, PART_CORRELATORS));
+    end
     if (num_correlators < 4 || num_correlators > 8 || cpich_rounds != (8 + num_correlators - 1) / num_correlators ||
         (value >> 8) != 8) begin
       fail($sformatf("CAPABILITY 0x%04h does not describe 4 to 8 correlators, their rounds and 8 exclusion entries", value));
@@ -1348,6 +1366,56 @@ module pictor_tb;
     check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after UMTS searches");
     write_register(REGISTER_REVISION, 16'hFFFF);
     check_register(REGISTER_REVISION, RESET_VALUE[REGISTER_REVISION], "REVISION after a WRITE of 0xFFFF");
+  endtask
+
+  // Code whose correlator has the longest LFSR advance, the last of group 63
+  localparam int BOUNDARY_CODE = 511;
+
+  // CPICH energy of BOUNDARY_CODE over a dwell from slot 14 at CPICH 30, SCH 28 and noise 20 LSB
+  // rms per rail, +900 Hz, over every timing fraction, from python3 model/chain.py --frame-boundary.
+  // A code that runs on past the frame end instead of restarting gives 104 to 112.
+  localparam int BOUNDARY_ENERGY_LOW = 788;
+  localparam int BOUNDARY_ENERGY_HIGH = 809;
+
+  // Full search with the first CPICH dwell from slot 14, across the frame boundary
+  task automatic test_umts_frame_boundary();
+    report_t r;
+    real start_ns;
+    real frames;
+    real reference;
+    real limit;
+    int energy;
+    int value;
+    watchdog_ns = 50.0e6;
+    read_capability();
+
+    // Place the cell so that the dwell starts in slot 14
+    $display("%0.1f ns: UMTS search of code %0d with its CPICH dwell from slot 14", $realtime, BOUNDARY_CODE);
+    #2000.0;
+    reference = nominal($realtime) + cell_timing(boundary_half_chips);
+    umts_carrier(TWIN_NOISE);
+    add_umts_cell(BOUNDARY_CODE, reference, STRONG_CPICH, STRONG_SYNC, 900.0, 0.7);
+    run_search(COMMAND_UMTS_SEARCH, 6.0 * FRAME_NS, r, start_ns);
+    if (r.code != REPORT_UMTS_CELL || field16(r, 1) != BOUNDARY_CODE) begin
+      fail($sformatf("frame boundary search: expected UMTS_CELL code %0d, got %s", BOUNDARY_CODE, report_text(r)));
+    end
+
+    // Check the dwell's slot, the energy against the model, the report and the search time
+    value = dwell_start_slot(r, reference);
+    $display("%0.1f ns: CPICH dwell started in slot %0d", $realtime, value);
+    if (value != 14) fail($sformatf("CPICH dwell started in slot %0d, expected 14", value));
+    energy = field16(r, 6);
+    $display("%0.1f ns: CPICH energy %0d, model %0d to %0d", $realtime, energy, BOUNDARY_ENERGY_LOW, BOUNDARY_ENERGY_HIGH);
+    if (real'(energy) < 0.9 * BOUNDARY_ENERGY_LOW || real'(energy) > 1.1 * BOUNDARY_ENERGY_HIGH) begin
+      fail($sformatf("CPICH energy %0d across the frame boundary, model %0d to %0d", energy, BOUNDARY_ENERGY_LOW,
+                     BOUNDARY_ENERGY_HIGH));
+    end
+    check_umts_cell(r, 0, "code across the frame boundary");
+    frames = (r.end_ns - start_ns) / simulation(FRAME_NS);
+    limit = 5.0 - real'(num_correlators) / 4.0;
+    $display("%0.1f ns: search took %0.3f frames, limit %0.1f", $realtime, frames, limit);
+    if (frames > limit) fail($sformatf("search took %0.3f frames, more than %0.1f", frames, limit));
+    check_search_interrupt("frame boundary search done");
   endtask
 
   // GSM searches, soft resets in running searches and with every chain idle, noise-only searches
@@ -1929,6 +1997,10 @@ module pictor_tb;
     adc_source_pkg::noise_state = 32'h2545_f491 ^ seed;
     build_tables();
     $display("test %s, seed %0d, clk_main period %0.4f ns", test_name, seed, period_ns);
+    if (PART_CORRELATORS < 4 || PART_CORRELATORS > 8) begin
+      fail("NUM_CORRELATORS is not defined 4 to 8: set it in the bench defines of the design file");
+    end
+    $display("part of %0d correlators, CAPABILITY 0x%04h expected", PART_CORRELATORS, PART_CAPABILITY);
     check_source();
 
     // Power up with two pulses: the first sets the reset synchronizers, so that the second
@@ -1951,6 +2023,7 @@ module pictor_tb;
       "umts_exclusion": test_umts_exclusion();
       "gsm_lowest_level": test_gsm_lowest_level();
       "soft_reset_irq": test_soft_reset_irq();
+      "umts_frame_boundary": test_umts_frame_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #1000.0;
