@@ -26,13 +26,14 @@ EDGE_TYPES = ("rising_edge", "falling_edge")
 NO_ARC = {"test_mode": "held at 0 by case analysis in the functional mode",
           "scan_en": "held at 0 by case analysis in the functional mode"}
 
-# Bad inputs and the failure that each must give
-CASES = [("good", "pictor.lef", "pictor_slow_1p08V_125C.lib", "PASS"),
-         ("moved_pin", "moved_pin.lef", "pictor_slow_1p08V_125C.lib", "ho_frame has no port at (405.000, 105.000)"),
-         ("missing_pin", "missing_pin.lef", "pictor_slow_1p08V_125C.lib", "LEF has no pin hi_data[0]"),
-         ("missing_arc", "pictor.lef", "missing_arc.lib", "hi_data[0] has no arc to or from a clock"),
-         ("missing_output_arc", "pictor.lef", "missing_output_arc.lib", "ho_frame has no arc to or from a clock"),
-         ("missing_file", "pictor.lef", "pictor_fast_1p32V_m40C.lib", "missing")]
+# Bad inputs, the macro that each is checked as, and the failure that each must give
+CASES = [("good", "pictor.lef", "pictor_slow_1p08V_125C.lib", MACRO, "PASS"),
+         ("moved_pin", "moved_pin.lef", "pictor_slow_1p08V_125C.lib", MACRO, "ho_frame has no port at (405.000, 105.000)"),
+         ("missing_pin", "missing_pin.lef", "pictor_slow_1p08V_125C.lib", MACRO, "LEF has no pin hi_data[0]"),
+         ("missing_arc", "pictor.lef", "missing_arc.lib", MACRO, "hi_data[0] has no arc to or from a clock"),
+         ("missing_output_arc", "pictor.lef", "missing_output_arc.lib", MACRO, "ho_frame has no arc to or from a clock"),
+         ("missing_file", "pictor.lef", "pictor_fast_1p32V_m40C.lib", MACRO, "missing"),
+         ("other_part", "pictor.lef", "pictor_slow_1p08V_125C.lib", "pictor8", "LEF macro is pictor, not pictor8")]
 
 failures = []
 
@@ -134,15 +135,15 @@ def braced(text, opening):
     return None
 
 
-def read_liberty(path):
+def read_liberty(path, macro):
     text = re.sub(r"/\*.*?\*/", "", path.read_text(), flags=re.S)
     library = re.search(r'\blibrary\s*\(\s*"?([\w.]+)"?\s*\)', text)
-    cell = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)\s*\{' % MACRO, text)
+    cell = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(macro), text)
     if not library or not cell:
-        return None, None, [f"{path} has no library or no cell {MACRO}"]
+        return None, None, [f"{path} has no library or no cell {macro}"]
     body = braced(text, cell.end() - 1)
     if body is None:
-        return library.group(1), None, [f"{path}: the group of cell {MACRO} does not close"]
+        return library.group(1), None, [f"{path}: the group of cell {macro} does not close"]
     pins, unparsed = {}, []
     for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', body):
         group = braced(body, match.end() - 1) or ""
@@ -174,12 +175,12 @@ def area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
-def check_lef(path, die, pads):
+def check_lef(path, die, pads, macro_name):
     print(f"reading {path}", flush=True)
     macro, unparsed = read_lef(path)
     for line in unparsed:
         check(False, f"unparsed LEF line {line}")
-    check(macro["name"] == MACRO, f"LEF macro is {macro['name']}, not {MACRO}")
+    check(macro["name"] == macro_name, f"LEF macro is {macro['name']}, not {macro_name}")
     check(macro["class"] == "BLOCK", f"LEF class is {macro['class']}, not BLOCK")
     check(macro["size"] is not None and all(abs(a - b) < 1e-3 for a, b in zip(macro["size"], die)),
           f"LEF size {macro['size']} is not the die {die[0]:g} x {die[1]:g} um")
@@ -231,14 +232,14 @@ def check_lef(path, die, pads):
     print(f"  {PIN_LAYER}: {len(top)} obstruction rectangles beside {len(pin_rects)} pin rectangles", flush=True)
 
 
-def check_liberty(path, corner, pads):
+def check_liberty(path, corner, pads, macro):
     print(f"reading {path}", flush=True)
-    library, pins, unparsed = read_liberty(path)
+    library, pins, unparsed = read_liberty(path, macro)
     for line in unparsed:
         check(False, f"unparsed Liberty: {line}")
     if pins is None:
         return
-    check(library == f"{MACRO}_{corner}", f"library in {path} is {library}, not {MACRO}_{corner}")
+    check(library == f"{macro}_{corner}", f"library in {path} is {library}, not {macro}_{corner}")
     clocks = {name for name, pin in pins.items() if pin["clock"]}
     print(f"checking {library}: {len(pins)} pins, clocks {', '.join(sorted(clocks)) or 'none'}", flush=True)
     with_arcs, listed = 0, 0
@@ -278,8 +279,9 @@ def check_liberty(path, corner, pads):
 def self_test():
     print(f"running the check on the cases in {CASES_DIR}", flush=True)
     wrong = []
-    for name, lef, lib, expected in CASES:
-        command = [sys.executable, str(Path(__file__).resolve()), "--lef", str(CASES_DIR / lef), "--lib", str(CASES_DIR / lib),
+    for name, lef, lib, macro, expected in CASES:
+        command = [sys.executable, str(Path(__file__).resolve()), "--macro", macro,
+                   "--lef", str(CASES_DIR / lef), "--lib", str(CASES_DIR / lib),
                    "--pad-list", str(CASES_DIR / "pad_list.rst"), "--corners", "slow_1p08V_125C"]
         done = subprocess.run(command, capture_output=True, text=True, timeout=120)
         lines = done.stdout.strip().splitlines()
@@ -298,18 +300,24 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", default="build/handoff/pictor/pictor.lef")
+    parser.add_argument("--macro", default=MACRO, help="the part's LEF macro, Liberty cell and GDS top cell")
+    parser.add_argument("--lef", default=None, help="the part's abstract (from its hand-off set by default)")
     parser.add_argument("--lib", nargs="+", default=None, help="one Liberty file per corner")
-    parser.add_argument("--pad-list", default="build/handoff/doc/pad_list.rst")
+    parser.add_argument("--pad-list", default=None, help="the part's pad list (from its hand-off set by default)")
     parser.add_argument("--corners", nargs="+", default=None, help="corner names (from the sign-off configuration by default)")
-    parser.add_argument("--config", default="signoff/pictor.toml")
+    parser.add_argument("--config", default=None, help="sign-off configuration (signoff/MACRO.toml by default)")
     parser.add_argument("--self-test", action="store_true", help="run the check on the cases and expect each to end as listed")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
 
-    corners = args.corners or [corner["name"] for corner in tomllib.loads((ROOT / args.config).read_text()).get("corner", [])]
-    libs = args.lib or [f"build/handoff/{MACRO}/{MACRO}_{corner}.lib" for corner in corners]
+    macro = args.macro
+    config = ROOT / (args.config or f"signoff/{macro}.toml")
+    corners = args.corners or [corner["name"] for corner in tomllib.loads(config.read_text()).get("corner", [])]
+    handoff = Path("build/handoff") / macro
+    args.lef = args.lef or str(handoff / macro / f"{macro}.lef")
+    args.pad_list = args.pad_list or str(handoff / "doc" / "pad_list.rst")
+    libs = args.lib or [str(handoff / macro / f"{macro}_{corner}.lib") for corner in corners]
     inputs = [Path(args.lef), Path(args.pad_list)] + [Path(lib) for lib in libs]
     missing = [str(path) for path in inputs if not path.is_file()]
     for path in missing:
@@ -330,7 +338,7 @@ def main():
     print(f"  die {die[0]:g} x {die[1]:g} um, {len(pads)} bond pads, "
           + ", ".join(f"{sum(1 for pad in pads if pad['direction'] == kind)} {kind}" for kind in USE), flush=True)
 
-    check_lef(Path(args.lef), die, pads)
+    check_lef(Path(args.lef), die, pads, macro)
 
     # Match each Liberty file to its corner by library name
     names = {}
@@ -338,9 +346,9 @@ def main():
         found = re.search(r'\blibrary\s*\(\s*"?([\w.]+)"?\s*\)', Path(lib).read_text())
         names[found.group(1) if found else lib] = Path(lib)
     for corner in corners:
-        path = names.get(f"{MACRO}_{corner}")
-        if check(path is not None, f"no Liberty file holds library {MACRO}_{corner}"):
-            check_liberty(path, corner, pads)
+        path = names.get(f"{macro}_{corner}")
+        if check(path is not None, f"no Liberty file holds library {macro}_{corner}"):
+            check_liberty(path, corner, pads, macro)
 
     print(f"FAIL, {len(failures)} problems" if failures else "PASS")
     return 1 if failures else 0

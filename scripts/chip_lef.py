@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Chip abstract from the final layout
 #
-#   python3 scripts/chip_lef.py --odb build/pictor/6_final.odb --out build/handoff_views/pictor.lef
+#   python3 scripts/chip_lef.py --odb build/pictor8/6_final.odb --macro pictor8 --out build/handoff_views/pictor8/pictor8.lef
 import argparse
 import json
 import os
@@ -168,8 +168,8 @@ def main():
     parser.add_argument("--odb", default="build/pictor/6_final.odb")
     parser.add_argument("--bond-gds", default=None, help="layout of the bond pad cell (platform's by default)")
     parser.add_argument("--layers", default=None, help="KLayout layer properties naming the pad opening layer")
-    parser.add_argument("--macro", default="pictor")
-    parser.add_argument("--out", default="build/handoff_views/pictor.lef")
+    parser.add_argument("--macro", default="pictor", help="the part's name, which its LEF macro carries")
+    parser.add_argument("--out", default="build/handoff_views/pictor/pictor.lef")
     args = parser.parse_args()
     if args.dump:
         dump(*args.dump)
@@ -186,6 +186,8 @@ def main():
     layout = read_layout(args.odb, BOND_MASTER, out.parent)
     units = layout["units"]
     die = layout["die"]
+    if layout["design"] != args.macro:
+        fail(f"{args.odb} holds the design {layout['design']}, not {args.macro}")
 
     # Check the bond pads and their ports
     problems = [f"{bond['name']}: {bond['problem']}" for bond in layout["bonds"] if "problem" in bond]

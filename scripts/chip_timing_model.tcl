@@ -1,7 +1,11 @@
 # Chip timing model at one corner
 
-set defaults [list BUILD_DIR build/pictor SIGNOFF_DIR build/signoff/pictor SDC_FILE constraints/func.sdc \
-  ADC_VIEWS views/adc_dual10 FLOW_DIR flow BLOCK pictor]
+# Default to the first part and its folders
+if {![info exists ::env(BLOCK)]} {
+  set ::env(BLOCK) pictor
+}
+set defaults [list BUILD_DIR build/$::env(BLOCK) SIGNOFF_DIR build/signoff/$::env(BLOCK) SDC_FILE constraints/func.sdc \
+  ADC_VIEWS views/adc_dual10 FLOW_DIR flow]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -24,8 +28,15 @@ if {![info exists libs($role)]} {
   exit 1
 }
 
-# Load this corner alone, because with several loaded the fast view takes the slow delays
+# Read the part's final database and stop on another part's
 read_db $build_dir/6_final.odb
+set block_name [[ord::get_db_block] getName]
+if {$block_name ne $design_name} {
+  puts "chip_timing_model: FAIL, $build_dir/6_final.odb holds the design $block_name, not $design_name"
+  exit 1
+}
+
+# Load this corner alone, because with several loaded the fast view takes the slow delays
 foreach lib $libs($role) {
   if {![file exists $lib]} {
     puts "chip_timing_model: FAIL, missing $lib"
@@ -114,10 +125,10 @@ foreach clock [all_clocks] {
 puts [format "chip_timing_model: %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Write the model
-set out $::env(VIEWS_DIR)/pictor_$corner.lib
+# Write the model, named for the part
+set out $::env(VIEWS_DIR)/${design_name}_$corner.lib
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name pictor_$corner -cell_name pictor $out
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $out
 
 # Add the output arcs, from the rising edge of clk_main, to the pins that have none
 set handle [open $out]

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off set from the closing layout
 #
-#   RUN_NAME=route-5 python3 scripts/handoff.py --build build/pictor --signoff build/signoff/pictor --out build/handoff
+#   RUN_NAME=route-13 python3 scripts/handoff.py --build build/pictor --signoff build/signoff/pictor --out build/handoff/pictor
 import argparse
 import datetime
 import hashlib
@@ -39,8 +39,8 @@ def relative(path):
         return str(path)
 
 
-def check_layout(gds):
-    """The seal ring cell and fill on every layer that the flow fills, in the final layout."""
+def check_layout(gds, chip):
+    """The chip's top cell, the seal ring cell and fill on every layer that the flow fills, in the final layout."""
     import klayout.db as db
 
     spec = importlib.util.spec_from_file_location("gds_flow", ROOT / "flow" / "lib" / "gds.py")
@@ -50,6 +50,8 @@ def check_layout(gds):
     layout.read(str(gds))
     top = layout.top_cell()
     problems = []
+    if top.name != chip:
+        problems.append(f"{gds} has the top cell {top.name}, not {chip}")
     rings = [inst.cell.name for inst in top.each_inst() if "sealring" in inst.cell.name.lower()]
     if not rings:
         problems.append(f"{gds} has no seal ring in {top.name}")
@@ -71,10 +73,12 @@ def main():
     parser.add_argument("--config", default="signoff/pictor.toml")
     parser.add_argument("--views", default="views/adc_dual10")
     parser.add_argument("--adc-gds", default="build/adc_dual10/adc_dual10.gds")
-    parser.add_argument("--chip-views", default="build/handoff_views", help="folder of the chip's abstract and timing models")
+    parser.add_argument("--chip-views", default="build/handoff_views/pictor", help="folder of the chip's abstract and timing models")
     parser.add_argument("--spares", default=None, help="spare list of the closing layout (make spare-list)")
     parser.add_argument("--scan-chains", default=None, help="scan chain list of the closing layout's scan stage")
-    parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--pad-list", default=None, help="the part's committed pad list (doc/pad_list.rst for pictor, "
+                        "doc/pad_list_NAME.rst for another part)")
+    parser.add_argument("--out", default="build/handoff/pictor")
     args = parser.parse_args()
 
     run_name = os.environ.get("RUN_NAME") or RUN_NAME_DEFAULT
@@ -89,8 +93,11 @@ def main():
               Path(args.scan_chains) if args.scan_chains else build / "reports" / "scan_chains.txt")]
     spares = Path(args.spares) if args.spares else build / "reports" / "spares" / "spares.csv"
     items.append(("reports/spares.csv", spares))
-    items += [("reports/mask_list.csv", build / "reports" / "mask_list.csv"),
-              ("reports/mask_list.rst", build / "reports" / "mask_list.rst")]
+
+    # Take the mask list of a metal-only revision, which sign-off holds to its frozen base
+    if "frozen" in settings:
+        items += [("reports/mask_list.csv", build / "reports" / "mask_list.csv"),
+                  ("reports/mask_list.rst", build / "reports" / "mask_list.rst")]
     for mode in settings.get("mode", []):
         for sdc in mode["sdc"]:
             items.append((f"constraints/{Path(sdc).name}", Path(sdc)))
@@ -154,7 +161,7 @@ def main():
         problems.append(f"{spares} is not the spare list of {odb}; run make spare-list")
     elif spares.stat().st_mtime < odb.stat().st_mtime:
         problems.append(f"{spares} is older than {odb}; run make spare-list")
-    problems += check_layout(build / "6_final.gds")
+    problems += check_layout(build / "6_final.gds", chip)
     if problems:
         for problem in problems:
             log(problem)
@@ -192,13 +199,14 @@ def main():
     if subprocess.run(command).returncode != 0 or not pad_list.exists():
         log("FAIL, the pad list could not be written")
         return 1
-    committed = ROOT / "doc" / "pad_list.rst"
+    committed = ROOT / (args.pad_list or ("doc/pad_list.rst" if chip == "pictor" else f"doc/pad_list_{chip}.rst"))
     if not committed.exists() or committed.read_text().splitlines()[2:] != pad_list.read_text().splitlines()[2:]:
-        log("note: doc/pad_list.rst differs from the pad list of this layout; run make pad-list")
+        log(f"note: {relative(committed)} differs from the pad list of this layout; run make pad-list BLOCK={chip}")
     items.append(("doc/pad_list.rst", pad_list))
 
     # Check the chip's abstract and timing models against that pad list
-    command = [sys.executable, str(ROOT / "scripts" / "check_chip_views.py"), "--lef", str(out / chip / f"{chip}.lef"),
+    command = [sys.executable, str(ROOT / "scripts" / "check_chip_views.py"), "--macro", chip,
+               "--lef", str(out / chip / f"{chip}.lef"),
                "--lib", *[str(out / chip / f"{chip}_{corner}.lib") for corner in corners],
                "--pad-list", str(pad_list), "--corners", *corners]
     if subprocess.run(command).returncode != 0:

@@ -81,6 +81,17 @@ def read_gds(path, top_name):
     top = layout.cell(top_name)
     if top is None:
         raise CannotRun(f"{path} has no cell {top_name}")
+
+    # Compare the cells that flow/lib/gds.py names for the part (seal ring, vias) under their former
+    # names, because release 1.2's base was streamed before the flow named them so
+    prefix = f"{top_name}_"
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() == top.cell_index() or not cell.name.startswith(prefix):
+            continue
+        former = cell.name[len(prefix):]
+        if layout.cell(former) is not None:
+            raise CannotRun(f"{path} has both {cell.name} and {former}")
+        cell.name = former
     return layout, top
 
 
@@ -366,6 +377,7 @@ def self_test(args):
         return {row["layer"]: row for row in table}
 
     case("identical", "identical.gds", lambda table, cells, _: table == [] and cells == [])
+    case("renamed", "renamed.gds", lambda table, cells, _: table == [] and cells == [])
     case("front_end_moved", "front_end_moved.gds",
          lambda table, cells, _: set(rows_of(table)) == {"1/0"} and rows_of(table)["1/0"]["only_base"] == 1
          and rows_of(table)["1/0"]["only_patched"] == 1 and not cells)

@@ -79,6 +79,9 @@ def stream(args):
         sys.exit(f"{args.def_file}: no cell {args.top}")
     log(f"read {args.def_file}: {top.child_instances()} instances")
 
+    # Note the via cells written from the DEF, before any cell layout brings its own
+    vias = {cell.name for cell in layout.each_cell() if cell.name.startswith("VIA")}
+
     # Take each cell's drawing from its GDS, where one exists. Cells emptied here become ghost cells, which
     # a read fills, while a cell that two SRAM layouts share is taken from the first alone.
     used = {layout.cell(index).name for index in top.each_child_cell()}
@@ -123,7 +126,7 @@ def stream(args):
         sys.exit(f"cells without layout or abstract: {', '.join(sorted(empty)[:10])}")
 
     copy_pins(result, design)
-    return result, design
+    return result, design, vias
 
 
 def copy_pins(layout, top):
@@ -176,7 +179,7 @@ def seal(args, layout, top):
     if not rings:
         sys.exit("the seal ring script added no seal ring cell")
     log(f"seal ring {rings[0]} placed over the die {box}")
-    return result, top
+    return result, top, rings
 
 
 def grid_boxes(area, width, height, pitch_x, pitch_y, offset_y, dbu):
@@ -294,6 +297,23 @@ def densities(layout, top):
     return lines
 
 
+def name_for_part(layout, part, names):
+    """Put the part's name in front of the cells that the flow draws itself. Both parts of the chip
+    then load into one library, where a seal ring or via cell of one name would take one part's
+    drawing for both. The kit's cells and the ADC's layout keep their names."""
+    renamed = {}
+    for name in sorted(names):
+        cell = layout.cell(name)
+        if cell is None:
+            continue
+        wanted = f"{part}_{name}"
+        if layout.cell(wanted) is not None:
+            sys.exit(f"cannot rename {name}: the layout already has a cell {wanted}")
+        cell.name = wanted
+        renamed[name] = wanted
+    return renamed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -306,8 +326,8 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    layout, top = stream(args)
-    layout, top = seal(args, layout, top)
+    layout, top, vias = stream(args)
+    layout, top, rings = seal(args, layout, top)
     fill(layout, top)
     lines = densities(layout, top)
     for line in lines:
@@ -316,6 +336,10 @@ def main():
         with open(args.report, "w") as handle:
             handle.write("Layer density over the seal ring's box, drawn and fill\n")
             handle.writelines(line + "\n" for line in lines)
+
+    # Rename last, because the fill above tells seal ring and vias apart by their names
+    renamed = name_for_part(layout, args.top, vias | set(rings))
+    log(f"named {len(renamed)} cells for {args.top}, the seal ring {', '.join(renamed[ring] for ring in rings)} among them")
     options = db.SaveLayoutOptions()
     options.write_context_info = False
     layout.write(args.out, options)

@@ -30,7 +30,7 @@ def build(change=None, reverse=False):
     inverter.shapes(layers[ACTIV]).insert(box(0, 0, 900, 500))
     inverter.shapes(layers[GATPOLY]).insert(box(400, -100, 400 + poly_width, 1900))
     inverter.shapes(layers[METAL1]).insert(box(0, 1700, 1440, 1900))
-    via = layout.create_cell("VIA_Via1_XY")
+    via = layout.create_cell("pictor_VIA_Via1_XY" if change == "renamed" else "VIA_Via1_XY")
     via.shapes(layers[METAL1]).insert(box(-95, -145, 95, 145))
     via.shapes(layers[VIA1]).insert(box(-95, -95, 95, 95))
     via.shapes(layers[METAL2]).insert(box(-145, -95, 145, 95))
@@ -75,6 +75,7 @@ def main():
     cases = {
         "base": build(),
         "identical": build(reverse=True),
+        "renamed": build("renamed"),
         "front_end_moved": build("front_end_moved"),
         "child_changed": build("child_changed"),
         "placement_moved": build("placement_moved"),
