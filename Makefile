@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 SIGNOFF := signoff
 CONFIG := signoff/pictor.toml
 
-.PHONY: all test lock bench mutants coverage unit model thresholds signoff
+.PHONY: all test lock bench mutants coverage unit model thresholds signoff signoff-pictor signoff-pictor8 handoff-parts
 
 all: place
 
@@ -48,6 +48,24 @@ include flow/handoff.mk
 include flow/spares.mk
 include flow/figures.mk
 
+# Build and sign off both parts, one after the other, and fail if either fails
+signoff:
+	@$(MAKE) signoff-pictor; first=$$?; \
+	$(MAKE) signoff-pictor8; second=$$?; \
+	echo "signoff: pictor exit $$first, pictor8 exit $$second"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+
 # Rebuild release 1.2's layout, patch it, then run sign-off and the own sign-off scripts
-signoff: synth final patch-repeat adc-gds adc-rebuilt
-	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh
+signoff-pictor: synth final patch-repeat adc-gds adc-rebuilt
+	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh pictor
+
+# Build the eight-correlator part through its ECO stage, then sign it off. The first part's exported
+# settings are cleared, because the other part's make would take them over its own defaults.
+signoff-pictor8: adc-gds adc-rebuilt
+	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SPEF $(MAKE) BLOCK=pictor8 final
+	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh pictor8
+
+# Write both parts' hand-off sets, each ending with the check that both GDS load into one library
+handoff-parts:
+	$(MAKE) handoff BLOCK=pictor
+	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SPEF $(MAKE) handoff BLOCK=pictor8

@@ -1,9 +1,10 @@
 # Spare cell checks and the spare list
 
-SPARE_OUT ?= build/checks/spares
-SPARE_SELF_TEST_OUT ?= build/checks/spares_self_test
+SPARE_OUT ?= build/checks/$(BLOCK)/spares
+SPARE_SELF_TEST_OUT ?= build/checks/$(BLOCK)/spares_self_test
 SPARE_LIST_DIR := $(BUILD_DIR)/reports/spares
-SPARE_PATCH ?= flow/revision1/changes.txt
+# Only the first part carries a metal patch, so no spare of another part may be in use
+SPARE_PATCH ?= $(if $(filter pictor,$(BLOCK)),flow/revision1/changes.txt,none)
 
 # The self-test reads the stitched placement, which predates the patch, so each of its runs applies
 # the patch list in the session first. Give SPARE_SELF_TEST_ODB=$(BUILD_DIR)/6_final.odb and

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ADC interface check
 #
-#   python3 scripts/check_adc_interface.py --netlist build/pictor/6_final.v --timing build/signoff/pictor/timing
+#   python3 scripts/check_adc_interface.py --level pictor8 --threads 4
 import argparse
 import glob
 import json
@@ -11,6 +11,9 @@ import subprocess
 import sys
 import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
 
 ADC_INSTANCE = "u_adc"
 ADC_MASTER = "adc_dual10"
@@ -246,18 +249,37 @@ def own_figures(args, corner, pins):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/pictor/6_final.v")
-    parser.add_argument("--timing", default="build/signoff/pictor/timing", help="sign-off's timing folder")
+    parser.add_argument("--netlist", help="final netlist, by default the level's")
+    parser.add_argument("--timing", help="sign-off's timing folder, by default the level's")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--views", default="views/adc_dual10")
-    parser.add_argument("--config", default="signoff/pictor.toml", help="sign-off configuration, for the corners' Liberty")
-    parser.add_argument("--odb", default="build/pictor/6_final.odb", help="final database, for the own OpenSTA runs")
-    parser.add_argument("--parasitics", default="build/signoff/pictor/parasitics", help="sign-off's SPEF of each corner")
+    parser.add_argument("--config", help="sign-off configuration, for the corners' Liberty, by default the level's")
+    parser.add_argument("--odb", help="final database, for the own OpenSTA runs, by default the level's")
+    parser.add_argument("--parasitics", help="sign-off's SPEF of each corner, by default the level's")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--out", default="build/adc_interface", help="folder of the own OpenSTA runs")
+    parser.add_argument("--out", help="folder of the own OpenSTA runs, by default under the level's checks")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--own-sta", action="store_true", help="run OpenSTA at every corner, also where sign-off lists each figure")
+    levels.add_argument(parser)
     args = parser.parse_args()
+    level = levels.from_arguments(args)
+    args.netlist = args.netlist or str(level.build / "6_final.v")
+    args.odb = args.odb or str(level.build / "6_final.odb")
+    args.timing = args.timing or str(level.signoff / "timing")
+    args.parasitics = args.parasitics or str(level.signoff / "parasitics")
+    args.config = args.config or str(level.config)
+    args.out = args.out or str(level.checks / "adc_interface")
+    level.announce("check_adc_interface", netlist=args.netlist, database=args.odb, timing=args.timing,
+                   parasitics=args.parasitics, configuration=args.config)
+
+    # Hold every input to the level
+    configured = tomllib.loads(Path(args.config).read_text()).get("design", "design.json")
+    if levels.relative(configured) != levels.relative(level.design_file):
+        log(f"FAIL, {args.config} names the design file {configured}, not {levels.relative(level.design_file)}")
+        return 1
+    if Path(args.netlist).exists() and (fault := level.netlist_fault(args.netlist)):
+        log(f"FAIL, {fault}")
+        return 1
 
     # Read the corners that sign-off timed and the ADC view of each
     mode_folder = Path(args.timing) / args.mode

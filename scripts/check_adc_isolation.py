@@ -1,11 +1,15 @@
 # ADC supply isolation check
 #
-#   openroad -python -exit scripts/check_adc_isolation.py build/pictor/6_final.odb
+#   openroad -python -exit scripts/check_adc_isolation.py --level pictor8
 import argparse
 import sys
 from collections import defaultdict
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
 
 ANALOG_NETS = ["AVDD", "AVSS"]
 ADC_MASTER = "adc_dual10"
@@ -159,15 +163,21 @@ def check_connections(block, analog, others):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", nargs="?", default="build/pictor/6_final.odb", help="final database (.odb)")
+    parser.add_argument("layout", nargs="?", help="final database (.odb), by default the level's")
+    levels.add_argument(parser)
     args = parser.parse_args()
+    level = levels.from_arguments(args)
+    args.layout = args.layout or str(level.build / "6_final.odb")
 
-    print(f"check_adc_isolation: reading {args.layout}", flush=True)
+    level.announce("check_adc_isolation", layout=args.layout)
     db = odb.read_db(odb.dbDatabase.create(), args.layout)
     if db is None or db.getChip() is None:
         print(f"check_adc_isolation: FAIL, cannot read {args.layout}")
         return 1
     block = db.getChip().getBlock()
+    if fault := level.foreign(block.getName()):
+        print(f"check_adc_isolation: FAIL, {args.layout} {fault}")
+        return 1
     units = block.getDbUnitsPerMicron()
 
     for name in ANALOG_NETS:

@@ -1,12 +1,16 @@
 # ADC keep-out check on the routed layout
 #
-#   openroad -python -exit scripts/check_adc_keepout.py build/pictor/6_route.odb
+#   openroad -python -exit scripts/check_adc_keepout.py --level pictor8
 #   openroad -python -exit scripts/check_adc_keepout.py case.def --lef tech.lef cells.lef adc.lef
 import argparse
 import math
 import sys
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
 
 CELL_KEEPOUT_UM = 40.0
 WIRE_KEEPOUT_UM = 20.0
@@ -48,12 +52,18 @@ def wire_boxes(wire):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="routed database (.odb) or DEF")
+    parser.add_argument("layout", nargs="?", help="routed database (.odb) or DEF, by default the level's final database")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files, first the technology, when reading a DEF")
+    levels.add_argument(parser)
     args = parser.parse_args()
+    level = levels.from_arguments(args)
+    args.layout = args.layout or str(level.build / "6_final.odb")
 
-    print(f"check_adc_keepout: reading {args.layout}", flush=True)
+    level.announce("check_adc_keepout", layout=args.layout)
     block = load(args.layout, args.lef)
+    if fault := level.foreign(block.getName()):
+        print(f"check_adc_keepout: FAIL, {args.layout} {fault}")
+        return 1
     units = block.getDbUnitsPerMicron()
     adcs = [inst for inst in block.getInsts() if inst.getMaster().getName() == ADC_MASTER]
     if len(adcs) != 1:

@@ -1,20 +1,23 @@
 # ADC supply drop check
 #
-#   openroad -python -exit scripts/check_adc_supply.py build/pictor/6_route.odb
+#   openroad -python -exit scripts/check_adc_supply.py --level pictor8
 import argparse
 import csv
 import os
 import sys
+from pathlib import Path
 
 import numpy as np
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
 
 SUPPLY_V = 1.2
 CURRENT_A = 9e-3
 LIMIT_PCT = 2.0
 NETS = {"AVDD": SUPPLY_V, "AVSS": 0.0}
 ADC = "u_adc"
-IR_FOLDER = "build/signoff/pictor/ir"
 
 
 def from_signoff(folder):
@@ -163,9 +166,14 @@ def from_straps(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", nargs="?", default="build/pictor/6_route.odb")
-    parser.add_argument("--ir", default=IR_FOLDER, help="folder of sign-off's IR files")
+    parser.add_argument("layout", nargs="?", help="routed database, by default the level's final database")
+    parser.add_argument("--ir", help="folder of sign-off's IR files, by default the level's")
+    levels.add_argument(parser)
     args = parser.parse_args()
+    level = levels.from_arguments(args)
+    args.layout = args.layout or str(level.build / "6_final.odb")
+    args.ir = args.ir or str(level.signoff / "ir")
+    level.announce("check_adc_supply", layout=args.layout, IR_folder=args.ir)
 
     drops = from_signoff(args.ir)
     if drops is not None:
@@ -173,6 +181,12 @@ def main():
     else:
         print(f"check_adc_supply: no IR files in {args.ir}, solving the straps of {args.layout}", flush=True)
         db = odb.read_db(odb.dbDatabase.create(), args.layout)
+        if db is None or db.getChip() is None:
+            print(f"check_adc_supply: FAIL, cannot read {args.layout}")
+            return 1
+        if fault := level.foreign(db.getChip().getBlock().getName()):
+            print(f"check_adc_supply: FAIL, {args.layout} {fault}")
+            return 1
         drops = from_straps(db.getChip().getBlock())
         source = f"the strap geometry of {args.layout}"
 

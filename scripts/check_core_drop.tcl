@@ -1,13 +1,15 @@
 # Static drop on the core and ADC supplies
 #
-#   openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl
+#   BLOCK=pictor8 openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl
 #
 # DROP_ODB, DROP_SPEF, DROP_SAIF, DROP_OUT and DROP_FIGURES replace the defaults below. The SAIF
-# comes from scripts/workload_saif.sh.
+# comes from scripts/workload_saif.sh run at the same level.
 
-set defaults [list DROP_ODB build/pictor/6_final.odb DROP_SAIF build/activity/workload.saif \
-  DROP_OUT build/checks/core_drop DROP_FIGURES doc/figures SDC_FILE constraints/func.sdc \
-  ADC_VIEWS views/adc_dual10 FLOW_DIR flow BLOCK pictor]
+source [file join [file dirname [file normalize [info script]]] level.tcl]
+# Only the first part's drop maps go into the documents, so another part keeps them with its report
+set defaults [list DROP_ODB $::env(BUILD_DIR)/6_final.odb DROP_SAIF build/activity/$level_name/workload.saif \
+  DROP_OUT $level_checks/core_drop DROP_FIGURES [expr {$level_name eq "pictor" ? "doc/figures" : "$level_checks/core_drop"}] \
+  SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -36,16 +38,35 @@ proc progress {message} {
   puts [format "check_core_drop: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
 }
 
+level_announce check_core_drop database $::env(DROP_ODB) parasitics $::env(DROP_SPEF) activity $::env(DROP_SAIF) \
+  constraints $::env(SDC_FILE)
 foreach name {DROP_ODB DROP_SPEF DROP_SAIF SDC_FILE} {
   if {![file exists $::env($name)]} {
     fail "no file $::env($name) ($name)"
   }
 }
+
+# Check that the activity is the level's own workload run
+set origin [file join [file dirname $::env(DROP_SAIF)] workload.txt]
+if {![file exists $origin]} {
+  fail "no $origin naming the level of $::env(DROP_SAIF)"
+}
+set handle [open $origin]
+set run [string trim [read $handle]]
+close $handle
+if {[catch {dict get $run level} run_level] || [catch {dict get $run design} run_design]} {
+  fail "$origin does not name a level and design file: $run"
+}
+if {$run_level ne $level_name || $run_design ne $::env(DESIGN_JSON)} {
+  fail "$::env(DROP_SAIF) comes from level $run_level ($run_design), not $level_name ($::env(DESIGN_JSON))"
+}
+progress "activity of the workload run with $run"
 file mkdir $out $::env(DROP_FIGURES)
 
 # Load the layout at the slow corner
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 read_db $::env(DROP_ODB)
+level_check_block check_core_drop $::env(DROP_ODB)
 foreach lib $libs(slow) {
   read_liberty $lib
 }
@@ -56,7 +77,7 @@ set block [ord::get_db_block]
 progress "loaded $::env(DROP_ODB) with $::env(DROP_SPEF) at the slow corner"
 
 # Read the workload's toggle counts, keyed by the RTL name below the chip's instance
-set scope pictor_tb.dut.
+set scope $level_bench_top.dut.
 set scopes {}
 set depth 0
 set handle [open $::env(DROP_SAIF)]
@@ -287,7 +308,7 @@ set_pdnsim_net_voltage -net VDD -voltage $adc_volts
 lassign [solve AVSS u_pad_adc_avss_* 0] drop(AVSS) load(AVSS)
 
 # The strap model of the ADC supply, told to ignore sign-off's IR files
-if {[catch {exec openroad -python -exit scripts/check_adc_supply.py $::env(DROP_ODB) --ir $out/no_ir 2>@1} text]} {
+if {[catch {exec openroad -python -exit scripts/check_adc_supply.py $::env(DROP_ODB) --level $level_name --ir $out/no_ir 2>@1} text]} {
   puts $text
 }
 foreach net {AVDD AVSS} {

@@ -11,6 +11,9 @@ from pathlib import Path
 
 import klayout.db as db
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 
 PADS = {
@@ -269,21 +272,31 @@ def trace_chains(instances):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default="build/pictor/4_place.odb")
-    parser.add_argument("--settings", nargs="+", default=["flow/pictor/setup.tcl", "flow/pictor/floorplan.tcl"])
+    parser.add_argument("--odb", help="database, by default the level's placed one")
+    parser.add_argument("--settings", nargs="+", help="flow settings, by default the level's setup and floorplan files")
     parser.add_argument("--target", type=float, default=53.0)
     parser.add_argument("--tolerance", type=float, default=2.0)
-    parser.add_argument("--out", default="build/checks/floorplan")
+    parser.add_argument("--out", help="folder of the database dump, by default under the level's checks")
     parser.add_argument("--before-tree", action="store_true",
                         help="the layout is from before the clock tree, hold repair and ECO, which add cells: "
                              "check only that utilization is at most target + tolerance")
+    levels.add_argument(parser)
     arguments = parser.parse_args()
+    level = levels.from_arguments(arguments)
+    arguments.odb = arguments.odb or str(level.build / "4_place.odb")
+    arguments.settings = arguments.settings or [f"flow/{level.name}/setup.tcl", f"flow/{level.name}/floorplan.tcl"]
+    arguments.out = arguments.out or str(level.checks / "floorplan")
+    level.announce("check_floorplan", database=arguments.odb, settings=" ".join(arguments.settings))
 
     try:
         data = dump(arguments.odb, Path(arguments.out))
         settings = read_settings(arguments.settings)
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
         print(f"  FAIL {error}")
+        print("FLOORPLAN FAIL")
+        return 1
+    if fault := level.foreign(data.get("top")):
+        print(f"  FAIL {arguments.odb} {fault}")
         print("FLOORPLAN FAIL")
         return 1
     die, core = data["die"], data["core"]

@@ -1,10 +1,12 @@
 # Placed-database check
+source [file join [file dirname [file normalize [info script]]] level.tcl]
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_scan.odb"}]
 set sdc_files [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
 set failures 0
+level_announce check_placed database $database constraints [join $sdc_files]
 
 proc fail {message} {
   global failures
@@ -14,6 +16,7 @@ proc fail {message} {
 
 puts "check_placed: reading $database"
 read_db $database
+level_check_block check_placed $database
 read_liberties
 
 # Read the constraints and keep every warning they raise

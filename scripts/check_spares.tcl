@@ -1,14 +1,16 @@
 # Spare cell check
 
-set defaults [list SPARE_ODB build/pictor/6_final.odb SPARE_OUT build/checks/spares \
-  SPARE_PATCH flow/revision1/changes.txt SPARE_APPLY_PATCH 0 \
-  FLOW_DIR flow BLOCK pictor BUILD_DIR build/pictor ADC_VIEWS views/adc_dual10]
+set script [file normalize [info script]]
+source [file join [file dirname $script] level.tcl]
+# Only the first part carries a metal patch. SPARE_PATCH=none checks a layout in which no spare is used.
+set defaults [list SPARE_ODB $::env(BUILD_DIR)/6_final.odb SPARE_OUT $level_checks/spares \
+  SPARE_PATCH [expr {$level_name eq "pictor" ? "flow/revision1/changes.txt" : "none"}] SPARE_APPLY_PATCH 0 \
+  ADC_VIEWS views/adc_dual10]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
 }
-set script [file normalize [info script]]
 set cases_dir [file join [file dirname [file dirname $script]] tests cases spares]
 set out $::env(SPARE_OUT)
 set start [clock seconds]
@@ -265,6 +267,10 @@ if {[info exists ::env(SPARE_SELF_TEST)] && $::env(SPARE_SELF_TEST) eq "1"} {
   set ::env(SPARE_SELF_TEST) 0
   set patch $::env(SPARE_PATCH)
   set wrong {}
+  if {$patch eq "none"} {
+    puts "check_spares: self-test FAIL, its cases need a patch list that uses a spare"
+    exit 1
+  }
 
   # Compare the case files with the list, leaving out the patch setup and the case that has no file
   set files [glob -nocomplain -directory $cases_dir *.tcl *.txt]
@@ -275,6 +281,7 @@ if {[info exists ::env(SPARE_SELF_TEST)] && $::env(SPARE_SELF_TEST) eq "1"} {
     lappend wrong listing
   }
   file mkdir $out
+  level_announce check_spares database $::env(SPARE_ODB) "patch list" $patch "self-test folder" $out
   puts "check_spares: self-test on $::env(SPARE_ODB) with the patch list $patch"
   if {$::env(SPARE_APPLY_PATCH) eq "1"} {
     puts "check_spares: each run applies the patch list to the database first"
@@ -340,7 +347,10 @@ set problems {}
 set patch_file $::env(SPARE_PATCH)
 set patch_changes {}
 set patch_pins {}
-if {![file isfile $patch_file]} {
+level_announce check_spares database $::env(SPARE_ODB) "patch list" $patch_file output $out
+if {$patch_file eq "none"} {
+  progress "no patch list, so no spare may be used"
+} elseif {![file isfile $patch_file]} {
   problem patch "no patch list $patch_file"
 } elseif {[catch {read_patch $patch_file} patch_changes]} {
   problem patch "$patch_file could not be read: $patch_changes"
@@ -361,6 +371,7 @@ source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/spares.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
 read_db $::env(SPARE_ODB)
+level_check_block check_spares $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 progress "loaded $::env(SPARE_ODB)"
@@ -377,7 +388,9 @@ foreach change $patch_changes {
     lappend used_spares $inst_name
   }
 }
-progress "[plural [llength $patch_changes] change] in $patch_file, naming [plural [llength $used_spares] {spare cell}]"
+if {$patch_file ne "none"} {
+  progress "[plural [llength $patch_changes] change] in $patch_file, naming [plural [llength $used_spares] {spare cell}]"
+}
 
 if {$::env(SPARE_APPLY_PATCH) eq "1"} {
   progress "applying the patch list in this session"
@@ -529,7 +542,7 @@ section members "Clusters against the plan" {
 }
 
 section patch "Pins named by the patch list" {
-  say "[plural [llength $patch_changes] change] in $patch_file"
+  say [expr {$patch_file eq "none" ? "No patch list" : "[plural [llength $patch_changes] change] in $patch_file"}]
   set matched 0
   set rerouted 0
   foreach change $patch_changes {
@@ -959,7 +972,17 @@ section distance "Register to cluster distance" {
 }
 
 section revision "Revision tie pairs" {
+  set handle [open model/host_link.py]
+  set model [read $handle]
+  close $handle
+  if {![regexp -line {^METAL_REVISION = (\d+)$} $model -> revision]} {
+    error "model/host_link.py gives no METAL_REVISION"
+  }
+  say [format "The reference model reads REVISION 0x%04X" $revision]
+  set bit 0
   foreach {low high} $revision_pairs {
+    set model_tie [expr {($revision >> $bit) & 1 ? "high" : "low"}]
+    incr bit
     set low_inst [$block findInst $low]
     set high_inst [$block findInst $high]
     if {$low_inst eq "NULL" || $high_inst eq "NULL"} {
@@ -974,16 +997,21 @@ section revision "Revision tie pairs" {
       problem revision "$low (x $lx0 to $lx1) and $high (x $hx0 to $hx1) do not abut"
     }
 
-    # Take the tie that the list connects as the bit's driver, else the low one on its own net
+    # Take the tie that the list connects as the bit's driver, else the one that the model's revision
+    # gives, on its own net
     set low_pin [$low_inst findITerm L_LO]
     set high_pin [$high_inst findITerm L_HI]
     if {[listed $high L_HI] && [dict get $patch_pins "$high L_HI"] ne ""} {
-      lassign [list $high_pin $low_pin [dict get $patch_pins "$high L_HI"]] driver open bit_net
+      lassign [list $high_pin $low_pin [dict get $patch_pins "$high L_HI"] high] driver open bit_net tie
     } elseif {[listed $low L_LO] && [dict get $patch_pins "$low L_LO"] ne ""} {
-      lassign [list $low_pin $high_pin [dict get $patch_pins "$low L_LO"]] driver open bit_net
+      lassign [list $low_pin $high_pin [dict get $patch_pins "$low L_LO"] low] driver open bit_net tie
     } else {
-      set bit_net [expr {[$low_pin getNet] eq "NULL" ? "" : [[$low_pin getNet] getName]}]
-      lassign [list $low_pin $high_pin] driver open
+      set tie $model_tie
+      lassign [expr {$tie eq "high" ? [list $high_pin $low_pin] : [list $low_pin $high_pin]}] driver open
+      set bit_net [expr {[$driver getNet] eq "NULL" ? "" : [[$driver getNet] getName]}]
+    }
+    if {$tie ne $model_tie} {
+      problem revision "the patch list puts $low, $high on its $tie tie, the model's revision on its $model_tie tie"
     }
     set net [$driver getNet]
     set logic 0

@@ -4,14 +4,14 @@
 #
 # Each corner is timed in a session of its own, on the final database with sign-off's extraction.
 
-set defaults [list BUILD_DIR build/pictor SIGNOFF_DIR build/signoff/pictor SDC_FILE constraints/func.sdc \
-  ADC_VIEWS views/adc_dual10 FLOW_DIR flow BLOCK pictor GATE_STAGE 6_final]
+set script [file normalize [info script]]
+source [file join [file dirname $script] level.tcl]
+set defaults [list SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10 GATE_STAGE 6_final]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
 }
-set script [file normalize [info script]]
 set gate_master sg13g2_slgcp_1
 array set spef_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
@@ -61,6 +61,7 @@ if {[info exists ::env(GATE_CORNER)]} {
     error "no parasitics $spef"
   }
   read_db $build_dir/$stage.odb
+  level_check_block clock_gate_report $build_dir/$stage.odb
   foreach lib $libs($corner) {
     read_liberty $lib
   }
@@ -160,7 +161,8 @@ if {[info exists ::env(GATE_CORNER)]} {
 }
 
 # Run each corner and tabulate
-puts "clock_gate_report: $::env(BUILD_DIR)/$::env(GATE_STAGE).odb"
+level_announce clock_gate_report database $::env(BUILD_DIR)/$::env(GATE_STAGE).odb parasitics \
+  [expr {$::env(GATE_STAGE) eq "6_final" ? "$::env(SIGNOFF_DIR)/parasitics" : "$::env(BUILD_DIR)/$::env(GATE_STAGE).spef"}]
 foreach corner {slow fast} {
   puts "clock_gate_report: timing the clock branches at $corner"
   set ::env(GATE_CORNER) $corner

@@ -5,14 +5,14 @@
 # Each corner is timed in a session of its own, because with several loaded a divided clock takes
 # the slow corner's latency at the fast one too.
 
-set defaults [list BUILD_DIR build/pictor SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10 \
-  CLOCK_STAGE 6_route FLOW_DIR flow BLOCK pictor]
+set script [file normalize [info script]]
+source [file join [file dirname $script] level.tcl]
+set defaults [list SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10 CLOCK_STAGE 6_route]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
 }
-set script [file normalize [info script]]
 
 # Slew limit on clock paths from the SDC, in ns, or nothing
 proc clock_slew_limit {sdc} {
@@ -43,6 +43,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     lappend libs(typ) $lib
   }
   read_db $build_dir/$::env(CLOCK_STAGE).odb
+  level_check_block clock_report $build_dir/$::env(CLOCK_STAGE).odb
   foreach lib $libs($corner) {
     read_liberty $lib
   }
@@ -96,7 +97,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 # Run every corner and judge the results
 set limit [clock_slew_limit $::env(SDC_FILE)]
 set corners [expr {$limit eq "" ? {slow fast} : {slow typ fast}}]
-puts "clock_report: $::env(BUILD_DIR)/$::env(CLOCK_STAGE).odb with $::env(SDC_FILE)"
+level_announce clock_report database $::env(BUILD_DIR)/$::env(CLOCK_STAGE).odb \
+  parasitics $::env(BUILD_DIR)/$::env(CLOCK_STAGE).spef constraints $::env(SDC_FILE)
 set failed 0
 foreach corner $corners {
   puts "clock_report: timing the clock network at $corner"

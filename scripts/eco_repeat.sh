@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ECO stage repeat
 #
-#   scripts/eco_repeat.sh run SOURCE_BUILD WORK     run the ECO stage twice on SOURCE_BUILD/6_route.odb
-#   scripts/eco_repeat.sh compare FIRST SECOND      compare two ECO results
+#   BLOCK=pictor8 scripts/eco_repeat.sh run SOURCE_BUILD WORK   run the ECO stage twice on SOURCE_BUILD/6_route.odb
+#   scripts/eco_repeat.sh compare FIRST SECOND                   compare two ECO results
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-export FLOW_DIR=flow BLOCK=pictor SDC_FILE="${SDC_FILE:-constraints/func.sdc}" ADC_VIEWS="${ADC_VIEWS:-views/adc_dual10}"
-export DESIGN_JSON="${DESIGN_JSON:-design.json}"
+export BLOCK="${BLOCK:-pictor}"
+export FLOW_DIR=flow SDC_FILE="${SDC_FILE:-constraints/func.sdc}" ADC_VIEWS="${ADC_VIEWS:-views/adc_dual10}"
+export DESIGN_JSON="${DESIGN_JSON:-$([ "$BLOCK" = pictor ] && echo design.json || echo "designs/$BLOCK.json")}"
 SCAN_SDC="${SCAN_SDC:-constraints/scan.sdc}"
 NUM_CORES="${NUM_CORES:-4}"
 export NUM_CORES
@@ -72,6 +73,8 @@ case "${1:-}" in
     [ $# -eq 3 ] || { echo "usage: $0 run SOURCE_BUILD WORK"; exit 2; }
     source_build=$(realpath "$2")
     work=$(realpath -m "$3")
+    echo "eco-repeat: level $BLOCK, design file $DESIGN_JSON, settings $FLOW_DIR/$BLOCK, routed database $source_build/6_route.odb, work folder $work"
+    [ -f "$FLOW_DIR/$BLOCK/eco.tcl" ] || { echo "eco-repeat: FAIL, level $BLOCK has no $FLOW_DIR/$BLOCK/eco.tcl"; exit 1; }
     for name in first second; do
       start=$SECONDS
       run_eco "$source_build" "$work/$name" || { echo "eco-repeat: FAIL, the $name run stopped"; exit 1; }

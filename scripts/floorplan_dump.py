@@ -27,6 +27,7 @@ def routing_layer(level):
 
 # Read outline and routing layers
 result = {
+    "top": block.getName(),
     "die": microns(block.getDieArea()),
     "core": microns(block.getCoreArea()),
     "min_routing_layer": routing_layer(block.getMinRoutingLayer()),

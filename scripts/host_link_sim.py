@@ -31,7 +31,7 @@ module host_link_driver;
   integer reports = 0;
   integer base = 0;
 
-  pictor dut (
+  CHIP dut (
     .clk_main(clk_main), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'b0000),
     .gsm_strobe(gsm_strobe), .umts_strobe(umts_strobe), .irq(irq),
     .hi_clk(hi_clk), .hi_frame(hi_frame), .hi_data(hi_data),
@@ -243,12 +243,15 @@ def prepare(out):
     return models
 
 
-def simulate(script, netlist, out, name, monitors=""):
-    """Build and run the driver on a netlist. Returns the log lines, or None with the reason printed."""
+def simulate(script, netlist, out, name, level, monitors=""):
+    """Build and run the driver on a level's netlist. Returns the log lines, or None with the reason printed."""
+    if fault := level.netlist_fault(netlist):
+        print(f"  FAIL {fault}")
+        return None
     models = prepare(out)
     packets = out / "packets.hex"
     packets.write_text("".join(f"{nibble:x}\n" for nibble in script.nibbles) or "0\n")
-    driver = DRIVER.replace("MONITORS", monitors).replace("STEPS", "\n".join(f"    {step}" for step in script.steps))
+    driver = DRIVER.replace("CHIP", level.top).replace("MONITORS", monitors).replace("STEPS", "\n".join(f"    {step}" for step in script.steps))
     for key, value in (("CLOCK_MAIN_HALF", f"{CLOCK_MAIN_NS / 2:g}"), ("CLOCK_HI_HALF", f"{CLOCK_HI_NS / 2:g}"),
                        ("WATCHDOG_NS", f"{WATCHDOG_NS:g}"), ("NIBBLES", str(max(len(script.nibbles), 1))),
                        ("PACKETS", str(packets.resolve()))):

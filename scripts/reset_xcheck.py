@@ -8,6 +8,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 SRAMS = ["512x32", "256x32", "256x16"]
@@ -33,7 +36,7 @@ module reset_xcheck_driver;
   integer index;
   logic last_ho_clk;
 
-  pictor dut (
+  CHIP dut (
     .clk_main(clk_main), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'b0000),
     .gsm_strobe(gsm_strobe), .umts_strobe(umts_strobe), .irq(irq),
     .hi_clk(hi_clk), .hi_frame(1'b0), .hi_data(4'b0000),
@@ -116,13 +119,20 @@ def plain_models(source, target, sequential_delay):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/pictor/1_synth.v")
+    parser.add_argument("--netlist", help="netlist, by default the level's synthesized one")
     parser.add_argument("--adc-model", default=None)
     parser.add_argument("--synthesize", default=None, help="RTL of a stand-in top, mapped to kit cells first")
-    parser.add_argument("--out", default="build/checks/reset_xcheck")
+    parser.add_argument("--out", help="work folder, by default under the level's checks")
+    levels.add_argument(parser)
     arguments = parser.parse_args()
-    out = Path(arguments.out)
+    level = levels.from_arguments(arguments)
+    arguments.netlist = arguments.netlist or str(level.build / "1_synth.v")
+    out = Path(arguments.out or level.checks / "reset_xcheck")
     out.mkdir(parents=True, exist_ok=True)
+    if arguments.synthesize:
+        level.announce("reset_xcheck", stand_in=arguments.synthesize, work_folder=out)
+    else:
+        level.announce("reset_xcheck", netlist=arguments.netlist, work_folder=out)
 
     # Prepare models and the driver
     print(f"preparing kit models in {out}")
@@ -138,7 +148,7 @@ def main():
     else:
         adc = out / "adc_dual10_zero.v"
         adc.write_text(ADC_ZERO)
-    driver = DRIVER
+    driver = DRIVER.replace("CHIP", level.top)
     for name, value in (("CLOCK_MAIN_HALF", CLOCK_MAIN_NS / 2), ("CLOCK_HI_HALF", CLOCK_HI_NS / 2), ("RESET_NS", RESET_NS),
                         ("SETTLE_NS", SETTLE_NS), ("WINDOW_NS", WINDOW_NS), ("WINDOW_SAMPLES", int(WINDOW_NS)),
                         ("RESET_SAMPLES", int(RESET_NS / 2))):
@@ -152,8 +162,8 @@ def main():
         liberty = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
         pad_liberty = KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
         script = (f"read_liberty -lib {liberty}; read_liberty -lib {pad_liberty}; "
-                  f"read_slang {arguments.synthesize} {ROOT / 'rtl/adc_dual10.sv'} --top pictor; "
-                  f"synth -top pictor -flatten; dfflibmap -liberty {liberty}; abc -liberty {liberty}; "
+                  f"read_slang {arguments.synthesize} {ROOT / 'rtl/adc_dual10.sv'} --top {level.top}; "
+                  f"synth -top {level.top} -flatten; dfflibmap -liberty {liberty}; abc -liberty {liberty}; "
                   f"opt_clean; write_verilog -noattr {netlist}")
         print(f"mapping {arguments.synthesize} to kit cells")
         mapped = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
@@ -166,6 +176,10 @@ def main():
     # Build and run the simulation
     if not netlist.exists():
         print(f"  FAIL there is no netlist {netlist}")
+        print("XCHECK FAIL")
+        return 1
+    if fault := level.netlist_fault(netlist):
+        print(f"  FAIL {fault}")
         print("XCHECK FAIL")
         return 1
     program = out / "xcheck.vvp"

@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import host_link_sim  # noqa: E402
+import level as levels  # noqa: E402
 from host_link_sim import host_link  # noqa: E402
 
 REVISION_TIE = "u_core.u_config_regs.u_metal_revision.u_bit{bit}_{level}"
@@ -36,15 +37,20 @@ def flip_changes(text, bit):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/pictor/6_final.v")
+    parser.add_argument("--netlist", help="netlist, by default the level's final one")
     parser.add_argument("--changes", action="append", default=[],
                         help="apply this patch list to a copy of the netlist first, in the order given")
     parser.add_argument("--flip", type=int, action="append", default=[],
                         help="then move this revision bit to the other tie of its pair")
-    parser.add_argument("--out", default="build/checks/revision_read")
+    parser.add_argument("--out", help="work folder, by default under the level's checks")
+    levels.add_argument(parser)
     arguments = parser.parse_args()
-    out = Path(arguments.out)
+    level = levels.from_arguments(arguments)
+    arguments.netlist = arguments.netlist or str(level.build / "6_final.v")
+    out = Path(arguments.out or level.checks / "revision_read")
     out.mkdir(parents=True, exist_ok=True)
+    level.announce("revision_read", netlist=arguments.netlist, patch_lists=" ".join(arguments.changes) or "none",
+                   work_folder=out)
     expected = {0x00: host_link.REGISTER_BY_NAME["ID"].reset, 0x11: host_link.METAL_REVISION}
     print(f"expecting REVISION 0x{host_link.METAL_REVISION:04X} from the reference model")
 
@@ -76,7 +82,7 @@ def main():
     script.await_reports(len(READS), REPORT_LIMIT_NS)
     script.statement(f"#({TAIL_NS:g});")
     print("simulating reads of " + ", ".join(f"{name} (0x{address:02X})" for name, address in READS))
-    lines = host_link_sim.simulate(script, netlist, out, "revision_read")
+    lines = host_link_sim.simulate(script, netlist, out, "revision_read", level)
     if lines is None:
         print("REVISION READ FAIL")
         return 1

@@ -4,8 +4,17 @@ set -u
 cd "$(dirname "$0")/.."
 NUM_CORES="${NUM_CORES:-4}"
 export TMPDIR=/tmp
-export FLOW_DIR=flow BLOCK=pictor BUILD_DIR=build/pictor SDC_FILE=constraints/func.sdc ADC_VIEWS=views/adc_dual10
-mkdir -p build/checks
+export FLOW_DIR=flow SDC_FILE=constraints/func.sdc ADC_VIEWS=views/adc_dual10
+unset BLOCK BUILD_DIR DESIGN_JSON SIGNOFF_DIR FINAL_SOURCE SCAN_CHAINS ECO_SPEF
+
+# The first part is checked on its synthesized netlist, the other part through scan stitching
+first_build="${PICTOR_BUILD_DIR:-build/pictor}"
+second_build="${PICTOR8_BUILD_DIR:-build/pictor8}"
+checks="${CHECKS_DIR:-build/checks}"
+signoff_prefix="${CHECKS_SIGNOFF_PREFIX:-build/signoff/ci-}"
+mkdir -p "$checks/pictor" "$checks/pictor8"
+echo "run_checks: level pictor, design file design.json, build folder $first_build"
+echo "run_checks: level pictor8, design file designs/pictor8.json, build folder $second_build"
 passed=0
 failed=0
 failed_names=()
@@ -14,7 +23,7 @@ failed_names=()
 run_check() {
   local name="$1"
   shift
-  local log="build/checks/$name.log"
+  local log="$checks/$name.log"
   echo "check $name: $*"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
@@ -28,36 +37,108 @@ run_check() {
   fi
 }
 
-# Run sign-off and also fail on a verdict of FAIL or ERROR
+# Run sign-off on one part and also fail on a verdict of FAIL or ERROR
 signoff_check() {
-  local out="$1"
-  shift
-  signoff run signoff/pictor.toml "$@" -j "$NUM_CORES" --out "$out" || return 1
+  local level="$1" out="$2"
+  shift 2
+  signoff run "signoff/$level.toml" "$@" -j "$NUM_CORES" --out "$out" || return 1
   grep -q '"verdict": "\(FAIL\|ERROR\)"' "$out/report.json" && return 1
   return 0
 }
 
-run_check function signoff_check build/signoff/ci-function --only lock,design,bench,coverage,mutants
+# Pass only when a command fails with the given line
+expect_failure() {
+  local line="$1"
+  shift
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output"
+  if [ "$status" -ne 0 ] && grep -qF -- "$line" <<< "$output"; then
+    echo "failed as expected (exit $status) with: $line"
+    return 0
+  fi
+  echo "did not fail with: $line (exit $status)"
+  return 1
+}
+
+# Run a command at one level, with that level's build folder
+at_level() {
+  local level="$1" build="$2"
+  shift 2
+  env BLOCK="$level" BUILD_DIR="$build" DESIGN_JSON="$([ "$level" = pictor ] && echo design.json || echo "designs/$level.json")" "$@"
+}
+
+# Synthesize the first part and take the second through scan stitching in the background, because
+# the benches read only sources and leave cores idle in their longest runs
+rm -f "$checks/builds.count"
+(
+  run_check pictor/synth at_level pictor "$first_build" make synth NUM_CORES="$NUM_CORES"
+  run_check pictor8/flow at_level pictor8 "$second_build" make scan NUM_CORES="$NUM_CORES"
+  echo "$passed $failed ${failed_names[*]}" > "$checks/builds.count"
+) > "$checks/builds.out" 2>&1 &
+builds=$!
+echo "run_checks: building in the background, progress in $checks/builds.out"
+
+# Both tops and both benches
+run_check tops python3 scripts/check_tops.py
+run_check tops-self-test expect_failure "against '.rst_n(test_mode_core),'" \
+  python3 scripts/check_tops.py --case tests/cases/tops/changed_line.txt
+run_check function signoff_check pictor "${signoff_prefix}function" --only lock,design,bench,coverage,mutants
+run_check pictor8/function signoff_check pictor8 "${signoff_prefix}function-pictor8" --only lock,design,bench
 run_check unit make unit
 run_check model make model
 run_check adc-views make check-adc-views
 run_check chip-views make check-chip-views
-run_check flow make scan NUM_CORES="$NUM_CORES"
-run_check placed-func env CHECK_SDC=constraints/func.sdc openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
-run_check placed-scan env CHECK_SDC=constraints/scan.sdc openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
-run_check early signoff_check build/signoff/ci-early --early build/pictor/4_scan.odb
-run_check floorplan python3 scripts/check_floorplan.py --odb build/pictor/4_scan.odb --before-tree --tolerance 0.5
-run_check reset-x python3 scripts/reset_xcheck.py --netlist build/pictor/1_synth.v
-run_check scan-shift make scan-shift
-# The release's patch list names route-12's nets, so the self-test on a new placement takes its own
-run_check spares make check-spares-self-test NUM_CORES="$NUM_CORES" SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt
-run_check revision-read python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --out build/checks/revision_read
+
+# Collect the background builds
+wait "$builds"
+cat "$checks/builds.out"
+if read -r built_passed built_failed built_names < "$checks/builds.count"; then
+  passed=$((passed + built_passed))
+  failed=$((failed + built_failed))
+  failed_names+=($built_names)
+else
+  failed=$((failed + 1))
+  failed_names+=(builds)
+  echo "check builds: FAIL, the background builds left no result"
+fi
+
+# First part on its synthesized netlist, which has no scan chains
+first=(--level pictor --build "$first_build" --netlist "$first_build/1_synth.v")
+run_check pictor/reset-x python3 scripts/reset_xcheck.py "${first[@]}" --out "$checks/pictor/reset_xcheck"
+run_check pictor/revision-read python3 scripts/revision_read.py "${first[@]}" --out "$checks/pictor/revision_read"
 # Bit 0 moved back to its low tie must read 0x0000, so the check must fail on it
-run_check revision-read-flipped bash -c "python3 scripts/revision_read.py --netlist build/pictor/4_scan.v --flip 0 \
-  --out build/checks/revision_flipped | grep -q 'FAIL REVISION reads 0x0000, expected 0x0001'"
-run_check soft-reset python3 scripts/soft_reset_sim.py --netlist build/pictor/4_scan.v --out build/checks/soft_reset_sim
-run_check mask-list-self-test python3 scripts/mask_list.py --self-test --self-test-dir build/checks/mask_list_self_test
+run_check pictor/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+  python3 scripts/revision_read.py "${first[@]}" --flip 0 --out "$checks/pictor/revision_flipped"
+run_check pictor/soft-reset python3 scripts/soft_reset_sim.py "${first[@]}" --out "$checks/pictor/soft_reset_sim"
+
+# Second part through scan stitching
+second=(--level pictor8 --build "$second_build" --netlist "$second_build/4_scan.v")
+run_check pictor8/placed-func at_level pictor8 "$second_build" env CHECK_SDC=constraints/func.sdc \
+  openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
+run_check pictor8/placed-scan at_level pictor8 "$second_build" env CHECK_SDC=constraints/scan.sdc \
+  openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
+run_check pictor8/early signoff_check pictor8 "${signoff_prefix}early-pictor8" --early "$second_build/4_scan.odb"
+run_check pictor8/floorplan python3 scripts/check_floorplan.py --level pictor8 --build "$second_build" \
+  --odb "$second_build/4_scan.odb" --before-tree --tolerance 0.5 --out "$checks/pictor8/floorplan"
+# The release's patch list names route-12's nets, so the self-test on a new placement takes its own
+run_check pictor8/spares at_level pictor8 "$second_build" make check-spares-self-test NUM_CORES="$NUM_CORES" \
+  SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt SPARE_SELF_TEST_OUT="$checks/pictor8/spares_self_test"
+run_check pictor8/revision-read python3 scripts/revision_read.py "${second[@]}" --out "$checks/pictor8/revision_read"
+run_check pictor8/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+  python3 scripts/revision_read.py "${second[@]}" --flip 0 --out "$checks/pictor8/revision_flipped"
+run_check pictor8/soft-reset python3 scripts/soft_reset_sim.py "${second[@]}" --out "$checks/pictor8/soft_reset_sim"
+# With the search_reset input of search done held low the clear must fail
+run_check pictor8/soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
+  python3 scripts/soft_reset_sim.py "${second[@]}" --clear-disabled --out "$checks/pictor8/soft_reset_disabled"
+run_check pictor8/scan-shift python3 scripts/scan_shift_sim.py "${second[@]}" \
+  --chains "$second_build/reports/scan_chains.txt" --out "$checks/pictor8/scan_shift"
+
+# Self-tests of the release scripts
+run_check mask-list-self-test python3 scripts/mask_list.py --self-test --self-test-dir "$checks/mask_list_self_test"
 run_check base-check-self-test flow/revision1/base_check_self_test.sh
+run_check library-check-self-test make check-library
 
 echo "checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,11 +1,23 @@
 #!/usr/bin/env bash
-# Whole sign-off and the project's own sign-off scripts
+# Whole sign-off and the project's own sign-off scripts of one part
+#
+#   scripts/run_signoff.sh [pictor | pictor8]
 set -u
 cd "$(dirname "$0")/.."
+level="${1:-pictor}"
 NUM_CORES="${NUM_CORES:-8}"
 export TMPDIR=/tmp
-export FLOW_DIR=flow BLOCK=pictor BUILD_DIR=build/pictor SDC_FILE=constraints/func.sdc ADC_VIEWS=views/adc_dual10
-mkdir -p build/checks
+export FLOW_DIR=flow BLOCK="$level" BUILD_DIR="build/$level" SIGNOFF_DIR="build/signoff/$level"
+export DESIGN_JSON="$([ "$level" = pictor ] && echo design.json || echo "designs/$level.json")"
+export SDC_FILE=constraints/func.sdc ADC_VIEWS=views/adc_dual10
+config="signoff/$level.toml"
+checks="build/checks/$level"
+for file in "$config" "$DESIGN_JSON" "$FLOW_DIR/$level/setup.tcl"; do
+  [ -f "$file" ] || { echo "run_signoff: FAIL, level $level has no $file"; exit 1; }
+done
+mkdir -p "$checks"
+echo "run_signoff: level $level, design file $DESIGN_JSON, configuration $config, build folder $BUILD_DIR"
+echo "run_signoff: sign-off into $SIGNOFF_DIR, logs in $checks"
 passed=0
 failed=0
 failed_names=()
@@ -14,7 +26,7 @@ failed_names=()
 run_check() {
   local name="$1"
   shift
-  local log="build/checks/signoff-$name.log"
+  local log="$checks/signoff-$name.log"
   echo "check $name: $*"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
@@ -30,34 +42,83 @@ run_check() {
 
 # Pass only on the verdict SIGNOFF PASS
 signoff_pass() {
-  signoff run signoff/pictor.toml -j "$NUM_CORES" --out build/signoff/pictor "$@"
-  grep -q '"verdict": "PASS"' build/signoff/pictor/report.json
+  signoff run "$config" -j "$NUM_CORES" --out "$SIGNOFF_DIR" "$@"
+  grep -q '"verdict": "PASS"' "$SIGNOFF_DIR/report.json"
 }
 
-run_check signoff signoff_pass
-run_check adc-keepout openroad -python -exit scripts/check_adc_keepout.py build/pictor/6_final.odb
-run_check adc-supply openroad -python -exit scripts/check_adc_supply.py build/pictor/6_final.odb --ir build/signoff/pictor/ir
-run_check core-drop bash -c "scripts/workload_saif.sh build/activity && DROP_SPEF=build/pictor/6_patch.spef openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl"
-run_check adc-isolation openroad -python -exit scripts/check_adc_isolation.py build/pictor/6_final.odb
-run_check adc-interface python3 scripts/check_adc_interface.py --netlist build/pictor/6_final.v --odb build/pictor/6_final.odb --timing build/signoff/pictor/timing --parasitics build/signoff/pictor/parasitics --threads "$NUM_CORES" --out build/adc_interface
-# The final database is the patch stage's with supplies joined; its parasitics are the patch stage's
-run_check clocks env CLOCK_STAGE=6_patch openroad -exit -no_init scripts/clock_report.tcl
-run_check clock-gates openroad -exit -no_init scripts/clock_gate_report.tcl
-run_check floorplan python3 scripts/check_floorplan.py --odb build/pictor/6_final.odb --tolerance 0.5
-run_check reset-x python3 scripts/reset_xcheck.py --netlist build/pictor/6_final.v
-run_check spares openroad -exit -no_init scripts/check_spares.tcl
-run_check revision-read python3 scripts/revision_read.py --netlist build/pictor/6_final.v --out build/checks/revision_read
-# Bit 0 moved back to its low tie must read 0x0000 and fail
-run_check revision-read-unpatched bash -c "python3 scripts/revision_read.py --netlist build/pictor/6_final.v --flip 0 \
-  --out build/checks/revision_unpatched | grep -q 'FAIL REVISION reads 0x0000, expected 0x0001'"
-run_check soft-reset python3 scripts/soft_reset_sim.py --netlist build/pictor/6_final.v --out build/checks/soft_reset_sim
-# Without the patch's mux the clear must fail
-run_check soft-reset-unpatched bash -c "python3 scripts/soft_reset_sim.py --netlist build/pictor/6_final.v \
-  --changes tests/cases/soft_reset/clear_disabled.txt --out build/checks/soft_reset_disabled \
-  | grep -q 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006'"
-run_check mask-list make mask-list
-run_check scan-shift python3 scripts/scan_shift_sim.py --netlist build/pictor/6_final.v --chains build/base/src/build/pictor/reports/scan_chains.txt --out build/scan/final
+# Pass only when a command fails with the given line
+expect_failure() {
+  local line="$1"
+  shift
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output"
+  if [ "$status" -ne 0 ] && grep -qF -- "$line" <<< "$output"; then
+    echo "failed as expected (exit $status) with: $line"
+    return 0
+  fi
+  echo "did not fail with: $line (exit $status)"
+  return 1
+}
 
-echo "checks failed: ${failed_names[*]:-none}"
+# Take the stage that the final layout comes from. The first part's final database is the patch
+# stage's with supplies joined, the other part's the ECO stage's, and each takes its stage's extraction.
+if [ "$level" = pictor ]; then
+  final_stage=6_patch
+  scan_chains=build/base/src/build/pictor/reports/scan_chains.txt
+else
+  final_stage=6_eco
+  scan_chains="$BUILD_DIR/reports/scan_chains.txt"
+fi
+
+run_check signoff signoff_pass
+run_check adc-keepout openroad -python -exit scripts/check_adc_keepout.py --level "$level" "$BUILD_DIR/6_final.odb"
+run_check adc-supply openroad -python -exit scripts/check_adc_supply.py --level "$level" "$BUILD_DIR/6_final.odb" \
+  --ir "$SIGNOFF_DIR/ir"
+run_check core-drop bash -c "scripts/workload_saif.sh build/activity/$level && DROP_SPEF=$BUILD_DIR/$final_stage.spef \
+  openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl"
+run_check adc-isolation openroad -python -exit scripts/check_adc_isolation.py --level "$level" "$BUILD_DIR/6_final.odb"
+run_check adc-interface python3 scripts/check_adc_interface.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
+  --odb "$BUILD_DIR/6_final.odb" --timing "$SIGNOFF_DIR/timing" --parasitics "$SIGNOFF_DIR/parasitics" \
+  --config "$config" --threads "$NUM_CORES" --out "$checks/adc_interface"
+run_check clocks env CLOCK_STAGE="$final_stage" openroad -exit -no_init scripts/clock_report.tcl
+run_check clock-gates openroad -exit -no_init scripts/clock_gate_report.tcl
+run_check floorplan python3 scripts/check_floorplan.py --level "$level" --odb "$BUILD_DIR/6_final.odb" --tolerance 0.5
+run_check reset-x python3 scripts/reset_xcheck.py --level "$level" --netlist "$BUILD_DIR/6_final.v"
+run_check revision-read python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
+  --out "$checks/revision_read"
+run_check soft-reset python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
+  --out "$checks/soft_reset_sim"
+if [ "$level" = pictor ]; then
+  run_check spares openroad -exit -no_init scripts/check_spares.tcl
+
+  # Bit 0 moved back to its low tie must read 0x0000 and fail
+  run_check revision-read-unpatched expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+    python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --flip 0 \
+    --out "$checks/revision_unpatched"
+
+  # Without the patch's mux the clear must fail
+  run_check soft-reset-unpatched expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
+    python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
+    --changes tests/cases/soft_reset/clear_disabled.txt --out "$checks/soft_reset_disabled"
+  run_check mask-list make mask-list
+else
+  run_check spares env SPARE_PATCH=none openroad -exit -no_init scripts/check_spares.tcl
+
+  # Bit 0 moved to its low tie must read 0x0000 and fail
+  run_check revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+    python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --flip 0 \
+    --out "$checks/revision_flipped"
+
+  # The clear is in the synthesized logic, so the unpatched counterpart holds its search_reset input low
+  run_check soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
+    python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --clear-disabled \
+    --out "$checks/soft_reset_disabled"
+fi
+run_check scan-shift python3 scripts/scan_shift_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
+  --chains "$scan_chains" --out "$checks/scan_shift"
+
+echo "run_signoff: level $level, checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

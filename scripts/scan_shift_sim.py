@@ -11,6 +11,9 @@ from pathlib import Path
 
 import numpy
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level as levels  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 LIBERTY = PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -33,7 +36,7 @@ module scan_shift_tb;
   integer cycle;
   integer response;
 
-  pictor dut (
+  CHIP dut (
     .clk_main(clk_main), .rst_n(rst_n), .test_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in),
     .gsm_strobe(gsm_strobe), .umts_strobe(umts_strobe), .irq(irq),
     .hi_clk(1'b0), .hi_frame(1'b0), .hi_data(4'b0000),
@@ -197,15 +200,24 @@ def trace_chain(instances, aliases, drivers, mux, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/pictor/4_scan.v")
-    parser.add_argument("--chains", default="build/pictor/reports/scan_chains.txt")
-    parser.add_argument("--out", default="build/scan/shift")
+    parser.add_argument("--netlist", help="netlist, by default the level's stitched one")
+    parser.add_argument("--chains", help="chain list, by default the level's")
+    parser.add_argument("--out", help="work folder, by default under the level's checks")
     parser.add_argument("--seed", type=int, default=1)
+    levels.add_argument(parser)
     arguments = parser.parse_args()
-    out = Path(arguments.out).resolve()
+    level = levels.from_arguments(arguments)
+    arguments.netlist = arguments.netlist or str(level.build / "4_scan.v")
+    arguments.chains = arguments.chains or str(level.build / "reports/scan_chains.txt")
+    out = Path(arguments.out or level.checks / "scan_shift").resolve()
     out.mkdir(parents=True, exist_ok=True)
     netlist = Path(arguments.netlist).resolve()
     failures = []
+    level.announce("scan_shift_sim", netlist=arguments.netlist, chain_list=arguments.chains, work_folder=out)
+    if not netlist.exists():
+        raise SystemExit(f"FAIL there is no netlist {netlist}")
+    if fault := level.netlist_fault(netlist):
+        raise SystemExit(f"FAIL {fault}")
 
     # Read the netlist and the chain list
     print(f"reading {netlist}")
@@ -268,7 +280,7 @@ def main():
     with open(out / "stimulus.mem", "w") as handle:
         for cycle in range(cycles):
             handle.write("".join(str(streams[k][cycle]) for k in reversed(range(CHAINS))) + "\n")
-    bench = BENCH.replace("CYCLES", str(cycles)).replace("HALF_PERIOD", str(HALF_PERIOD_NS))
+    bench = BENCH.replace("CHIP", level.top).replace("CYCLES", str(cycles)).replace("HALF_PERIOD", str(HALF_PERIOD_NS))
     bench = bench.replace("RESET_NS", str(RESET_NS))
     (out / "scan_shift_tb.sv").write_text(bench)
 

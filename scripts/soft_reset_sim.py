@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import host_link_sim  # noqa: E402
+import level as levels  # noqa: E402
 from host_link_sim import CLOCK_MAIN_NS, HO_CLK_NS, host_link  # noqa: E402
 
 SEARCH_RESET = "dut.\\u_core.search_reset "
@@ -23,6 +24,10 @@ TAIL_NS = 500.0
 # for the next ho_step and then the next falling ho_clk edge, two ho_clk periods at most.
 IRQ_LIMIT_NS = CLOCK_MAIN_NS + 2 * HO_CLK_NS
 ADDRESS = {name: register.address for name, register in host_link.REGISTER_BY_NAME.items()}
+# Netlist names of search_reset and of search done's register, escaped as Verilog writes them
+CLEAR_SOURCE = "\\u_core.search_reset"
+SEARCH_DONE_FLOP = "\\u_core.u_config_regs.irq_status[0]$_DFF_PN0_"
+CONE_DEPTH = 4
 SEARCH_DONE = 0x0001
 ERROR_AND_DROP = 0x0006
 
@@ -268,15 +273,82 @@ def check_irq(marks, edges, counts, end, failures):
         failures.append(f"irq changes again at {late[0]:.3f} ns, after the event in the second search_reset")
 
 
+def clear_disabled(text):
+    """The netlist with the input at which search_reset enters search done's next state held inactive."""
+    instances = {}
+    for found in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, flags=re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", found.group(3))}
+        instances[found.group(2)] = (found.group(1), pins)
+    if SEARCH_DONE_FLOP not in instances:
+        raise ValueError(f"the netlist has no register {SEARCH_DONE_FLOP}")
+    drivers, loads = {}, {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in ("X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"):
+                drivers[net] = (name, pin)
+            elif net:
+                loads.setdefault(net, []).append((name, pin))
+
+    # Follow search_reset through its buffer tree, counting inversions
+    tree = {CLEAR_SOURCE: 0}
+    pending = [CLEAR_SOURCE]
+    while pending:
+        net = pending.pop()
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if pin == "A" and (found := re.match(r"sg13g2_(buf|inv|dlygate)", cell)):
+                output = pins.get("Y" if found.group(1) == "inv" else "X")
+                if output and output not in tree:
+                    tree[output] = tree[net] ^ (found.group(1) == "inv")
+                    pending.append(output)
+
+    # Find where the tree enters the register's next-state cone
+    entries = []
+    pending = [(instances[SEARCH_DONE_FLOP][1].get("D", ""), 1)]
+    seen = set()
+    while pending:
+        net, depth = pending.pop()
+        if net in seen or net not in drivers:
+            continue
+        seen.add(net)
+        name, _pin = drivers[net]
+        cell, pins = instances[name]
+        if "CLK" in pins or "GATE" in pins:
+            continue
+        for pin, source in pins.items():
+            if pin in ("X", "Y") or not source:
+                continue
+            if source in tree:
+                entries.append((name, cell, pin, tree[source]))
+            elif depth < CONE_DEPTH:
+                pending.append((source, depth + 1))
+    if len(entries) != 1:
+        raise ValueError(f"search_reset enters the next state of {SEARCH_DONE_FLOP[1:]} at "
+                         f"{len(entries)} pins within {CONE_DEPTH} gates, not at one")
+    name, cell, pin, inverted = entries[0]
+    found, cell, pins = host_link_sim.find_instance(text, name)
+    pins[pin] = "1'b1" if inverted else "1'b0"
+    print(f"  holding {name}/{pin} ({cell}) at {pins[pin]}, where search_reset enters "
+          f"the next state of search done")
+    return host_link_sim.write_instance(text, found, cell, name, pins)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/pictor/6_final.v")
+    parser.add_argument("--netlist", help="netlist, by default the level's final one")
     parser.add_argument("--changes", action="append", default=[],
                         help="apply this patch list to a copy of the netlist first, in the order given")
-    parser.add_argument("--out", default="build/checks/soft_reset_sim")
+    parser.add_argument("--clear-disabled", action="store_true",
+                        help="then hold the search_reset input of search done's next state inactive")
+    parser.add_argument("--out", help="work folder, by default under the level's checks")
+    levels.add_argument(parser)
     arguments = parser.parse_args()
-    out = Path(arguments.out)
+    level = levels.from_arguments(arguments)
+    arguments.netlist = arguments.netlist or str(level.build / "6_final.v")
+    out = Path(arguments.out or level.checks / "soft_reset_sim")
     out.mkdir(parents=True, exist_ok=True)
+    level.announce("soft_reset_sim", netlist=arguments.netlist, patch_lists=" ".join(arguments.changes) or "none",
+                   work_folder=out)
 
     # Edit a copy of the netlist
     netlist = Path(arguments.netlist)
@@ -284,12 +356,15 @@ def main():
         print(f"  FAIL there is no netlist {netlist}")
         print("SOFT RESET SIM FAIL")
         return 1
-    if arguments.changes:
+    if arguments.changes or arguments.clear_disabled:
         text = netlist.read_text()
         try:
             for changes in arguments.changes:
                 print(f"applying {changes} to a copy of {netlist}")
                 text = host_link_sim.apply_changes(text, Path(changes).read_text().splitlines())
+            if arguments.clear_disabled:
+                print(f"disabling the clear of search done in a copy of {netlist}")
+                text = clear_disabled(text)
         except (OSError, ValueError) as error:
             print(f"  FAIL {error}")
             print("SOFT RESET SIM FAIL")
@@ -299,7 +374,7 @@ def main():
 
     # Simulate
     print("simulating search done set by a forced event, then SOFT_RESET")
-    lines = host_link_sim.simulate(build_script(), netlist, out, "soft_reset_sim", MONITORS)
+    lines = host_link_sim.simulate(build_script(), netlist, out, "soft_reset_sim", level, MONITORS)
     if lines is None:
         print("SOFT RESET SIM FAIL")
         return 1

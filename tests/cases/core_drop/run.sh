@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 folder="${1:-build/checks/core_drop_case}"
-saif="${DROP_SAIF:-build/activity/workload.saif}"
+saif="${DROP_SAIF:-build/activity/${BLOCK:-pictor}/workload.saif}"
 mkdir -p "$folder"
 if [ ! -s "$saif" ]; then
   echo "core_drop case: no workload SAIF $saif (scripts/workload_saif.sh makes it)"
@@ -23,6 +23,7 @@ with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
     for line in source:
         target.write(re.sub(r"\(TC (\d+)\)", lambda match: f"(TC {10 * int(match.group(1))})", line))
 PY
+cp "$(dirname "$saif")/workload.txt" "$folder/workload.txt" || exit 1
 echo "core_drop case: wrote $folder/workload_x10.saif"
 
 # Run the check on it, then on a SAIF that is not there
