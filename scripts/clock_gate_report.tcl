@@ -135,6 +135,34 @@ if {[info exists ::env(GATE_CORNER)]} {
     }
   }
 
+  # Name the branches that each delay cell's paths start and end in, and the pins it ends on
+  if {$corner eq "fast"} {
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set cell [$inst getName]
+      set starts {}
+      set ends {}
+      set pins {}
+      foreach pin [get_fanin -to [get_pins $cell/A] -startpoints_only -flat] {
+        set inst_name [expr {[$pin is_top_level_port] ? "" : [[[sta::sta_to_db_pin $pin] getInst] getName]}]
+        lappend starts [expr {[info exists register_branch($inst_name)] ? $register_branch($inst_name) : "other"}]
+      }
+      foreach pin [get_fanout -from [get_pins $cell/X] -endpoints_only -flat] {
+        if {[$pin is_top_level_port]} {
+          lappend ends other
+          lappend pins port
+          continue
+        }
+        set inst_name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        lappend ends [expr {[info exists register_branch($inst_name)] ? $register_branch($inst_name) : "other"}]
+        lappend pins [lindex [split [get_full_name $pin] /] end]
+      }
+      puts [list DELAY $cell [lsort -unique $starts] [lsort -unique $ends] [lsort -unique $pins]]
+    }
+  }
+
   # Worst paths between each branch and the ungated registers of its clock
   foreach key [lsort [array names launch]] {
     lassign [split $key ,] clock_name name
@@ -176,6 +204,7 @@ foreach corner {slow fast} {
       BRANCH { lappend branches([lindex $line 2],[lindex $line 3]) [lrange $line 1 end] }
       CROSS { lappend crossings [lrange $line 1 end] }
       HOLD { lappend holds [lrange $line 1 end] }
+      DELAY { lappend delays [lrange $line 1 end] }
     }
   }
 }
@@ -223,4 +252,27 @@ if {[info exists holds]} {
       [lindex $short 1] $capture_clock]
   }
 }
+
+# Count the delay cells by the branches that their paths join, and by the pins that they end on.
+# A cell between a gated branch and the ungated registers counts once, as a functional data path
+# (D), a scan shift path (SCD) or a reset removal path (RESET_B).
+if {![info exists delays]} {
+  puts "clock_gate_report: FAIL, the fast session listed no delay cell"
+  exit 1
+}
+foreach entry $delays {
+  lassign $entry cell starts ends pins
+  set branches_joined [lsort -unique [concat $starts $ends]]
+  set crosses [expr {"root" in $branches_joined && [llength [lsearch -all -glob $branches_joined *clock_gate*]] > 0}]
+  set kind [expr {"D" in $pins ? "D" : ("SCD" in $pins ? "SCD" : ("RESET_B" in $pins ? "RESET_B" : "other"))}]
+  dict incr delay_kinds [expr {$crosses ? "between a gated branch and the ungated registers" : "within one branch, or at a macro or port"}]|$kind
+}
+puts ""
+puts "Delay cells (sg13g2_dlygate*) at fast, by the branches of their paths and the pin kind they end on"
+puts [format "%-52s %-8s %6s" paths pins cells]
+dict for {key count} [lsort -stride 2 $delay_kinds] {
+  lassign [split $key |] where kind
+  puts [format "%-52s %-8s %6d" $where $kind $count]
+}
+puts "clock_gate_report: [llength $delays] delay cells"
 puts "clock_gate_report: PASS"

@@ -40,9 +40,13 @@ run_check() {
   fi
 }
 
-# Pass only on the verdict SIGNOFF PASS
+# Pass only on the verdict SIGNOFF PASS. SIGNOFF_RUN=0 judges the report of an earlier whole run
+# in the same folder instead of running sign-off again.
 signoff_pass() {
-  signoff run "$config" -j "$NUM_CORES" --out "$SIGNOFF_DIR" "$@"
+  if [ "${SIGNOFF_RUN:-1}" != 0 ]; then
+    signoff run "$config" -j "$NUM_CORES" --out "$SIGNOFF_DIR" "$@"
+  fi
+  grep -o '"verdict": "[A-Z]*"' "$SIGNOFF_DIR/report.json" || return 1
   grep -q '"verdict": "PASS"' "$SIGNOFF_DIR/report.json"
 }
 
