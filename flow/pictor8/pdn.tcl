@@ -25,15 +25,16 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacing
   -core_offsets 4.5 -connect_to_pads
 
 # Rails, then vertical TopMetal1 and horizontal TopMetal2 straps. The first part's 13.6 um offset
-# put this core's last TopMetal2 strap 4.5 um under the ring along its whole length, where TM2.bR
-# asks 5 um beside wide lines; the offset now centres the straps, about 26 um in from each edge.
+# put this core's last TopMetal2 strap 4.5 um under the north ring along its whole length, where
+# TM2.bR asks 5 um beside wide lines, so the TopMetal2 straps start 26.5 um up and end as far from
+# the top. The TopMetal1 straps keep 13.6 um, which leaves one in the clock entry between the north
+# SRAMs: at 26.5 um none fell there, and the rails of that gap lost their VSS.
 set strap_width 3.0
 set strap_pitch 75.6
-set strap_offset 26.5
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 26.5 \
   -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
