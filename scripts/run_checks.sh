@@ -69,16 +69,55 @@ at_level() {
   env BLOCK="$level" BUILD_DIR="$build" DESIGN_JSON="$([ "$level" = pictor ] && echo design.json || echo "designs/$level.json")" "$@"
 }
 
-# Synthesize the first part and take the second through scan stitching in the background, because
-# the benches read only sources and leave cores idle in their longest runs
-rm -f "$checks/builds.count"
-(
+# Check the first part on its synthesized netlist, which has no scan chains
+first_part() {
   run_check pictor/synth at_level pictor "$first_build" make synth NUM_CORES="$NUM_CORES"
+  local first=(--level pictor --build "$first_build" --netlist "$first_build/1_synth.v")
+  run_check pictor/reset-x python3 scripts/reset_xcheck.py "${first[@]}" --out "$checks/pictor/reset_xcheck"
+  run_check pictor/revision-read python3 scripts/revision_read.py "${first[@]}" --out "$checks/pictor/revision_read"
+  # Bit 0 moved back to its low tie must read 0x0000, so the check must fail on it
+  run_check pictor/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+    python3 scripts/revision_read.py "${first[@]}" --flip 0 --out "$checks/pictor/revision_flipped"
+  run_check pictor/soft-reset python3 scripts/soft_reset_sim.py "${first[@]}" --out "$checks/pictor/soft_reset_sim"
+}
+
+# Take the second part through scan stitching and check it there
+second_part() {
   run_check pictor8/flow at_level pictor8 "$second_build" make scan NUM_CORES="$NUM_CORES"
-  echo "$passed $failed ${failed_names[*]}" > "$checks/builds.count"
-) > "$checks/builds.out" 2>&1 &
-builds=$!
-echo "run_checks: building in the background, progress in $checks/builds.out"
+  local second=(--level pictor8 --build "$second_build" --netlist "$second_build/4_scan.v")
+  run_check pictor8/placed-func at_level pictor8 "$second_build" env CHECK_SDC=constraints/func.sdc \
+    openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
+  run_check pictor8/placed-scan at_level pictor8 "$second_build" env CHECK_SDC=constraints/scan.sdc \
+    openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
+  run_check pictor8/early signoff_check pictor8 "${signoff_prefix}early-pictor8" --early "$second_build/4_scan.odb"
+  run_check pictor8/floorplan python3 scripts/check_floorplan.py --level pictor8 --build "$second_build" \
+    --odb "$second_build/4_scan.odb" --before-tree --tolerance 0.5 --out "$checks/pictor8/floorplan"
+  # The release's patch list names route-12's nets, so the self-test on a new placement takes its own
+  run_check pictor8/spares at_level pictor8 "$second_build" make check-spares-self-test NUM_CORES="$NUM_CORES" \
+    SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt SPARE_SELF_TEST_OUT="$checks/pictor8/spares_self_test"
+  run_check pictor8/revision-read python3 scripts/revision_read.py "${second[@]}" --out "$checks/pictor8/revision_read"
+  run_check pictor8/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+    python3 scripts/revision_read.py "${second[@]}" --flip 0 --out "$checks/pictor8/revision_flipped"
+  run_check pictor8/soft-reset python3 scripts/soft_reset_sim.py "${second[@]}" --out "$checks/pictor8/soft_reset_sim"
+  # With the search_reset input of search done held low the clear must fail
+  run_check pictor8/soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
+    python3 scripts/soft_reset_sim.py "${second[@]}" --clear-disabled --out "$checks/pictor8/soft_reset_disabled"
+  run_check pictor8/scan-shift python3 scripts/scan_shift_sim.py "${second[@]}" \
+    --chains "$second_build/reports/scan_chains.txt" --out "$checks/pictor8/scan_shift"
+}
+
+# Run both parts' builds and their checks in the background, because the benches read only
+# sources and leave cores idle in their longest runs; each group leaves its counts in a file
+groups=()
+for group in first_part second_part; do
+  rm -f "$checks/$group.count"
+  (
+    $group
+    echo "$passed $failed ${failed_names[*]}" > "$checks/$group.count"
+  ) > "$checks/$group.out" 2>&1 &
+  groups+=("$group:$!")
+  echo "run_checks: $group in the background, progress in $checks/$group.out"
+done
 
 # Both tops and both benches
 run_check tops python3 scripts/check_tops.py
@@ -91,54 +130,26 @@ run_check model make model
 run_check adc-views make check-adc-views
 run_check chip-views make check-chip-views
 
-# Collect the background builds
-wait "$builds"
-cat "$checks/builds.out"
-if read -r built_passed built_failed built_names < "$checks/builds.count"; then
-  passed=$((passed + built_passed))
-  failed=$((failed + built_failed))
-  failed_names+=($built_names)
-else
-  failed=$((failed + 1))
-  failed_names+=(builds)
-  echo "check builds: FAIL, the background builds left no result"
-fi
-
-# First part on its synthesized netlist, which has no scan chains
-first=(--level pictor --build "$first_build" --netlist "$first_build/1_synth.v")
-run_check pictor/reset-x python3 scripts/reset_xcheck.py "${first[@]}" --out "$checks/pictor/reset_xcheck"
-run_check pictor/revision-read python3 scripts/revision_read.py "${first[@]}" --out "$checks/pictor/revision_read"
-# Bit 0 moved back to its low tie must read 0x0000, so the check must fail on it
-run_check pictor/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
-  python3 scripts/revision_read.py "${first[@]}" --flip 0 --out "$checks/pictor/revision_flipped"
-run_check pictor/soft-reset python3 scripts/soft_reset_sim.py "${first[@]}" --out "$checks/pictor/soft_reset_sim"
-
-# Second part through scan stitching
-second=(--level pictor8 --build "$second_build" --netlist "$second_build/4_scan.v")
-run_check pictor8/placed-func at_level pictor8 "$second_build" env CHECK_SDC=constraints/func.sdc \
-  openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
-run_check pictor8/placed-scan at_level pictor8 "$second_build" env CHECK_SDC=constraints/scan.sdc \
-  openroad -exit -no_init -threads "$NUM_CORES" scripts/check_placed.tcl
-run_check pictor8/early signoff_check pictor8 "${signoff_prefix}early-pictor8" --early "$second_build/4_scan.odb"
-run_check pictor8/floorplan python3 scripts/check_floorplan.py --level pictor8 --build "$second_build" \
-  --odb "$second_build/4_scan.odb" --before-tree --tolerance 0.5 --out "$checks/pictor8/floorplan"
-# The release's patch list names route-12's nets, so the self-test on a new placement takes its own
-run_check pictor8/spares at_level pictor8 "$second_build" make check-spares-self-test NUM_CORES="$NUM_CORES" \
-  SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt SPARE_SELF_TEST_OUT="$checks/pictor8/spares_self_test"
-run_check pictor8/revision-read python3 scripts/revision_read.py "${second[@]}" --out "$checks/pictor8/revision_read"
-run_check pictor8/revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
-  python3 scripts/revision_read.py "${second[@]}" --flip 0 --out "$checks/pictor8/revision_flipped"
-run_check pictor8/soft-reset python3 scripts/soft_reset_sim.py "${second[@]}" --out "$checks/pictor8/soft_reset_sim"
-# With the search_reset input of search done held low the clear must fail
-run_check pictor8/soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
-  python3 scripts/soft_reset_sim.py "${second[@]}" --clear-disabled --out "$checks/pictor8/soft_reset_disabled"
-run_check pictor8/scan-shift python3 scripts/scan_shift_sim.py "${second[@]}" \
-  --chains "$second_build/reports/scan_chains.txt" --out "$checks/pictor8/scan_shift"
-
 # Self-tests of the release scripts
 run_check mask-list-self-test python3 scripts/mask_list.py --self-test --self-test-dir "$checks/mask_list_self_test"
 run_check base-check-self-test flow/revision1/base_check_self_test.sh
 run_check library-check-self-test make check-library
+
+# Collect the background groups
+for entry in "${groups[@]}"; do
+  group="${entry%%:*}"
+  wait "${entry##*:}"
+  cat "$checks/$group.out"
+  if read -r group_passed group_failed group_names < "$checks/$group.count"; then
+    passed=$((passed + group_passed))
+    failed=$((failed + group_failed))
+    failed_names+=($group_names)
+  else
+    failed=$((failed + 1))
+    failed_names+=("$group")
+    echo "check $group: FAIL, the background group left no result"
+  fi
+done
 
 echo "checks failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
