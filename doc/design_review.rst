@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work began, by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below came with a concrete
 failing case. The plan was changed for each, and each is covered by the test or run named
-in the last column. A second review of the plan added findings S1 and S2, and a review of
-the release 1.3 plan added E1 to E4.
+in the last column. A second review of the plan added findings S1 and S2, a review of
+the release 1.3 plan added E1 to E4, and a review of the release 2.0 plan, which adds the
+eight-correlator part pictor8, added D1 to D7. Where the last column names a result as
+TBD-FIGURE, the test exists but has not yet been run, or not yet on the layout that it
+needs.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +174,88 @@ the release 1.3 plan added E1 to E4.
        cycle, then sends SOFT_RESET and reads IRQ_STATUS and irq. The search path is left
        to the bench and the next-state function to equivalence.
      - The four-state final-netlist simulation that forces the report-queued net.
+   * - D1
+     - Synthesis reads only the design file's source list, with its own fixed define, so a
+       define that sets N in pictor8's design file never reaches it. build/pictor8 would
+       then hold the 4-correlator netlist, the outline would be sized from it, and only
+       sign-off's RTL check would show it, hours later. A wrapper around ``pictor`` instead
+       moves every instance path, and the SDC (``u_core.u_clock_reset``,
+       ``u_pad_adc_*``), the crossings, the region patterns and the revision pairs then
+       match nothing.
+     - high
+     - A top module ``pictor8`` whose file differs from rtl/pictor.sv only in its name and
+       the parameter passed to ``pictor_core``, so every instance path is the same. A
+       landing check compares the two tops.
+     - pictor8's first synthesis: 8 cpich_correlator instances of 779 cells, a bank of
+       10,361 cells. The top comparison (scripts/check_tops.py) in the landing checks, with
+       a changed line (tests/cases/tops) on which it must fail. ``signoff run --early`` on
+       pictor8's scan-stage database in the landing checks, which passed from clean clones
+       of this release's commits.
+   * - D2
+     - Only the workload run reads N. The bench's register table and the model expect
+       CAPABILITY 0x0824, where pictor8 reads 0x0818, so the host_link and resets runs
+       would fail at pictor8, and with them the bench, gate simulation and mutants.
+     - high
+     - The bench and the model take N from the NUM_CORRELATORS define of each part's design
+       file and derive CAPABILITY's expected value from it. pictor8's limits hold
+       bench_num_correlators at exactly 8, which cross-checks the define.
+     - The bench on both design files in the landing checks. pictor8's bench with the
+       define set to 4 (tests/cases/bench/pictor8_four_correlators.toml) fails all three of
+       its runs on CAPABILITY 0x0818 against 0x0824 (Verification plan, section Runs).
+   * - D3
+     - An outline sized for 53% from the area between scan stitching and the clock tree
+       misses the window. The first part grew about 6% from scan to the final layout and
+       about 1% from the tree, and reads 53.49%. Sized at scan, pictor8 would read about
+       56%, sized after the tree about 53.5%, and the outline would then be fixed.
+     - high
+     - Aim at 53.0% on the final layout. The stage's area is scaled by the measured growth
+       with the new grid's spare clusters counted, and the outline is fixed only after a
+       pass through routing and the ECO stage reads within a quarter point of 53.0%
+       (Specification, section Outline).
+     - route8-1 read 52.92% after global routing. The floorplan check on pictor8's final
+       layout (route8-2) before the outline is fixed, and again at release: TBD-FIGURE.
+   * - D4
+     - Every landing check at both levels would about double the CI time. CI took about 27
+       minutes with 11 checks at route-7 and ran 19 checks before this release. A placement of the current
+       RTL as ``pictor`` predicts nothing that ships, because pictor's layout is rebuilt
+       from release 1.2's commit and patched.
+     - medium
+     - The bench on both design files, pictor's checks on its synthesized netlist, and
+       pictor8's flow through scan stitching with the placed, early, floorplan, spare,
+       revision, SOFT_RESET and scan shift checks. Coverage and mutants of pictor8 run in
+       its whole sign-off.
+     - A timed ``.ci/run`` from a clean clone: TBD-FIGURE.
+   * - D5
+     - Both GDS files hold the kit's seal-ring cell under the same name at different sizes
+       (about 2,487 and 2,540 um), so loading both into one library merges them or
+       overwrites one. Renaming only the top cell, LEF macro and Liberty cell does not let
+       the parts share a library.
+     - medium
+     - Every cell that the flow draws in a part's GDS, the seal ring and the vias among
+       them, carries the part's name.
+     - ``make handoff`` loads both parts' GDS into one library with
+       scripts/library_check.py and fails on a shared cell name whose contents differ. Its
+       self-test (``make check-library``) must fail on small layouts that keep the kit's
+       names. Both parts' final GDS: TBD-FIGURE.
+   * - D6
+     - pictor's spare grid (222 um pitch) would stop about 165 um short of the east edge of
+       a 1,830 um core and leave host-link registers 183 to 199 um from a cluster, against
+       the 160 um rule.
+     - medium
+     - The pitch is derived again for pictor8's core, 203 um (a ninth of the core), which
+       gives 69 clusters in the scan-stage database.
+     - The spare check on pictor8's final layout: TBD-FIGURE.
+   * - D7
+     - The check scripts export BLOCK=pictor and read build/pictor, the chip view check
+       names the macro ``pictor``, and the pad list and hand-off set exist once, so
+       pictor8's own checks would judge the first part's data or overwrite its pad list.
+       The constraints are shared, so an edit made for pictor8 also retimes route-13.
+     - medium
+     - The scripts take the level as an input (block, build folder, design file, chip
+       name), and each part has its own pad list and hand-off set. A change to the shared
+       constraints is signed off on both parts.
+     - Each own check run at pictor8 names pictor8's files in its log: TBD-FIGURE.
+       route-13's whole sign-off on the release commit: TBD-FIGURE.
 
 Changes after RTL freeze
 ------------------------

@@ -1,13 +1,16 @@
 Integration notes
 =================
 
-Pictor-NLM is delivered as one flat, routed chip with its pad ring, seal ring and fill. You
-give it its main clock, a reset and a 4-bit host link in each direction, and it reports the
-macro cells that it finds. The dual 10-bit receive ADC is on the chip, so the board brings
-the analog I and Q inputs and the ADC's own supply to its pads. These notes give what the
-package and board teams need beyond the pin behaviour, which the Interface document
-specifies. The pad order, the cell of every pad and its board timing are listed in the Pad
-list.
+Pictor-NLM is delivered as two parts, each one flat, routed chip with its pad ring, seal
+ring and fill: pictor with 4 CPICH correlators on a 2,487 um die, and pictor8 with 8 on a
+2,540 um die, which searches a UMTS carrier in at most 3 frames instead of 4. You give
+either part its main clock, a reset and a 4-bit host link in each direction, and it reports
+the macro cells that it finds. The dual 10-bit receive ADC is on the chip, so the board
+brings the analog I and Q inputs and the ADC's own supply to its pads. The parts have the
+same pads in the same order and the same pin behaviour, which the Interface document
+specifies. These notes give what the package and board teams need beyond it. Each part has
+its own pad list with the cell, place and board timing of every pad: doc/pad_list.rst for
+pictor and doc/pad_list_pictor8.rst for pictor8.
 
 .. figure:: figures/floorplan.png
    :width: 100%
@@ -50,9 +53,10 @@ sg13g2_IOPadOut30mA, the 30 mA output pad, and their timing is specified at a bo
      - The ADC alone (see `ADC supply and pads`_)
 
 The core grid is sized for 150 mA on VDD, about three times the estimate from the cell
-count. The project's own check measures 41.1 mW at the slow corner from the workload's
-activity (36.2 mW on the core grid, about 34 mA) and a worst static drop of 0.62% on VDD
-and 0.45% on VSS, fed at the supply pads (Specification, section Static drop). Sign-off's
+count. On pictor's route-12 the project's own check measures 40.9 mW at the slow corner
+from the workload's activity (36.0 mW on the core grid, about 33 mA) and a worst static
+drop of 0.59% on VDD and 0.45% on VSS, fed at the supply pads (Specification, section
+Static drop). pictor8's figures are TBD-FIGURE. Sign-off's
 own power and drop items are open (see `Open items`_).
 
 Power-up and reset
@@ -153,9 +157,12 @@ one idle hi_clk period between them. The packets, the registers and the outcome 
 that meet are specified in Interface, sections Host input packets, Report packets, Registers
 and Requests that meet.
 
-The chip is built with 4 CPICH correlators (NUM_CORRELATORS), so a full UMTS search takes up
-to 4 frames (40 ms). The host reads the count from bits 3 to 0 of CAPABILITY (0x10), which
-reads 0x0824: 4 correlators, 2 CPICH rounds per code group and 8 exclusion list entries.
+pictor is built with 4 CPICH correlators (NUM_CORRELATORS), so a full UMTS search takes up
+to 4 frames (40 ms), and CAPABILITY (0x10) reads 0x0824: 4 correlators, 2 CPICH rounds per
+code group and 8 exclusion list entries. pictor8 has 8 correlators, searches in up to 3
+frames and reads 0x0818 (1 round). REVISION reads 0x0001 in both. A host driver tells the
+parts apart by CAPABILITY bits 3 to 0, and SOFT_RESET clears IRQ_STATUS bit 0 in both
+(Interface, section Parts).
 
 irq is the OR of the enabled IRQ_STATUS bits. After reset only the search-done bit is
 enabled. gsm_strobe and umts_strobe mark the frame starts of the cell found last, each one
@@ -242,22 +249,40 @@ count. The tester timing at the pins is given in Interface, section Pin timing.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off set from the closing layout into build/handoff: the
-GDS with seal ring and fill, the final netlist, the SDC of each mode, the SPEF of each
-corner, the ADC views that the chip is built with (abstract, Liberty at three corners and
-the behavioral model), the Pad list, the scan test note, the spare list and a manifest with
-each file's size and SHA-256. The chip's own abstract and timing models are described below,
-and the spare list under Metal-only changes.
+``make handoff`` writes the hand-off set of one part from its closing layout into
+build/handoff/<level>: build/handoff/pictor by default, or build/handoff/pictor8 with
+BLOCK=pictor8. Each set holds the GDS with seal ring and fill, the final netlist, the SDC of
+each mode (the same files for both parts), the SPEF of each corner, the ADC views that the
+chip is built with (abstract, Liberty at three corners and the behavioral model), the
+part's pad list, the scan test note, the spare list and a manifest with each file's size
+and SHA-256. pictor's set also holds the mask list of its metal patch. The chip's own
+abstract and timing models are described below, and the spare list under Metal-only
+changes. ``make pad-list`` writes the part's pad list again from its final layout
+(doc/pad_list.rst, or doc/pad_list_pictor8.rst with BLOCK=pictor8).
+
+Each part's GDS carries the part's name on every cell that the flow draws itself: the top
+cell (pictor or pictor8), the seal ring (pictor_sealring or pictor8_sealring) and the vias
+written from the DEF (pictor8_VIA_via1_2_10000_440_1_24_410_410, for example). The kit's
+standard cells, pads and SRAMs and the ADC's adc_dual10 keep their names and are the same
+in both parts, so you can load both parts into one library. After writing the set,
+``make handoff`` loads both parts' final layouts into one library
+(scripts/library_check.py) and fails on a cell name that both hold with different
+contents, or on a part whose layout does not exist yet. ``make handoff-merge`` runs that
+check alone, and ``make check-library`` runs it on small layouts that must fail, among
+them two parts that keep the kit's seal-ring name. Until pictor8's final layout exists,
+``make handoff`` therefore fails for either part after writing its set.
 
 Chip abstract and timing models
 -------------------------------
 
 For a package or system flow that places the whole die as one block, ``make handoff`` also
-writes an abstract and a timing model of pictor from the final layout database and puts them
-in the hand-off set as pictor/pictor.lef and pictor/pictor_<corner>.lib. Before the manifest
-is written, a check reads them back against the Pad list of the same layout: every bond pad
-must be a pin at its centre with the right use and direction, the size must be the die, and
-every digital port must have an arc to or from its clock or a listed reason for having none.
+writes an abstract and a timing model of the part from the final layout database and puts
+them in the hand-off set as pictor/pictor.lef and pictor/pictor_<corner>.lib, or for pictor8,
+whose macro and Liberty cell are named pictor8, as pictor8/pictor8.lef and
+pictor8/pictor8_<corner>.lib. Before the manifest is written, a check reads them back
+against the Pad list of the same layout: every bond pad must be a pin at its centre with the
+right use and direction, the size must be the die, and every digital port must have an arc
+to or from its clock or a listed reason for having none.
 ``make check-chip-views`` runs the same check on small faulty views and expects each to fail.
 
 The abstract holds the die and its bond pads only.
@@ -269,8 +294,8 @@ The abstract holds the die and its bond pads only.
    * - Item
      - Content
    * - Macro
-     - pictor, CLASS BLOCK, with the size of the die outline (2,487 um square) and its origin
-       at the die's south-west corner
+     - pictor or pictor8, CLASS BLOCK, with the size of the die outline (2,487 um or
+       2,540 um square) and its origin at the die's south-west corner
    * - Pins
      - One pin per port on the 59 bond pads. VDD and VSS have one pin with 10 ports each,
        IOVDD and IOVSS one pin with 4 ports. adc_avdd[0], adc_avdd[1], adc_avss[0] and
@@ -339,15 +364,16 @@ themselves, so sign-off's timing of the layout remains the reference.
 Metal-only changes
 ------------------
 
-From release 1.2 the base layers take a later fix in the metal layers only. The layout
-holds clusters of spare cells on a 222 um grid (Specification, section Spare cells), and
-``make handoff`` lists every spare cell in the hand-off set as spares.csv, with its cell,
-cluster, lower-left corner in um and whether a patch uses it (column ``used``). Every
-placed register lies within 160 um of a cluster.
+pictor's base layers take a later fix in the metal layers only from release 1.2, and
+pictor8's from its first release. Each layout holds clusters of spare cells on a grid of
+its own (222 um in pictor, 203 um in pictor8, Specification, section Spare cells), and
+``make handoff`` lists every spare cell in the part's hand-off set as spares.csv, with its
+cell, cluster, lower-left corner in um and whether a patch uses it (column ``used``). Every
+placed register must lie within 160 um of a cluster.
 
-Release 1.3 is the first such change: SOFT_RESET clears IRQ_STATUS bit 0 (Interface,
-section Resets), and REVISION reads 0x0001. It was made on route-12, the layout of release
-1.2, as follows.
+Release 1.3 is the first such change, made on pictor alone: SOFT_RESET clears IRQ_STATUS
+bit 0 (Interface, section Resets), and REVISION reads 0x0001. It was made on route-12, the
+layout of release 1.2, as follows.
 
 1. The RTL takes the fix, with the clear written last so that it wins, and is synthesized
    as usual. That netlist is the reference of sign-off's equivalence check.
@@ -379,7 +405,8 @@ section Resets), and REVISION reads 0x0001. It was made on route-12, the layout 
    base, with their counts, and fails on any layer outside Metal1 to Metal3, Via1, Via2 and
    their fill.
 
-The next change is made the same way on release 1.3's layout. Write its lines into a new
+The next change to pictor is made the same way on release 1.3's layout, and a change to
+pictor8 on its own released layout. Write its lines into a new
 patch list in a flow variant of its own, point the base stage at release 1.3's commit and
 checksums, and pick spares that ``spares.csv`` does not mark as used. The spare check
 reads the patch list, checks that each listed pin is on its listed net and fails on a spare
@@ -396,24 +423,32 @@ but must be timed, and the frozen check counts a flop added to the tree.
 Metal revision
 --------------
 
-Read REVISION (0x11) to tell one metal revision from another. Each of its four bits is wired
-from the output of one cell of a tie pair, a tie-low and a tie-high on the same row. The
-instances are ``u_core.u_config_regs.u_metal_revision.u_bit<n>_low`` and ``..._high`` for
-bit n.
+Read REVISION (0x11) together with CAPABILITY to tell one metal revision of a part from
+another. Each of its four bits is wired from the output of one cell of a tie pair, a
+tie-low and a tie-high on the same row. The instances are
+``u_core.u_config_regs.u_metal_revision.u_bit<n>_low`` and ``..._high`` for bit n, in both
+parts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 15 15 15 55
 
-   * - Release
+   * - Part
+     - Release
      - REVISION
      - Bits on their high tie
-   * - 1.2
+   * - pictor
+     - 1.2
      - 0x0000
      - none
-   * - 1.3
+   * - pictor
+     - 1.3, 2.0
      - 0x0001
-     - bit 0
+     - bit 0, moved by the metal patch
+   * - pictor8
+     - 2.0
+     - 0x0001
+     - bit 0, from the RTL
 
 To set a bit in a metal revision, move the bit's net from the tie-low cell's L_LO to the
 tie-high cell's L_HI. This changes Metal1 to Metal3 and their vias near the two cells only,
@@ -427,8 +462,10 @@ back to its low tie fails.
 Open items
 ----------
 
-The chip is not signed off. The items below come from run route-13, the closing layout of
-release 1.3, and stand in the sign-off pending list under their keys.
+Neither part is signed off. The items below come from run route-13, pictor's closing
+layout since release 1.3, and stand in the sign-off pending list under their keys.
+pictor8's final layout (route8-2) is not finished, so its whole sign-off and its own checks
+on that layout have not been run, and its open items are TBD-FIGURE.
 
 .. list-table::
    :header-rows: 1

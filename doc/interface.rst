@@ -7,6 +7,10 @@ host output. Two frame strobes and an interrupt on the north edge let the baseba
 the cell that was found last without reading the link. This document gives everything
 that is seen at the pins, so that a testbench can be written from it alone.
 
+The chip is made as two parts, pictor with 4 CPICH correlators and pictor8 with 8. They
+have the same pins, packets, reports and register map, and differ only in the CAPABILITY
+value, the number of CPICH rounds of a UMTS search and its length (section `Parts`_).
+
 Pins
 ----
 
@@ -351,15 +355,16 @@ of an address outside the table returns 0.
    * - 0x10
      - CAPABILITY
      - RO
-     - 0x0824
-     - Build figures: bits 3 to 0 number of CPICH correlators (4), bits 7 to 4 CPICH rounds
-       per code group (2), bits 11 to 8 exclusion list entries (8). Writes are ignored.
+     - 0x0824 (pictor), 0x0818 (pictor8)
+     - Build figures: bits 3 to 0 number of CPICH correlators (4 or 8), bits 7 to 4 CPICH
+       rounds per code group (2 or 1), bits 11 to 8 exclusion list entries (8). Writes are
+       ignored.
    * - 0x11
      - REVISION
      - RO
      - 0x0001
-     - bits 3 to 0: metal revision, 1 in release 1.3, changed only by a metal-only
-       revision (section `Metal revision`_). Writes are ignored.
+     - bits 3 to 0: metal revision of the part, 1 in both parts of release 2.0, changed
+       only by a metal-only revision (section `Metal revision`_). Writes are ignored.
 
 Registers that hold a count or a threshold keep bits 7 to 0 only (FOLLOWUP_AGE,
 GSM_TIMEOUT and the four thresholds), and FCCH_RUN keeps all 16. ho_clk and the ADC's
@@ -373,28 +378,71 @@ Metal revision
 
 Each bit of the REVISION field is wired from its own tie cell, next to a tie cell of the
 other value, so a revision that changes only metal can set a bit by moving its wire to the
-other tie. Read REVISION together with ID to tell one metal revision of the chip from another.
-The field holds its value at all times, after reset, during and after a search and after a
-WRITE. Addresses above 0x11 read 0x0000.
+other tie. Each part counts its own metal revisions. Read REVISION together with CAPABILITY
+to tell one metal revision of a part from another. The field holds its value at all times,
+after reset, during and after a search and after a WRITE. Addresses above 0x11 read 0x0000.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 12 12 12 64
 
-   * - REVISION
+   * - Part
+     - REVISION
      - Release
      - Change
-   * - 0x0000
+   * - pictor
+     - 0x0000
      - 1.2
      - First release with the REVISION register and spare cells. SOFT_RESET leaves
        IRQ_STATUS bit 0 as it is.
-   * - 0x0001
+   * - pictor
+     - 0x0001
      - 1.3
      - Made in the metal and via layers of release 1.2. SOFT_RESET clears IRQ_STATUS
        bit 0 (section `Resets`_).
+   * - pictor8
+     - 0x0001
+     - 2.0
+     - First release of the part, built with the RTL of release 1.3, so SOFT_RESET clears
+       IRQ_STATUS bit 0. The RTL ties REVISION bit 0 high.
 
 Release 1.1 has no REVISION register and returns 0x0000 at 0x11, as at any unused address.
-If REVISION reads 0x0000, write 1 to IRQ_STATUS bit 0 after SOFT_RESET_DONE to clear it.
+
+Parts
+~~~~~
+
+A host driver tells the parts apart by CAPABILITY bits 3 to 0, the correlator count N. It
+can rely on SOFT_RESET clearing IRQ_STATUS bit 0 when N is 8, or when N is 4 and REVISION
+reads 0x0001 or more. Both parts of release 2.0 meet that rule. On any other combination,
+write 1 to IRQ_STATUS bit 0 after SOFT_RESET_DONE to clear it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - CAPABILITY
+     - REVISION
+     - CPICH rounds
+     - Full UMTS search
+     - SOFT_RESET clears search done
+   * - pictor (releases 1.0 to 1.2)
+     - 0x0824
+     - 0x0000
+     - 2
+     - at most 4 frames
+     - no
+   * - pictor (releases 1.3 and 2.0)
+     - 0x0824
+     - 0x0001
+     - 2
+     - at most 4 frames
+     - yes
+   * - pictor8 (release 2.0)
+     - 0x0818
+     - 0x0001
+     - 1
+     - at most 3 frames
+     - yes
 
 Searches
 --------
@@ -420,9 +468,9 @@ test before the next starts:
    the exclusion list is tested against the mean of all 5,120.
 2. S-SCH: 15 slots of S-SCH correlation at that slot timing, then the comma-free decode
    gives the scrambling code group and the frame boundary.
-3. CPICH: the group's 8 primary scrambling codes are correlated over 8 slots each, 4 codes
-   at a time in two rounds (CAPABILITY gives the count), and the best is tested against the
-   mean.
+3. CPICH: the group's 8 primary scrambling codes are correlated over 8 slots each, N codes
+   at a time (CAPABILITY bits 3 to 0), in two rounds in pictor and one in pictor8, and the
+   best is tested against the mean.
 
 Whatever the outcome, the tried position is added to the exclusion list (8 entries). A
 search that passes all three ends with a UMTS_CELL report, and umts_strobe then follows the

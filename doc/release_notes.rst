@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 2.0 (draft)
+-------------------
+
+Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small cells that
+need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
+the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
+own. The part ``pictor`` stays as released in 1.3 (route-13, rebuilt from release 1.2's
+commit and patched in metal), and the release commit still builds and signs it off. The
+release commit, pictor8's closing layout and both verdicts are TBD-FIGURE.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- New part pictor8: top module in rtl/pictor8.sv, which differs from rtl/pictor.sv only in
+  the module name and the parameter passed to ``pictor_core``, design file
+  designs/pictor8.json, sign-off configuration signoff/pictor8.toml with its limits, flow
+  files flow/pictor8 and build folder build/pictor8. A landing check compares the two tops.
+- CAPABILITY reads 0x0818 in pictor8 (8 correlators, 1 CPICH round) and 0x0824 in pictor.
+  REVISION reads 0x0001 in both, and SOFT_RESET clears IRQ_STATUS bit 0 in both. A host
+  driver tells the parts apart by CAPABILITY bits 3 to 0 (Interface, section Parts).
+- pictor8's outline is a 1,829.76 um by 1,829.52 um core in a 2,540 um die, sized for 53.0%
+  of the free area on the final layout from its scan-stage area scaled by the first part's
+  growth (Specification, section Outline). Its pads keep pictor's order, edges and cells.
+- pictor8's spare grid has a pitch of 203 um, a ninth of its core, with 69 clusters at the
+  scan stage (Specification, section Spare cells).
+- pictor8's clock tree balances each clock-gate branch against the ungated registers of
+  clk_main with buffers ahead of the early branches, in place of delay cells for hold
+  (Specification, section Clocks).
+- The bench and the reference model take the correlator count from the NUM_CORRELATORS
+  define of each part's design file and derive CAPABILITY's expected value from it.
+- The own check scripts take the level as an input, and each part has its own pad list
+  (doc/pad_list.rst, doc/pad_list_pictor8.rst) and hand-off set (build/handoff/pictor,
+  build/handoff/pictor8).
+- Every cell that the flow draws in a part's GDS, the seal ring and the vias among them,
+  carries the part's name (``pictor_sealring``, ``pictor8_VIA_...``), and ``make handoff`` loads
+  both parts' GDS into one library and fails on a shared cell name whose contents differ
+  (Integration notes, section Hand-off views).
+- ``make signoff`` builds and signs off both parts, one after the other.
+
+Figures
+~~~~~~~
+
+pictor's figures are route-13's, unchanged. pictor8's are those of its first synthesis and
+of route8-1 where the final layout's are not yet known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pictor (route-13)
+     - pictor8
+   * - Synthesized cells (current RTL)
+     - 57,396
+     - 61,118 (planned 66,000)
+   * - Die
+     - 2,487 um
+     - 2,540 um
+   * - Utilization of the free area
+     - 53.49%
+     - 52.92% after global routing (route8-1), final TBD-FIGURE
+   * - Full UMTS search
+     - 3.175 frames
+     - TBD-FIGURE
+   * - Setup at the slow corner, hold at the fast corner
+     - +0.412 ns, +0.058 ns
+     - TBD-FIGURE
+   * - Worst clock-gate branch against the ungated registers, slow corner
+     - +1,436 ps (UMTS)
+     - TBD-FIGURE (+92 ps at the placement estimate)
+
+Open at release
+~~~~~~~~~~~~~~~
+
+- pictor8's final layout (route8-2), its whole sign-off and its own checks on that layout:
+  TBD-FIGURE.
+- pictor8's bench run with the CPICH dwell across a frame boundary at 8 correlators is not
+  yet in its run list.
+- ``make handoff`` fails until pictor8's final layout exists, because it loads both parts.
+- The timed landing checks from a clean clone: TBD-FIGURE.
+- pictor's open items are those of release 1.3.
+
 Release 1.3
 -----------
 

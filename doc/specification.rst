@@ -8,8 +8,12 @@ and frequency error to the baseband over a 4-bit host link. It is built on IHP S
 a 59-pad ring, with nine kit SRAMs and the ADC as a black box. What is seen at the pins is
 given in the interface document. This document gives the design behind them.
 
-The chip is implemented flat as one level, ``pictor``. The RTL top ``pictor`` holds the
-pad cells, the ADC instance ``u_adc`` and ``u_core`` (module ``pictor_core``).
+The chip is made as two parts, each implemented flat as one level: ``pictor`` with four
+scrambling-code correlators and, from release 2.0, ``pictor8`` with eight (section
+`Parts`_). Each RTL top holds the pad cells, the ADC instance ``u_adc`` and ``u_core``
+(module ``pictor_core``). The two top files differ only in the module name and the
+NUM_CORRELATORS value passed to ``pictor_core``, so every instance path that the
+constraints, the crossings and the flow name is the same in both parts.
 
 Rates
 -----
@@ -95,6 +99,51 @@ clocks more than 0.2 ns early at the slow corner gets clock delay buffers, one a
 until it is within 0.2 ns of the mean. A port register that arrives more than 0.2 ns late
 moves to a nearby leaf of the same clock whose registers sit near the mean.
 
+In pictor the clock-gate branches arrive late against the ungated registers of clk_main
+(in route-13's sign-off the UMTS branch by 1,436 ps and the equalizer branch by 1,105 ps at
+the slow corner), and hold between them rests on delay cells of the ECO stage. pictor8's
+tree is balanced instead. Each clock-gate branch's mean insertion delay must lie within
+about 150 ps of the ungated registers' at the slow corner, and hold between a gated branch
+and the ungated registers must be met with no delay cell on the path. The clock-gate
+branch report (scripts/clock_gate_report.tcl) measures both on the final layout. The tree
+builder gives the ungated registers a tree of their own from the clock's source net and hangs the
+gates three buffers down a second tree, so after it has run, a gate whose branch is late
+takes its clock from the source net. Every branch that is then more than 0.1 ns early,
+the ungated registers' tree included, gets one buffer ahead of it per round until all are
+within 0.1 ns of the latest (``balance_gate_branches`` in flow/lib/clock_balance.tcl).
+
+.. list-table:: Clock-gate branches of pictor8 against the ungated registers, slow corner (ps)
+   :header-rows: 1
+
+   * - Branch
+     - Tree builder alone, placement estimate
+     - Balanced, placement estimate
+     - Balanced, routed (route8-2)
+   * - CPICH
+     - +212
+     - +35
+     - TBD-FIGURE
+   * - Equalizer
+     - +837
+     - +27
+     - TBD-FIGURE
+   * - GSM
+     - -123
+     - -6
+     - TBD-FIGURE
+   * - ADC capture
+     - -610
+     - +39
+     - TBD-FIGURE
+   * - UMTS
+     - +1,141
+     - +92
+     - TBD-FIGURE
+
+Balancing added 38 buffers in 12 rounds and left every branch within 98 ps of the latest
+one, the UMTS branch. The run that made this estimate is TBD-FIGURE. Hold between the gated
+branches and the ungated registers on the routed layout is TBD-FIGURE.
+
 Resets
 ------
 
@@ -127,9 +176,10 @@ and write terms of the register, so it wins over a search-done event in the same
 Such an event arises when the report queue writes a result report's CRC byte in the cycle
 in which SOFT_RESET executes, because ``search_done`` then rises in the first cycle of
 ``search_reset``. IRQ_STATUS bits 1 and 2, IRQ_ENABLE, the counters and every other
-register keep their state. In the layout, a spare 2:1 multiplexer of the nearest cluster
-drives the D input of irq_status bit 0, with the former D net on one input, a tie-low on
-the other and a tap of the search_reset buffer tree on its select.
+register keep their state. In pictor's layout, a spare 2:1 multiplexer of the nearest
+cluster drives the D input of irq_status bit 0, with the former D net on one input, a
+tie-low on the other and a tap of the search_reset buffer tree on its select. pictor8 is
+synthesized from RTL that already holds the clear, so its layout carries no such patch.
 
 ADC interface
 -------------
@@ -508,16 +558,18 @@ UMTS
 Size
 ----
 
-The main size parameter is ``NUM_CORRELATORS`` of ``pictor_core``, accepted 4 to 8 and set
-to 4. A full UMTS search is one frame of P-SCH accumulation, one frame of S-SCH, then one
-CPICH round for each group of NUM_CORRELATORS codes, each round being 8 slots of dwell plus
-the LFSR advance and the slot alignment. That gives 3 frames at 8 and 4 frames at 4, and the
+The main size parameter is ``NUM_CORRELATORS`` of ``pictor_core``, accepted 4 to 8. A full
+UMTS search is one frame of P-SCH accumulation, one frame of S-SCH, then one CPICH round
+for each group of NUM_CORRELATORS codes, each round being 8 slots of dwell plus the LFSR
+advance and the slot alignment. That gives 3 frames at 8 and 4 frames at 4, and the
 search-time goal follows the count (at most 5 - NUM_CORRELATORS / 4 frames). The host reads
 the count from the CAPABILITY register.
 
 The first synthesis measured the design at about twice its planned size at either setting
-(60,543 cells at 8 correlators), so the parameter is set to the end of its accepted range
-nearest the planned size. Nothing else about the function changes.
+(60,543 cells at 8 correlators), so the first part sets the parameter to the end of its
+accepted range nearest the planned size, 4. The second part sets it to 8 for small cells
+that need the faster search, and is planned at 66,000 synthesized cells: the first part's
+62,000 plus the growth of the CPICH bank. Nothing else about the function changes.
 
 The counts below are measured at 4 correlators. Synthesis keeps the hierarchy until its
 cells are counted and then flattens, so placed cells are counted for the whole chip only.
@@ -546,6 +598,82 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - Placed, final layout
      - 76,289 cells with 627 spare cells, 1,183,462 um2 (route-12)
 
+At 8 correlators, pictor8's first synthesis gives cpich_bank 10,361 cells, with eight
+cpich_correlator instances of 779 cells each, and the chip 61,118 cells in 929,701 um2.
+The size check allows 1.5 times the planned 66,000.
+
+Parts
+-----
+
+Both parts have the same pads, clocks, modes, constraints, register map and reports. They
+differ in the correlator count, in what CAPABILITY reads and in their layouts. Each part is
+a level of its own with its design file, sign-off configuration and build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - N
+     - CAPABILITY
+     - REVISION
+     - Synthesized cells
+     - Core (um)
+     - Die (um)
+     - Search time (frames)
+     - Final utilization
+   * - pictor
+     - 4
+     - 0x0824
+     - 0x0001
+     - 57,396
+     - 1,776.00 x 1,776.60
+     - 2,487
+     - 3.175 (route-13)
+     - 53.49% (route-13)
+   * - pictor8
+     - 8
+     - 0x0818
+     - 0x0001
+     - 61,118
+     - 1,829.76 x 1,829.52
+     - 2,540
+     - TBD-FIGURE
+     - TBD-FIGURE (route8-2)
+
+.. list-table:: Files of each part
+   :header-rows: 1
+
+   * - Part
+     - RTL top
+     - Design file
+     - Sign-off configuration
+     - Flow files
+     - Build folder
+   * - pictor
+     - rtl/pictor.sv
+     - design.json
+     - signoff/pictor.toml
+     - flow/pictor
+     - build/pictor
+   * - pictor8
+     - rtl/pictor8.sv
+     - designs/pictor8.json
+     - signoff/pictor8.toml
+     - flow/pictor8
+     - build/pictor8
+
+The synthesized cells are the synthesis report's count of the current RTL with pads and
+macros. pictor ships as route-13, which is release 1.2's layout rebuilt from its own commit
+and patched in metal, and sign-off counts 57,350 cells in that netlist. The search time is
+the bench's workload figure on the RTL (``umts_search_frames``), against the specification's
+goal of 4 frames for pictor and 3 frames for pictor8. Utilization is the floorplan check's
+reading of the final layout over the free core area (section Outline).
+
+REVISION reads 0x0001 in both parts, set in different ways. In pictor, bit 0 was moved
+from its tie-low to its tie-high by the metal patch of release 1.3. pictor8 is a new base
+built from the current RTL, in which bit 0 is tied high and SOFT_RESET already clears
+IRQ_STATUS bit 0. A later metal revision of either part moves a bit of that part's own tie
+pairs, so from then on REVISION can differ between the parts.
 
 .. include:: units/front_end.rst
 .. include:: units/gsm_decoder.rst

@@ -1,10 +1,32 @@
 Verification
 ============
 
-The top-level testbench ``pictor_tb`` drives the chip ``pictor`` at its pins, exactly as a
-baseband and a radio would, and checks what comes out against the interface document and
-the specification. It was written from those two documents alone. The chip stands once as
-``dut``, and the bench never reaches inside it.
+The top-level testbench ``pictor_tb`` drives one part of the chip (``pictor`` or
+``pictor8``) at its pins, exactly as a baseband and a radio would, and checks what comes out
+against the interface document and the specification. It was written from those two
+documents alone. The chip stands once as ``dut``, and the bench never reaches inside it.
+
+The part is chosen by the bench defines of its design file. CHIP names the top module, and
+NUM_CORRELATORS gives the correlator count, from which the bench and the reference model
+derive CAPABILITY's expected value (exclusion entries in bits 11 to 8, CPICH rounds in bits
+7 to 4, the count in bits 3 to 0). A bench built without NUM_CORRELATORS fails every run at
+its start rather than assume a part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Design file
+     - Defines
+     - CAPABILITY expected
+   * - pictor
+     - design.json
+     - NUM_CORRELATORS=4, CHIP=pictor
+     - 0x0824
+   * - pictor8
+     - designs/pictor8.json
+     - NUM_CORRELATORS=8, CHIP=pictor8
+     - 0x0818
 
 Testbench
 ---------
@@ -102,6 +124,8 @@ Each run is selected by ``+test=NAME``, and sign-off appends ``+period_ns``. A r
 progress and ends with BENCH PASS or BENCH FAIL. It stops at its first error, which keeps
 the runs on a faulty design (mutants, gate simulation) short. A watchdog ends a run that
 hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 correlators.
+pictor runs the nine runs below and pictor8 the same nine and umts_frame_boundary. In the
+shared runs only the CPICH stage differs, with two rounds at 4 correlators and one at 8.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +204,7 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        tried on other seeds, where a one-sample difference would make the check fail.
      - R12
    * - host_link
-     - Reset values of every register (CAPABILITY 0x0824 and REVISION 0x0001 included) and
+     - Reset values of every register (the part's CAPABILITY and REVISION 0x0001 included) and
        of unused addresses (0x12, 0x7F, 0xFF), write and read-back of every
        implemented bit, ADC power down through CONTROL, back-to-back packets, each packet
        error reason and its count, IRQ_STATUS and irq, report queue overflow and
@@ -190,7 +214,7 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        SOFT_RESET_DONE, then the READ's report.
      - R7
    * - resets
-     - CAPABILITY after reset (0x0824), after WRITEs of 0xFFFF, 0x0000 and 0xF7DB, each of
+     - CAPABILITY after reset (the part's value), after WRITEs of 0xFFFF, 0x0000 and the complement of the part's value (0xF7DB, 0xF7E7), each of
        which must leave it and every other register at its reset value, and after a second
        reset of minimum length. Then rst_n at its minimum of 100 ns alone, at 40 phases of a
        host FIFO transfer, in 12
@@ -216,6 +240,18 @@ hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 c
        cannot look inside the design, so its same-cycle case rests on timing, and its case
        behind READ reports does not meet the CRC-write cycle.
      - E1, C2
+   * - test=umts_frame_boundary (pictor8 only)
+     - A full UMTS search at 8 correlators for code 511 (group 63, correlator 7, the longest
+       LFSR advance) whose single CPICH dwell starts in slot 14, so that it crosses a frame
+       boundary. The code, the dwell's slot, the CPICH energy against the model's 788 to 809
+       (104 to 112 without the generators' reload at the frame boundary), the frequency and
+       the search time against 5 - N / 4 frames are checked. Either frame-reload fault in
+       tests/cases/bench (applied to a scratch copy of the RTL) makes it fail with
+       ``ERROR CPICH energy 106 across the frame boundary, model 788 to 809``. It is left out
+       of pictor's list, because at 4 correlators code 511 falls in the second round, whose
+       dwell crosses the boundary in its last slot only, so the fault would cost about an
+       eighth of the energy, at the edge of the band.
+     - R1
    * - (every run)
      - The ADC model's valid window around the capture edge and its conv_clk assertions.
      - R9
@@ -229,10 +265,18 @@ comparison, and E4 by the final-netlist simulation of the SOFT_RESET clear (sect
 Running the bench
 -----------------
 
-Sign-off builds the bench with Verilator from the files listed in design.json, in the order
-package, RTL, model, bench, so that the package is compiled before the model that reads it.
-To run it yourself, build with ``verilator --binary --timing`` and the same files, the
-kit's SRAM models and pad models, and run the program with ``+test=NAME +period_ns=8.6806``.
+Sign-off builds the bench with Verilator from the files listed in the part's design file,
+in the order package, RTL, model, bench, so that the package is compiled before the model
+that reads it, and with the file's defines. To run it yourself, build with
+``verilator --binary --timing``, the same files and defines (``-DNUM_CORRELATORS=8
+-DCHIP=pictor8`` for pictor8), the kit's SRAM models and pad models, and run the program
+with ``+test=NAME +period_ns=8.6806``.
+
+The landing checks run the bench on both design files (``signoff run signoff/pictor.toml``
+and ``signoff/pictor8.toml`` with ``--only lock,design,bench``), pictor's with coverage and
+mutants as well. tests/cases/bench/pictor8_four_correlators.toml builds pictor8 with the
+bench defines set to 4 correlators, and the bench must then fail on CAPABILITY in its
+host_link, resets and workload runs.
 
 .. list-table:: Run times on the RTL (sign-off's bench step, Verilator, one thread per run)
    :header-rows: 1
@@ -451,3 +495,42 @@ final-netlist simulations of the REVISION read and the SOFT_RESET clear passed o
 netlist and failed on the faulty inputs that the sign-off scripts give them (Runs, section
 Release 1.3 closing run).
 
+
+Both parts
+~~~~~~~~~~
+
+Coverage and mutants are measured on each part's RTL, since the correlator count changes
+the CPICH bank's logic and the runs' paths through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Part
+     - Coverage (lines, branches)
+     - Mutants caught (all, control logic)
+     - Where they run
+   * - pictor
+     - 99.42%, 98.66% (route-13)
+     - 86.7%, 95% (route-13)
+     - Every landing, and the part's whole sign-off
+   * - pictor8
+     - 99.42%, 98.66% (route8-2)
+     - 86.7% (26 of 30), 90% (18 of 20) (route8-2)
+     - The part's whole sign-off only
+
+In route8-2's whole sign-off pictor8's ten bench runs passed in 110 s, and the workload
+printed ``FIGURE num_correlators 8`` and a search of 2.575 frames against the 3 frames of
+the specification. The bench with pictor8's design file and its defines set to 4
+correlators (tests/cases/bench/pictor8_four_correlators.toml, run with
+``signoff run tests/cases/bench/pictor8_four_correlators.toml --only design,bench``) fails
+all three of its runs on CAPABILITY::
+
+    9847.9 ns: ERROR reset value: register 0x10 = 0x0818, expected 0x0824
+    889.2 ns: ERROR CAPABILITY after reset: register 0x10 = 0x0818, expected 0x0824
+    1448.3 ns: ERROR CAPABILITY 0x0818, expected 0x0824 for NUM_CORRELATORS 4
+
+Before the bench took its top from the CHIP define, its build found rtl/pictor.sv through the
+include path and simulated the first part under pictor8's design file, passing every run
+with 4 correlators. Sign-off's design check stopped that run, and the define now names each
+part's top.

@@ -1,11 +1,13 @@
 Floorplan and power
 -------------------
 
-The chip is one flat level in a square pad ring. The SRAMs sit along the west, north
-and south edges of the core with their pins facing the logic, the ADC takes the
-south-west corner, and the standard cells fill the rest. The flow scripts place every
-pad, macro, blockage and strap by querying the netlist for its instance, so the numbers
-below are the only inputs that you change when the design grows.
+Each part is one flat level in a square pad ring. The SRAMs sit along the west, north and
+south edges of the core with their pins facing the logic, the ADC takes the south-west
+corner, and the standard cells fill the rest. The flow scripts place every pad, macro,
+blockage and strap by querying the netlist for its instance, so the numbers below are the
+only inputs that you change when the design grows. pictor8 keeps pictor's arrangement,
+scaled to its own outline, and the figures of this section are pictor's unless pictor8 is
+named.
 
 Outline
 ~~~~~~~
@@ -49,12 +51,51 @@ synthesized area at 4 correlators.
 The die is frozen at this outline. Sign-off's goal on the die area allows only rounding
 around it, 6,184,000 to 6,186,400 um2.
 
+pictor8 follows the same rule on the same counting, but its area is predicted from its own
+scan stage rather than from synthesis. The first part's final layout (route-12, which
+route-13 patches) grew by a factor of 1.0608 from scan stitching to the end (1,115,669 um2
+to 1,183,498 um2) and reads 53.49%, at the edge of the target's half point. pictor8 is
+therefore aimed at 53.0% on its final layout. Its scan-stage area, with the spare clusters
+of its own grid, is scaled by that growth, and the outline is fixed only after a pass
+through routing and the ECO stage reads within a quarter point of 53.0%.
+
+.. list-table:: Outline of pictor8
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macros, SRAM halos and ADC band inside the core
+     - 942,682 um2, as in pictor
+   * - Trial core
+     - 484 rows of 3.78 um (1,829.52 um) by 3,812 sites of 0.48 um (1,829.76 um),
+       3,347,583 um2, origin at (355.20, 355.32) um
+   * - Free area
+     - 2,404,901 um2
+   * - Cell area at scan stitching, 69 spare clusters included
+     - 1,201,873 um2, 50.0%
+   * - Predicted final cell area (x 1.0608)
+     - 1,274,950 um2, 53.01%
+   * - Core side for 53.0% at that area
+     - 1,829.8 um, so the trial core is kept
+   * - Cell area after global routing (route8-1)
+     - 1,272,666 um2, 52.92%
+   * - Cell area of the final layout (route8-2)
+     - TBD-FIGURE
+   * - Die
+     - 2,540 um square, 6,451,600 um2
+
+route8-1 was stopped in detailed routing to rebuild the clock tree, so it did not reach
+the ECO stage, and the outline is not yet fixed. The final layout must read 53% within
+half a point of the free area by the floorplan check.
+
 The core origin is at (355.20, 355.32) um, on the site and row grid of the die, and the
 tracks of Metal1 to Metal5 are made from the die origin at 0.48 um across the rows and
 0.42 um along them, so that the tracks, the rows and the ADC pins share one grid. Each side
 of the die holds, from the outside in, 70 um of seal-ring space, 70 um bond pads, 180 um pad
 cells and a 35 um channel for the core ring, so the die is the core plus about 710 um. Each
 pad row is then 1,847 um long, which gives 23 slots of 80 um for at most 18 pads.
+In pictor8 each pad row is 1,900 um long. The pads keep their order, edges and cells,
+and only their pitch grows.
 
 Every macro row must fit the side with its gaps: two halos between SRAMs, a pin channel
 under each macro of the west column, and the ADC's inset and keep-out and a halo next to
@@ -83,6 +124,8 @@ it.
      - u_ssch_acc, u_energy_bank4
      - 370
      - 1,776
+
+pictor8's rows hold the same macros in the same order, against a side of 1,829.5 um.
 
 Pad ring
 ~~~~~~~~
@@ -157,8 +200,34 @@ Spare cells
 ~~~~~~~~~~~
 
 Clusters of spare cells lie on a square grid over the standard-cell area, so that a later
-fix can be made in the metal layers only. The grid has a pitch of 222 um and starts 111 um
-from the core's lower-left corner, so that its 8 columns and 8 rows leave equal margins.
+fix can be made in the metal layers only. The grid starts half a pitch from the core's
+lower-left corner, so that its columns and rows leave equal margins. The pitch is derived
+for each part's core. pictor's 222 um grid would stop about 165 um short of pictor8's east
+edge and leave host-link registers 183 to 199 um from a cluster, so pictor8 takes a ninth
+of its core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Pitch (um)
+     - Offset (um)
+     - Columns and rows
+     - Reach (um)
+     - Clusters
+   * - pictor
+     - 222
+     - 111
+     - 8
+     - 157
+     - 57 (route-12)
+   * - pictor8
+     - 203
+     - 101.5
+     - 9
+     - 143.5
+     - 69 (scan stage)
+
 A cluster's box is 30 um by 12 um around its grid point. Grown by 8 um on every side, since
 legalization moves cluster cells that far, it must lie in the core and may not touch a
 macro, an SRAM halo, the ADC's 40 um keep-out, another hard placement blockage or the host
@@ -166,12 +235,14 @@ output region. The soft blockages of the west channels do not count, so a cluste
 in a channel beside the wrapper registers. Where a grid
 point is blocked, its cluster may move to the nearest clear spot within half a pitch, in
 steps of 6 um. Such moved clusters are added one at a time, each where it reaches the most
-registers that are still farther than 157 um (the pitch divided by the square root of 2)
+registers that are still farther than the reach (the pitch divided by the square root of 2)
 from every cluster, until none is left. The plan is made after global placement from the
 registers' places and kept in the database, and the spare check reads it from there.
-Every placed register must then lie within 160 um of a cluster, measured from the register's
-centre to the cluster's nearest cell. The spare check also reports the distance to the
-cluster's centre.
+Every placed register must then lie within 160 um of a cluster in both parts, measured
+from the register's centre to the cluster's nearest cell. On route-12 the farthest
+register lies 142.1 um from a cluster. pictor8's final layout has not yet been through the
+spare check, and its farthest register is TBD-FIGURE. The spare check also reports the
+distance to the cluster's centre.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +274,8 @@ release 1.1, counted by function over its 75,606 cells: about 13,800 two-input N
 6,300 two-input NORs, 6,300 inverters, 6,200 AND-OR-inverts, 5,800 OR-AND-inverts, 3,900
 XOR and XNOR gates and 1,200 two-input multiplexers. The flop is the scan flop that 8,933
 of its 8,935 registers use. An OR-AND-invert and a second NAND were left out to keep the
-spares within about 9,000 um2, or 0.4 points of utilization. The clusters are added after global placement and legalized
+spares within about 9,000 um2, or 0.4 points of utilization (about 10,900 um2 for
+pictor8's 69 clusters). The clusters are added after global placement and legalized
 with the rest. Gates and ties are dont_touch, so repair, hold repair and the ECO stage
 leave them. The flop is not, because the clock tree builder stops on a dont_touch flop. Its
 clock and reset are tied, so the tree, the scan stitcher and the reset network never see
