@@ -6,9 +6,8 @@ were given only the requirements and the plan. Each finding below came with a co
 failing case. The plan was changed for each, and each is covered by the test or run named
 in the last column. A second review of the plan added findings S1 and S2, a review of
 the release 1.3 plan added E1 to E4, and a review of the release 2.0 plan, which adds the
-eight-correlator part pictor8, added D1 to D7. Where the last column names a result as
-TBD-FIGURE, the test exists but has not yet been run, or not yet on the layout that it
-needs.
+eight-correlator part pictor8, added D1 to D7. Where the last column says a run is still to come, the test exists but
+has not yet been run on the commit that it needs.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +211,9 @@ needs.
        with the new grid's spare clusters counted, and the outline is fixed only after a
        pass through routing and the ECO stage reads within a quarter point of 53.0%
        (Specification, section Outline).
-     - route8-1 read 52.92% after global routing. The floorplan check on pictor8's final
-       layout (route8-2) before the outline is fixed, and again at release: TBD-FIGURE.
+     - route8-1 read 52.92% after global routing, and the floorplan check read 52.88% on
+       route8-2's final layout, within a quarter point, before the outline was fixed. It
+       read 52.88% again on route8-4. The reading at release is still to come.
    * - D4
      - Every landing check at both levels would about double the CI time. CI took about 27
        minutes with 11 checks at route-7 and ran 19 checks before this release. A placement of the current
@@ -224,7 +224,10 @@ needs.
        pictor8's flow through scan stitching with the placed, early, floorplan, spare,
        revision, SOFT_RESET and scan shift checks. Coverage and mutants of pictor8 run in
        its whole sign-off.
-     - A timed ``.ci/run`` from a clean clone: TBD-FIGURE.
+     - A timed ``.ci/run`` from a clean clone, with an empty HOME and NUM_CORES=8: 27 of
+       27 checks passed in 1,815 s (commit d13613b), at a lower priority beside a flow run
+       and a whole sign-off run, against 1,802 s for release 1.3's landing. It has not been
+       timed on an idle machine.
    * - D5
      - Both GDS files hold the kit's seal-ring cell under the same name at different sizes
        (about 2,487 and 2,540 um), so loading both into one library merges them or
@@ -236,7 +239,9 @@ needs.
      - ``make handoff`` loads both parts' GDS into one library with
        scripts/library_check.py and fails on a shared cell name whose contents differ. Its
        self-test (``make check-library``) must fail on small layouts that keep the kit's
-       names. Both parts' final GDS: TBD-FIGURE.
+       names. ``make handoff`` of each part (route-13n and
+       route8-4) loaded both final GDS into one library of 323 cells, 240 of them shared
+       and identical.
    * - D6
      - pictor's spare grid (222 um pitch) would stop about 165 um short of the east edge of
        a 1,830 um core and leave host-link registers 183 to 199 um from a cluster, against
@@ -244,7 +249,8 @@ needs.
      - medium
      - The pitch is derived again for pictor8's core, 203 um (a ninth of the core), which
        gives 69 clusters in the scan-stage database.
-     - The spare check on pictor8's final layout: TBD-FIGURE.
+     - The spare check on pictor8's route8-4: 69 clusters placed, every register within
+       131.0 um of a cluster.
    * - D7
      - The check scripts export BLOCK=pictor and read build/pictor, the chip view check
        names the macro ``pictor``, and the pad list and hand-off set exist once, so
@@ -254,8 +260,11 @@ needs.
      - The scripts take the level as an input (block, build folder, design file, chip
        name), and each part has its own pad list and hand-off set. A change to the shared
        constraints is signed off on both parts.
-     - Each own check run at pictor8 names pictor8's files in its log: TBD-FIGURE.
-       route-13's whole sign-off on the release commit: TBD-FIGURE.
+     - Each own check run at pictor8 names pictor8's level, design file, build folder and
+       inputs in its log (build/checks/pictor8). pictor's whole sign-off on its final
+       layout written again with this release's cell names (route-13n) ended as route-13
+       did, with the same figures. Both whole runs on the release commit are still to
+       come.
 
 Changes after RTL freeze
 ------------------------

@@ -56,7 +56,9 @@ The core grid is sized for 150 mA on VDD, about three times the estimate from th
 count. On pictor's route-12 the project's own check measures 40.9 mW at the slow corner
 from the workload's activity (36.0 mW on the core grid, about 33 mA) and a worst static
 drop of 0.59% on VDD and 0.45% on VSS, fed at the supply pads (Specification, section
-Static drop). pictor8's figures are TBD-FIGURE. Sign-off's
+Static drop). On pictor8's route8-4 the same check
+measures 44.4 mW and a worst static drop of 0.61% on VDD and 0.47% on VSS, and the ADC
+supplies drop 0.66% (AVDD) and 0.85% (AVSS) at 9 mA. Sign-off's
 own power and drop items are open (see `Open items`_).
 
 Power-up and reset
@@ -464,8 +466,8 @@ Open items
 
 Neither part is signed off. The items below come from run route-13, pictor's closing
 layout since release 1.3, and stand in the sign-off pending list under their keys.
-pictor8's final layout (route8-2) is not finished, so its whole sign-off and its own checks
-on that layout have not been run, and its open items are TBD-FIGURE.
+pictor8's final layout, route8-4, ended its whole sign-off in SIGNOFF OPEN on the same
+three rows, which its pending list holds under the key pictor8, and its own checks passed.
 
 .. list-table::
    :header-rows: 1

@@ -1,15 +1,17 @@
 Release notes
 =============
 
-Release 2.0 (draft)
--------------------
+Release 2.0 (in progress)
+-------------------------
 
 Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small cells that
 need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
 the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
 own. The part ``pictor`` stays as released in 1.3 (route-13, rebuilt from release 1.2's
 commit and patched in metal), and the release commit still builds and signs it off. The
-release commit, pictor8's closing layout and both verdicts are TBD-FIGURE.
+release is not made yet: ``make signoff`` from a clean clone of one commit for both parts,
+the hand-off of both from that build and ``signoff run --release`` for each configuration
+are still to run. The figures below come from runs in the working checkout.
 
 Changes since release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,62 +26,72 @@ Changes since release 1.3
 - pictor8's outline is a 1,829.76 um by 1,829.52 um core in a 2,540 um die, sized for 53.0%
   of the free area on the final layout from its scan-stage area scaled by the first part's
   growth (Specification, section Outline). Its pads keep pictor's order, edges and cells.
-- pictor8's spare grid has a pitch of 203 um, a ninth of its core, with 69 clusters at the
-  scan stage (Specification, section Spare cells).
+- pictor8's spare grid has a pitch of 203 um, a ninth of its core, with 69 clusters
+  (Specification, section Spare cells).
 - pictor8's clock tree balances each clock-gate branch against the ungated registers of
-  clk_main with buffers ahead of the early branches, in place of delay cells for hold
-  (Specification, section Clocks).
-- The bench and the reference model take the correlator count from the NUM_CORRELATORS
-  define of each part's design file and derive CAPABILITY's expected value from it.
+  clk_main with buffers ahead of the early branches (Specification, section Clocks).
+- The bench and the reference model take the correlator count and the chip top from the
+  NUM_CORRELATORS and CHIP defines of each part's design file, and derive CAPABILITY's
+  expected value from them. pictor8 has a tenth run, umts_frame_boundary.
 - The own check scripts take the level as an input, and each part has its own pad list
   (doc/pad_list.rst, doc/pad_list_pictor8.rst) and hand-off set (build/handoff/pictor,
   build/handoff/pictor8).
 - Every cell that the flow draws in a part's GDS, the seal ring and the vias among them,
   carries the part's name (``pictor_sealring``, ``pictor8_VIA_...``), and ``make handoff`` loads
   both parts' GDS into one library and fails on a shared cell name whose contents differ
-  (Integration notes, section Hand-off views).
+  (Integration notes, section Hand-off views). pictor's GDS changes in cell names only.
 - ``make signoff`` builds and signs off both parts, one after the other.
 
 Figures
 ~~~~~~~
-
-pictor's figures are route-13's, unchanged. pictor8's are those of its first synthesis and
-of route8-1 where the final layout's are not yet known.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - pictor (route-13)
-     - pictor8
-   * - Synthesized cells (current RTL)
-     - 57,396
-     - 61,118 (planned 66,000)
+     - pictor8 (route8-4)
+   * - Synthesized cells (sign-off's count)
+     - 57,350
+     - 61,072 (planned 66,000)
+   * - Placed cells, cell area
+     - 76,289, 1,183,462 um2
+     - 81,367, 1,271,771 um2
    * - Die
      - 2,487 um
      - 2,540 um
    * - Utilization of the free area
      - 53.49%
-     - 52.92% after global routing (route8-1), final TBD-FIGURE
+     - 52.88%
    * - Full UMTS search
      - 3.175 frames
-     - TBD-FIGURE
-   * - Setup at the slow corner, hold at the fast corner
-     - +0.412 ns, +0.058 ns
-     - TBD-FIGURE
+     - 2.575 frames
+   * - Setup at the slow corner (func, scan), recovery
+     - +0.412, +0.913, +0.504 ns
+     - +0.549, +0.754, +0.764 ns
+   * - Hold at the fast corner (func, scan)
+     - +0.058, +0.058 ns
+     - +0.085, +0.057 ns
    * - Worst clock-gate branch against the ungated registers, slow corner
      - +1,436 ps (UMTS)
-     - TBD-FIGURE (+92 ps at the placement estimate)
+     - +150 ps (equalizer)
+   * - Power at slow from the workload, worst core-rail drop
+     - 40.9 mW, 0.59% (VDD)
+     - 44.4 mW, 0.61% (VDD)
+   * - Wire
+     - 2.689 m
+     - 2.864 m
 
-Open at release
-~~~~~~~~~~~~~~~
+Open
+~~~~
 
-- pictor8's final layout (route8-2), its whole sign-off and its own checks on that layout:
-  TBD-FIGURE.
-- pictor8's bench run with the CPICH dwell across a frame boundary at 8 correlators is not
-  yet in its run list.
-- ``make handoff`` fails until pictor8's final layout exists, because it loads both parts.
-- The timed landing checks from a clean clone: TBD-FIGURE.
+- The release runs above.
+- The three 'tool:' rows of both parts: gate simulation of the final netlist, power and
+  drop, with their stand-ins.
+- The landing checks took 1,815 s from a clean clone beside a flow run and a sign-off run,
+  against 1,802 s for release 1.3, and have not been timed on an idle machine.
+- pictor8's clock-gate balance leaves ten delay cells on scan shift paths and five on reset
+  removal paths between a gated branch and the ungated registers.
 - pictor's open items are those of release 1.3.
 
 Release 1.3

@@ -116,33 +116,37 @@ within 0.1 ns of the latest (``balance_gate_branches`` in flow/lib/clock_balance
    :header-rows: 1
 
    * - Branch
-     - Tree builder alone, placement estimate
-     - Balanced, placement estimate
-     - Balanced, routed (route8-2)
+     - Tree builder alone, placement estimate (route8-1)
+     - Balanced, placement estimate (route8-2)
+     - Balanced, final layout with sign-off's extraction (route8-4)
    * - CPICH
      - +212
      - +35
-     - TBD-FIGURE
+     - +83
    * - Equalizer
      - +837
      - +27
-     - TBD-FIGURE
+     - +150
    * - GSM
      - -123
      - -6
-     - TBD-FIGURE
+     - +35
    * - ADC capture
      - -610
      - +39
-     - TBD-FIGURE
+     - -3
    * - UMTS
      - +1,141
      - +92
-     - TBD-FIGURE
+     - +138
 
-Balancing added 38 buffers in 12 rounds and left every branch within 98 ps of the latest
-one, the UMTS branch. The run that made this estimate is TBD-FIGURE. Hold between the gated
-branches and the ungated registers on the routed layout is TBD-FIGURE.
+Balancing added 38 buffers in 13 rounds and left every branch within 98 ps of the latest
+one, the UMTS branch, at the estimate. On the final layout the equalizer branch is the
+farthest, 150 ps after the ungated registers at slow (0 ps at fast). Hold between the gated
+branches and the ungated registers is met with no delay cell on a data path between them.
+Ten delay cells lie on scan shift paths between branches, where the chains pass from one
+branch to the next, and five on reset removal paths that fan out to every branch (the
+clock-gate branch report of route8-4).
 
 Resets
 ------
@@ -637,8 +641,8 @@ a level of its own with its design file, sign-off configuration and build folder
      - 61,118
      - 1,829.76 x 1,829.52
      - 2,540
-     - TBD-FIGURE
-     - TBD-FIGURE (route8-2)
+     - 2.575 (route8-4)
+     - 52.88% (route8-4)
 
 .. list-table:: Files of each part
    :header-rows: 1

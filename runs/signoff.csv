@@ -17,3 +17,21 @@ pictor,synth_cells,57350
 pictor,timed_endpoints,39155
 pictor,umts_search_frames_over_rate,-0.825
 pictor,wire_length_um,2.68923e+06
+pictor8,bench_num_correlators,8
+pictor8,bench_power_from_ns,3550
+pictor8,bench_power_to_ns,2.57524e+07
+pictor8,bench_umts_search_frames,2.575
+pictor8,cell_area_um2,1.27177e+06
+pictor8,core_area_um2,3.34758e+06
+pictor8,die_area_um2,6.4516e+06
+pictor8,excepted_endpoints,188
+pictor8,exceptions,18
+pictor8,hold_slack_ns,0.057349
+pictor8,max_delays_ns,8.6806
+pictor8,multicycles,4
+pictor8,period_ns,8.6806
+pictor8,setup_slack_ns,0.549393
+pictor8,synth_cells,61072
+pictor8,timed_endpoints,41932
+pictor8,umts_search_frames_over_rate,-0.425
+pictor8,wire_length_um,2.86412e+06

@@ -79,8 +79,8 @@ through routing and the ECO stage reads within a quarter point of 53.0%.
      - 1,829.8 um, so the trial core is kept
    * - Cell area after global routing (route8-1)
      - 1,272,666 um2, 52.92%
-   * - Cell area of the final layout (route8-2)
-     - TBD-FIGURE
+   * - Cell area of the final layout (route8-2 and route8-4)
+     - 1,271,771 um2, 52.88%
    * - Die
      - 2,540 um square, 6,451,600 um2
 
@@ -240,8 +240,8 @@ from every cluster, until none is left. The plan is made after global placement 
 registers' places and kept in the database, and the spare check reads it from there.
 Every placed register must then lie within 160 um of a cluster in both parts, measured
 from the register's centre to the cluster's nearest cell. On route-12 the farthest
-register lies 142.1 um from a cluster. pictor8's final layout has not yet been through the
-spare check, and its farthest register is TBD-FIGURE. The spare check also reports the
+register lies 142.1 um from a cluster. On pictor8's route8-4 the farthest register lies
+131.0 um from a cluster, with 69 clusters placed. The spare check also reports the
 distance to the cluster's centre.
 
 .. list-table::

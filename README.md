@@ -36,12 +36,28 @@ f8f3057, ended in SIGNOFF OPEN with 28 checks passed and only the three 'tool:' 
 `signoff/pending` open, and all 16 of the project's own scripts passed (its figures are in
 the table below and in runs/README.rst, section Release 1.3 closing run). This release
 renames the cells that the flow draws in each GDS for its part (`pictor_sealring` and the
-via cells), so pictor's final layout was written again from the same patched database.
-TBD-FIGURE
+via cells), so pictor's final layout was written again from the same patched database in the
+working checkout (route-13n). Its whole sign-off ended as route-13's did, in SIGNOFF OPEN with
+29 passed (the lock check among them) and the same figures, and all 16 own scripts passed.
 
 **pictor8 (release 2.0, in progress).** The eight-correlator part has its own outline,
 floorplan, layout and sign-off configuration. Its layout route8-4 was built stage by stage
-in the working checkout of commit TBD-FIGURE. TBD-FIGURE
+in the working checkout with the flow files of commit 584ef7f, on 8 threads. Its whole
+`signoff run` ended in
+
+    SIGNOFF OPEN pictor8 (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
+
+(the record check is not applicable in the run that writes runs/signoff.csv with
+`--record`), and all of its own scripts passed (runs/README.rst, section pictor8 outline and
+first layout). The outline was fixed after route8-2 read 52.88% of the free area on its
+final layout. Closed on route8-4 by sign-off: function (bench, coverage), mutants, gate
+simulation of the synthesized netlist, size, equivalence, structure, crossings, placement,
+macros, power grid, routing, antennas, LVS, DRC with density, corners, parasitics, setup,
+hold, recovery and removal in both modes at every corner, clock slew and port skew,
+electrical limits, constraints and exceptions, the rebuilt ADC views and the goals.
+
+The figures of route8-4 and route-13n come from runs in the working checkout of commit
+d13613b; later commits change documents, run records and runs/signoff.csv only.
 
 Release 2.0 is not made yet. `make signoff` from a clean clone of one commit, building and
 signing off both parts, `make handoff-parts` on that build and `signoff run --release` for
@@ -70,6 +86,10 @@ Open, each with its figure in `signoff/pending` or below:
   on ECO delay cells. pictor8's tree is balanced (below).
 - pictor8's clock-gate balance leaves delay cells on scan shift paths and reset removal
   paths between a gated branch and the ungated registers, though none on a data path.
+- The landing checks (`.ci/run` with an empty HOME, `make test NUM_CORES=8`) from a clean
+  clone of commit d13613b passed 27 of 27 in 1,815 s, at a lower priority beside a flow run
+  and a whole sign-off run, against 1,802 s for release 1.3's landing. They have not been
+  timed on an idle machine.
 - Sign-off's equivalence rests, for a few compare points in the FCCH detector and the DC
   removal, on random cycles rather than a proof.
 - The chip's Liberty models give each output one arc from clk_main with its latest arrival
@@ -79,24 +99,24 @@ Open, each with its figure in `signoff/pending` or below:
 
 | Target | Specification | pictor, route-13 | pictor8, route8-4 |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.412 ns, recovery +0.504 ns, scan +0.913 ns | TBD-FIGURE |
-| Hold at every corner, 50 ps uncertainty | no violation | +0.058 ns (fast, both modes) | TBD-FIGURE |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.412 ns, recovery +0.504 ns, scan +0.913 ns | setup +0.549 ns (ho_data[1] output; register to register +1.007 ns), recovery +0.764 ns, scan +0.754 ns |
+| Hold at every corner, 50 ps uncertainty | no violation | +0.058 ns (fast, both modes) | +0.057 ns (scan, fast), +0.085 ns (func, fast) |
 | Full UMTS search | at most 5 - N/4 frames | 3.175 frames (N = 4 read from CAPABILITY) | 2.575 frames (N = 8) |
-| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 57,350 synthesized, 76,289 placed | 61,072 synthesized, TBD-FIGURE placed |
-| Utilization over the free core area | 53.0% within 0.5 | 53.49% | TBD-FIGURE |
+| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 57,350 synthesized, 76,289 placed | 61,072 synthesized, 81,367 placed (759 spares among them, none in use) |
+| Utilization over the free core area | 53.0% within 0.5 | 53.49% | 52.88% (1.272 mm2 of 2.405 mm2) |
 | Core and die | square | core 1,776.0 x 1,776.6 um, die 2,487 um | core 1,829.76 x 1,829.52 um, die 2,540 um |
-| Clock-gate branches against the ungated registers | about 150 ps (pictor8) | UMTS +1,436 ps, equalizer +1,105 ps | TBD-FIGURE |
-| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, 1 in use | TBD-FIGURE |
+| Clock-gate branches against the ungated registers | about 150 ps (pictor8) | UMTS +1,436 ps, equalizer +1,105 ps | equalizer +150 ps, UMTS +138 ps; no delay cell on a data path between branches |
+| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, 1 in use | 69 clusters, 203 um grid, worst register 131.0 um |
 | Metal revision | REVISION reads it | 0x0001 | 0x0001 |
-| SOFT_RESET clears search done | IRQ_STATUS bit 0 clear | irq low 52.1 ns after search_reset (bound 60.8 ns) | TBD-FIGURE |
-| Static drop per core rail | 3% | VDD 0.59%, VSS 0.45% at 40.9 mW | TBD-FIGURE |
-| ADC supply drop at 9 mA | 2% | AVDD 0.63%, AVSS 0.80% | TBD-FIGURE |
-| ADC keep-out, isolation | none inside, never joined | pass | TBD-FIGURE |
-| ADC data to capture flops | 4 to 18 ns window | setup +5.16 ns, hold +4.26 ns | TBD-FIGURE |
-| Clock-pin slew, typical | 150 ps | 118.9 ps | TBD-FIGURE |
+| SOFT_RESET clears search done | IRQ_STATUS bit 0 clear | irq low 52.1 ns after search_reset (bound 60.8 ns) | irq low 52.1 ns after search_reset |
+| Static drop per core rail | 3% | VDD 0.59%, VSS 0.45% at 40.9 mW | VDD 0.61%, VSS 0.47% at 44.4 mW |
+| ADC supply drop at 9 mA | 2% | AVDD 0.63%, AVSS 0.80% | AVDD 0.66%, AVSS 0.85% |
+| ADC keep-out, isolation | none inside, never joined | pass | pass |
+| ADC data to capture flops | 4 to 18 ns window | setup +5.16 ns, hold +4.26 ns | setup +5.48 ns, hold +4.01 ns |
+| Clock-pin slew, typical | 150 ps | 118.9 ps | 147.5 ps |
 | Scan chains | 4, about equal | 2,230 to 2,238 flops | 2,402 to 2,413 flops |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | TBD-FIGURE |
-| Coverage (lines / branches) | 90% / 90% | 99.42% / 98.66% | TBD-FIGURE |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 95% | 86.7% / 95% (90% in route8-2) |
+| Coverage (lines / branches) | 90% / 90% | 99.42% / 98.66% | 99.42% / 98.66% |
 
 ## Release
 
