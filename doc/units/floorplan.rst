@@ -85,8 +85,9 @@ through routing and the ECO stage reads within a quarter point of 53.0%.
      - 2,540 um square, 6,451,600 um2
 
 route8-1 was stopped in detailed routing to rebuild the clock tree, so it did not reach
-the ECO stage, and the outline is not yet fixed. The final layout must read 53% within
-half a point of the free area by the floorplan check.
+the ECO stage. route8-2 read 52.88% on its final layout, within a quarter point of 53.0%,
+and the outline was fixed there. The final layout must read 53% within half a point of the
+free area by the floorplan check, and route8-4 reads 52.88%.
 
 The core origin is at (355.20, 355.32) um, on the site and row grid of the die, and the
 tracks of Metal1 to Metal5 are made from the die origin at 0.48 um across the rows and
@@ -349,12 +350,13 @@ it from the project root once the workload's activity has been dumped:
 
 .. code-block:: sh
 
-   scripts/workload_saif.sh build/activity
-   openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl
+   scripts/workload_saif.sh build/activity/pictor
+   BLOCK=pictor DROP_SPEF=build/pictor/6_patch.spef openroad -threads 3 -exit -no_init scripts/check_core_drop.tcl
 
 The first command builds the testbench on the RTL with Verilator, runs ``+test=workload`` and
 writes the toggle count and high time of every signal below ``dut`` to
-``build/activity/workload.saif``. The check reads the final database, the slow-corner Liberty
+``build/activity/LEVEL/workload.saif``, with the part's bench defines, and the check refuses
+activity written for the other part. ``scripts/run_signoff.sh`` runs both for each part. The check reads the final database, the slow-corner Liberty
 files, ``constraints/func.sdc`` and the parasitics of the ECO stage (``6_eco.spef``), which
 belong to the final database because that is the ECO stage's database with its supplies
 joined. The variables DROP_ODB, DROP_SPEF, DROP_SAIF, DROP_OUT and DROP_FIGURES select other
@@ -382,7 +384,7 @@ the ring, the straps and the rails. The output pads drive the board from the I/O
 their pad pins are held still for the grid, while the input pads' drivers into the core stay on
 it. AVDD and AVSS carry 10.8 mW (9 mA at 1.2 V) into ``u_adc``, and the report gives beside
 them the drop that ``scripts/check_adc_supply.py`` finds on the straps alone. The report goes
-to ``build/checks/core_drop/core_drop.txt`` and a map of each core rail to ``doc/figures``. The
+to ``build/checks/LEVEL/core_drop/core_drop.txt`` and a map of each core rail to ``doc/figures`` for pictor, beside the report for pictor8. The
 check fails when a drop is over its limit, when a file is missing, or when a report line cannot
 be read.
 
