@@ -225,9 +225,9 @@ has not yet been run on the commit that it needs.
        revision, SOFT_RESET and scan shift checks. Coverage and mutants of pictor8 run in
        its whole sign-off.
      - A timed ``.ci/run`` from a clean clone, with an empty HOME and NUM_CORES=8: 27 of
-       27 checks passed in 1,815 s (commit d13613b), at a lower priority beside a flow run
-       and a whole sign-off run, against 1,802 s for release 1.3's landing. It has not been
-       timed on an idle machine.
+       27 checks passed in 1,400 s (commit 52cd758, otherwise idle machine), against
+       1,802 s for release 1.3's landing. A run beside a flow run and a whole sign-off run
+       took 1,815 s (commit d13613b).
    * - D5
      - Both GDS files hold the kit's seal-ring cell under the same name at different sizes
        (about 2,487 and 2,540 um), so loading both into one library merges them or

@@ -41,6 +41,10 @@ Changes since release 1.3
   both parts' GDS into one library and fails on a shared cell name whose contents differ
   (Integration notes, section Hand-off views). pictor's GDS changes in cell names only.
 - ``make signoff`` builds and signs off both parts, one after the other.
+- The landing checks run the benches on both design files, pictor's checks on its
+  synthesized netlist and pictor8's flow through scan stitching with its placed checks,
+  each part as a background group beside the benches. From a clean clone of commit 52cd758
+  they passed 27 of 27 in 1,400 s (release 1.3's: 1,802 s).
 
 Figures
 ~~~~~~~
@@ -88,8 +92,6 @@ Open
 - The release runs above.
 - The three 'tool:' rows of both parts: gate simulation of the final netlist, power and
   drop, with their stand-ins.
-- The landing checks took 1,815 s from a clean clone beside a flow run and a sign-off run,
-  against 1,802 s for release 1.3, and have not been timed on an idle machine.
 - pictor8's clock-gate balance leaves ten delay cells on scan shift paths and five on reset
   removal paths between a gated branch and the ungated registers.
 - pictor's open items are those of release 1.3.

@@ -57,7 +57,10 @@ hold, recovery and removal in both modes at every corner, clock slew and port sk
 electrical limits, constraints and exceptions, the rebuilt ADC views and the goals.
 
 The figures of route8-4 and route-13n come from runs in the working checkout of commit
-d13613b; later commits change documents, run records and runs/signoff.csv only.
+d13613b; later commits change documents, run records and runs/signoff.csv only. The landing
+checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) passed 27 of 27 in
+1,400 s from a clean clone of commit 52cd758 on an otherwise idle machine, against 1,802 s for
+release 1.3's.
 
 Release 2.0 is not made yet. `make signoff` from a clean clone of one commit, building and
 signing off both parts, `make handoff-parts` on that build and `signoff run --release` for
@@ -86,10 +89,6 @@ Open, each with its figure in `signoff/pending` or below:
   on ECO delay cells. pictor8's tree is balanced (below).
 - pictor8's clock-gate balance leaves delay cells on scan shift paths and reset removal
   paths between a gated branch and the ungated registers, though none on a data path.
-- The landing checks (`.ci/run` with an empty HOME, `make test NUM_CORES=8`) from a clean
-  clone of commit d13613b passed 27 of 27 in 1,815 s, at a lower priority beside a flow run
-  and a whole sign-off run, against 1,802 s for release 1.3's landing. They have not been
-  timed on an idle machine.
 - Sign-off's equivalence rests, for a few compare points in the FCCH detector and the DC
   removal, on random cycles rather than a proof.
 - The chip's Liberty models give each output one arc from clk_main with its latest arrival
