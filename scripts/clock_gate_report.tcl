@@ -6,7 +6,8 @@
 
 set script [file normalize [info script]]
 source [file join [file dirname $script] level.tcl]
-set defaults [list SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10 GATE_STAGE 6_final]
+set defaults [list SDC_FILE constraints/func.sdc ADC_VIEWS views/adc_dual10 GATE_STAGE 6_final \
+  GATE_OUT $level_checks/clock_gates]
 foreach {name value} $defaults {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -135,32 +136,37 @@ if {[info exists ::env(GATE_CORNER)]} {
     }
   }
 
-  # Name the branches that each delay cell's paths start and end in, and the pins it ends on
+  # Name the branches that each delay cell's paths start in, and the branch and pin of each end.
+  # Buffers that hold repair inserted (hold<n>, eco_hold_buffer_<n>) count as delay cells too.
   if {$corner eq "fast"} {
+    set delay_count 0
     foreach inst [$block getInsts] {
-      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set cell [$inst getName]
+      if {![string match sg13g2_dlygate* $master] && ![regexp {^(hold[0-9]+|eco_hold_buffer_[0-9]+)} $cell]} {
         continue
       }
-      set cell [$inst getName]
       set starts {}
       set ends {}
-      set pins {}
       foreach pin [get_fanin -to [get_pins $cell/A] -startpoints_only -flat] {
         set inst_name [expr {[$pin is_top_level_port] ? "" : [[[sta::sta_to_db_pin $pin] getInst] getName]}]
         lappend starts [expr {[info exists register_branch($inst_name)] ? $register_branch($inst_name) : "other"}]
       }
       foreach pin [get_fanout -from [get_pins $cell/X] -endpoints_only -flat] {
         if {[$pin is_top_level_port]} {
-          lappend ends other
-          lappend pins port
+          lappend ends other:port
           continue
         }
         set inst_name [[[sta::sta_to_db_pin $pin] getInst] getName]
-        lappend ends [expr {[info exists register_branch($inst_name)] ? $register_branch($inst_name) : "other"}]
-        lappend pins [lindex [split [get_full_name $pin] /] end]
+        set name [expr {[info exists register_branch($inst_name)] ? $register_branch($inst_name) : "other"}]
+        lappend ends $name:[get_property $pin lib_pin_name]
       }
-      puts [list DELAY $cell [lsort -unique $starts] [lsort -unique $ends] [lsort -unique $pins]]
+      set starts [expr {$starts eq "" ? "-" : [join [lsort -unique $starts] ,]}]
+      set ends [expr {$ends eq "" ? "-" : [join [lsort -unique $ends] ,]}]
+      puts "DELAY $corner $cell $master $starts $ends"
+      incr delay_count
     }
+    puts "CELLS $corner $delay_count"
   }
 
   # Worst paths between each branch and the ungated registers of its clock
@@ -188,9 +194,16 @@ if {[info exists ::env(GATE_CORNER)]} {
   exit
 }
 
-# Run each corner and tabulate
+# Run each corner and keep its branches and delay cells in the table
 level_announce clock_gate_report database $::env(BUILD_DIR)/$::env(GATE_STAGE).odb parasitics \
   [expr {$::env(GATE_STAGE) eq "6_final" ? "$::env(SIGNOFF_DIR)/parasitics" : "$::env(BUILD_DIR)/$::env(GATE_STAGE).spef"}]
+file mkdir $::env(GATE_OUT)
+set table $::env(GATE_OUT)/table.txt
+file delete -force $table
+set records [list "# Clock gate branch table, level $level_name, database $::env(BUILD_DIR)/$::env(GATE_STAGE).odb" \
+  "# BRANCH corner clock branch registers min_ns max_ns mean_ns \[gate_in_ns gate_out_ns\]" \
+  "# DELAY corner cell master start_branches end_branch:pin" \
+  "# CELLS corner delay_cells"]
 foreach corner {slow fast} {
   puts "clock_gate_report: timing the clock branches at $corner"
   set ::env(GATE_CORNER) $corner
@@ -200,37 +213,21 @@ foreach corner {slow fast} {
     exit 1
   }
   foreach line [split $output "\n"] {
-    switch -- [lindex $line 0] {
-      BRANCH { lappend branches([lindex $line 2],[lindex $line 3]) [lrange $line 1 end] }
-      CROSS { lappend crossings [lrange $line 1 end] }
-      HOLD { lappend holds [lrange $line 1 end] }
-      DELAY { lappend delays [lrange $line 1 end] }
+    if {[regexp {^(BRANCH|DELAY|CELLS) } $line]} {
+      lappend records $line
+    } elseif {[regexp {^CROSS (.*)$} $line -> entry]} {
+      lappend crossings $entry
+    } elseif {[regexp {^HOLD (.*)$} $line -> entry]} {
+      lappend holds $entry
     }
   }
 }
 unset ::env(GATE_CORNER)
-if {![info exists branches]} {
-  puts "clock_gate_report: FAIL, no register was timed"
-  exit 1
-}
+set handle [open $table w]
+puts $handle [join $records "\n"]
+close $handle
+puts "clock_gate_report: wrote [expr {[llength $records] - 4}] records to $table"
 
-puts [format "%-10s %-48s %-6s %6s %9s %9s %9s %9s %9s %10s" clock branch corner sinks \
-  "min (ns)" "max (ns)" "mean (ns)" "gate in" "gate out" "offset (ps)"]
-foreach key [lsort [array names branches]] {
-  foreach entry $branches($key) {
-    lassign $entry corner clock_name name count low high average gate_in gate_out
-    set root_mean ""
-    foreach root $branches($clock_name,root) {
-      if {[lindex $root 0] eq $corner} {
-        set root_mean [lindex $root 6]
-      }
-    }
-    set offset [expr {$root_mean eq "" ? "-" : [format "%.0f" [expr {1000.0 * ($average - $root_mean)}]]}]
-    puts [format "%-10s %-48s %-6s %6d %9.3f %9.3f %9.3f %9s %9s %10s" $clock_name $name $corner $count \
-      $low $high $average [expr {$gate_in eq "" ? "-" : [format %.3f $gate_in]}] \
-      [expr {$gate_out eq "" ? "-" : [format %.3f $gate_out]}] $offset]
-  }
-}
 if {[info exists crossings]} {
   puts ""
   puts [format "%-10s %-48s %-8s %-6s %-6s %10s" clock branch paths check corner "slack (ns)"]
@@ -253,26 +250,13 @@ if {[info exists holds]} {
   }
 }
 
-# Count the delay cells by the branches that their paths join, and by the pins that they end on.
-# A cell between a gated branch and the ungated registers counts once, as a functional data path
-# (D), a scan shift path (SCD) or a reset removal path (RESET_B).
-if {![info exists delays]} {
-  puts "clock_gate_report: FAIL, the fast session listed no delay cell"
+# Judge the table: the branch offsets at slow against the limit, and the delay cells on D paths
+puts ""
+set judge [file join [file dirname $script] clock_gate_judge.py]
+if {[catch {exec python3 $judge --table $table >@stdout 2>@1} message options]} {
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 1} {
+    puts "clock_gate_report: FAIL, the judge stopped: $message"
+  }
   exit 1
 }
-foreach entry $delays {
-  lassign $entry cell starts ends pins
-  set branches_joined [lsort -unique [concat $starts $ends]]
-  set crosses [expr {"root" in $branches_joined && [llength [lsearch -all -glob $branches_joined *clock_gate*]] > 0}]
-  set kind [expr {"D" in $pins ? "D" : ("SCD" in $pins ? "SCD" : ("RESET_B" in $pins ? "RESET_B" : "other"))}]
-  dict incr delay_kinds [expr {$crosses ? "between a gated branch and the ungated registers" : "within one branch, or at a macro or port"}]|$kind
-}
-puts ""
-puts "Delay cells (sg13g2_dlygate*) at fast, by the branches of their paths and the pin kind they end on"
-puts [format "%-52s %-8s %6s" paths pins cells]
-dict for {key count} [lsort -stride 2 $delay_kinds] {
-  lassign [split $key |] where kind
-  puts [format "%-52s %-8s %6d" $where $kind $count]
-}
-puts "clock_gate_report: [llength $delays] delay cells"
-puts "clock_gate_report: PASS"
