@@ -55,8 +55,9 @@ signoff:
 	echo "signoff: pictor exit $$first, pictor8 exit $$second"; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ]
 
-# Rebuild release 1.2's layout, patch it, then run sign-off and the own sign-off scripts
-signoff-pictor: synth final patch-repeat adc-gds adc-rebuilt
+# Build the four-correlator part through its ECO stage, then sign it off
+signoff-pictor: adc-gds adc-rebuilt
+	$(MAKE) BLOCK=pictor final
 	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh pictor
 
 # Build the eight-correlator part through its ECO stage, then sign it off. The first part's exported

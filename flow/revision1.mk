@@ -1,4 +1,6 @@
-# Metal revision 1 on release 1.2's layout
+# Metal revision 1 on release 1.2's layout. Release 1.3's layout (route-13) came from these targets
+# at commit ee2c4d3; the first part is now built by the flow from its RTL like the second, so
+# make signoff and the landing checks use none of them.
 
 # Release 1.2's commit and its thread count, which the base must repeat exactly
 BASE_COMMIT := edd42a376f7a07201ba7813d8fa0646d1afae9ae
@@ -20,13 +22,6 @@ PATCH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(ADC_VIEWS)/adc_dual10.lef
 export PATCH_TECH_LEF PATCH_LEFS
-
-# The first part's final layout is the patched one, whose scan chains are the base's
-ifeq ($(BLOCK),pictor)
-FINAL_SOURCE := 6_patch
-export FINAL_SOURCE
-SCAN_CHAINS := $(BASE_BUILD)/reports/scan_chains.txt
-endif
 
 .PHONY: base patch patch-repeat
 
@@ -77,8 +72,3 @@ patch-repeat: $(BUILD_DIR)/6_patch.odb
 mask-list:
 	$(PYTHON_EXE) scripts/mask_list.py --base $(BASE_BUILD)/6_final.gds --patched $(BUILD_DIR)/6_final.gds \
 	  --patch-layers --csv $(BUILD_DIR)/reports/mask_list.csv --table $(BUILD_DIR)/reports/mask_list.rst
-
-# The first part's hand-off holds the mask list against its base
-ifeq ($(BLOCK),pictor)
-handoff: mask-list
-endif

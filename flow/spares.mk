@@ -3,8 +3,8 @@
 SPARE_OUT ?= build/checks/$(BLOCK)/spares
 SPARE_SELF_TEST_OUT ?= build/checks/$(BLOCK)/spares_self_test
 SPARE_LIST_DIR := $(BUILD_DIR)/reports/spares
-# Only the first part carries a metal patch, so no spare of another part may be in use
-SPARE_PATCH ?= $(if $(filter pictor,$(BLOCK)),flow/revision1/changes.txt,none)
+# No part carries a metal patch, so no spare may be in use
+SPARE_PATCH ?= none
 
 # The self-test reads the stitched placement, which predates the patch, so each of its runs applies
 # the patch list in the session first. Give SPARE_SELF_TEST_ODB=$(BUILD_DIR)/6_final.odb and

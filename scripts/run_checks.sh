@@ -92,7 +92,7 @@ second_part() {
   run_check pictor8/early signoff_check pictor8 "${signoff_prefix}early-pictor8" --early "$second_build/4_scan.odb"
   run_check pictor8/floorplan python3 scripts/check_floorplan.py --level pictor8 --build "$second_build" \
     --odb "$second_build/4_scan.odb" --before-tree --tolerance 0.5 --out "$checks/pictor8/floorplan"
-  # The release's patch list names route-12's nets, so the self-test on a new placement takes its own
+  # Metal revision 1's patch list names route-12's nets, so the self-test on a new placement takes its own
   run_check pictor8/spares at_level pictor8 "$second_build" make check-spares-self-test NUM_CORES="$NUM_CORES" \
     SPARE_PATCH=tests/cases/spare_patch_rtl/changes.txt SPARE_SELF_TEST_OUT="$checks/pictor8/spares_self_test"
   run_check pictor8/revision-read python3 scripts/revision_read.py "${second[@]}" --out "$checks/pictor8/revision_read"
@@ -130,10 +130,9 @@ run_check model make model
 run_check adc-views make check-adc-views
 run_check chip-views make check-chip-views
 
-# Self-tests of the release scripts
-run_check mask-list-self-test python3 scripts/mask_list.py --self-test --self-test-dir "$checks/mask_list_self_test"
-run_check base-check-self-test flow/revision1/base_check_self_test.sh
+# Self-tests of the library check and the clock-gate branch judge
 run_check library-check-self-test make check-library
+run_check clock-gates-self-test python3 scripts/clock_gate_judge.py --self-test
 
 # Collect the background groups
 for entry in "${groups[@]}"; do

@@ -66,15 +66,9 @@ expect_failure() {
   return 1
 }
 
-# Take the stage that the final layout comes from. The first part's final database is the patch
-# stage's with supplies joined, the other part's the ECO stage's, and each takes its stage's extraction.
-if [ "$level" = pictor ]; then
-  final_stage=6_patch
-  scan_chains=build/base/src/build/pictor/reports/scan_chains.txt
-else
-  final_stage=6_eco
-  scan_chains="$BUILD_DIR/reports/scan_chains.txt"
-fi
+# The final database is the ECO stage's with supplies joined, and takes that stage's extraction
+final_stage=6_eco
+scan_chains="$BUILD_DIR/reports/scan_chains.txt"
 
 run_check signoff signoff_pass
 run_check adc-keepout openroad -python -exit scripts/check_adc_keepout.py --level "$level" "$BUILD_DIR/6_final.odb"
@@ -94,32 +88,17 @@ run_check revision-read python3 scripts/revision_read.py --level "$level" --netl
   --out "$checks/revision_read"
 run_check soft-reset python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
   --out "$checks/soft_reset_sim"
-if [ "$level" = pictor ]; then
-  run_check spares openroad -exit -no_init scripts/check_spares.tcl
+run_check spares env SPARE_PATCH=none openroad -exit -no_init scripts/check_spares.tcl
 
-  # Bit 0 moved back to its low tie must read 0x0000 and fail
-  run_check revision-read-unpatched expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
-    python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --flip 0 \
-    --out "$checks/revision_unpatched"
+# Bit 0 moved to its low tie must read 0x0000 and fail
+run_check revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
+  python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --flip 0 \
+  --out "$checks/revision_flipped"
 
-  # Without the patch's mux the clear must fail
-  run_check soft-reset-unpatched expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
-    python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
-    --changes tests/cases/soft_reset/clear_disabled.txt --out "$checks/soft_reset_disabled"
-  run_check mask-list make mask-list
-else
-  run_check spares env SPARE_PATCH=none openroad -exit -no_init scripts/check_spares.tcl
-
-  # Bit 0 moved to its low tie must read 0x0000 and fail
-  run_check revision-read-flipped expect_failure 'FAIL REVISION reads 0x0000, expected 0x0001' \
-    python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --flip 0 \
-    --out "$checks/revision_flipped"
-
-  # The clear is in the synthesized logic, so the unpatched counterpart holds its search_reset input low
-  run_check soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
-    python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --clear-disabled \
-    --out "$checks/soft_reset_disabled"
-fi
+# The clear is in the synthesized logic, so its counterpart holds the clear's search_reset input low
+run_check soft-reset-clear-disabled expect_failure 'FAIL IRQ_STATUS reads 0x0007 after SOFT_RESET, expected 0x0006' \
+  python3 scripts/soft_reset_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" --clear-disabled \
+  --out "$checks/soft_reset_disabled"
 run_check scan-shift python3 scripts/scan_shift_sim.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
   --chains "$scan_chains" --out "$checks/scan_shift"
 

@@ -4,19 +4,11 @@ design = "design.json"
 
 [vars]
 build = "build/pictor"
-base = "build/base/src/build/pictor"
 
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
-
-# Metal revision 1 on release 1.2's layout, route-12, rebuilt from its commit
-[frozen]
-start = "$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: the patch reconnects a spare mux and one revision tie, and routes the touched nets on Metal1 to Metal3 only, so the base layers and every mask from Via3 up stay those of route-12"
 
 # Corners of the kit, with the pad cells' Liberty beside the standard cells
 [[corner]]
