@@ -249,7 +249,7 @@ def cpich_search(sample_i, sample_q, first_sample, timeline, code_group, num_cor
         if best is None or energy > scale_energy(best["energy"]):
             best = result
     best_energy = scale_energy(best["energy"])
-    found = best_energy * 128 >= total * threshold
+    found = best_energy * 128 > total * threshold
     return {"codes": codes, "found": found, "scrambling_code": 8 * code_group + best["index"],
             "cpich_energy": best_energy, "frequency_real": scale_phase(best["phase_real"]),
             "frequency_imag": scale_phase(best["phase_imag"]), "energy_total": total}

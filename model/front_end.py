@@ -37,6 +37,7 @@ NORM_WIDTH = 15
 CORDIC_STEPS = 16
 WINDOW_LENGTH = 512
 SUM_LIMIT = 512
+SUM_SKIP = 64
 FREQUENCY_LAG = 8
 WINDOW_LEAD = 128
 FRAME_SAMPLES = 2500
@@ -241,6 +242,8 @@ def gsm_acquisition(gsm_i, gsm_q, first_index, threshold, run_length, timeout, t
     frames = 0
     last_index = 0
     sum_length = max(1, min(run_length, SUM_LIMIT))
+    # The frequency sum leaves out the first samples of a run, which can begin on data before the burst
+    sum_skip = min(SUM_SKIP, sum_length >> 1)
     result = {"found": False, "done_sample": None}
     count = len(gsm_i)
     n = 0
@@ -267,7 +270,7 @@ def gsm_acquisition(gsm_i, gsm_q, first_index, threshold, run_length, timeout, t
         if passed:
             run = min(run + 1, 0xFFFF)
             last_index = index
-            if run <= sum_length:
+            if sum_skip < run <= sum_skip + sum_length:
                 sum_real += lag_real
                 sum_imag += lag_imag
         elif run != 0 and run >= run_length:

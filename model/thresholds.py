@@ -205,15 +205,15 @@ def tail_quantile(values, probability):
 
 
 def psch_pass(record, value):
-    return record["peak"] * 16 >= record["mean"] * value
+    return record["peak"] * 16 > record["mean"] * value
 
 
 def ssch_pass(record, value):
-    return record["best"] * 16 >= record["second"] * value
+    return record["best"] * 16 > record["second"] * value
 
 
 def cpich_pass(record, value):
-    return record["energy"] * 128 >= record["total"] * value
+    return record["energy"] * 128 > record["total"] * value
 
 
 def rate(records, test):

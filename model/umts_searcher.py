@@ -179,7 +179,7 @@ def accumulate(energy, timing, clear_after, report=print):
 
 
 def threshold_passes(value, reference, threshold):
-    return value * 16 >= reference * threshold
+    return value * 16 > reference * threshold
 
 
 class PeakSearch:

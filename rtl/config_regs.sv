@@ -18,6 +18,9 @@ module config_regs #(
   // Events and status
   input  logic        packet_error,
   input  logic [1:0]  report_drops_new,
+  input  logic        report_taken,
+  input  logic        report_dropped,
+  input  logic        soft_reset_execute,
   input  logic        search_done,
   input  logic        search_reset,
   input  logic [15:0] status,
@@ -65,6 +68,12 @@ module config_regs #(
   logic [2:0]  irq_enable;
   logic [15:0] packet_errors;
   logic [15:0] report_drops;
+  logic        errors_clear_pending;
+  logic        drops_clear_pending;
+  logic [15:0] clear_value;
+  logic        report_written;
+  logic [15:0] errors_kept;
+  logic [16:0] drops_kept;
   logic [2:0]  irq_events;
   logic        irq_level;
   logic [3:0]  metal_revision;
@@ -151,24 +160,45 @@ module config_regs #(
     end
   end
 
-  // Saturating counters, cleared by a read with a same-cycle increment kept
+  // Saturating counters. A READ of one clears it by the value reported, once the report queue has
+  // written its REGISTER report; a dropped report, or one discarded by SOFT_RESET before the queue
+  // took it, leaves the count. The parser takes no READ while a report waits, so one clear at most
+  // is pending, and counts that come meanwhile are kept.
+  assign report_written = report_taken && !report_dropped && !soft_reset_execute;
+  assign errors_kept = (errors_clear_pending && report_written) ? packet_errors - clear_value : packet_errors;
+  assign drops_kept = {1'b0, (drops_clear_pending && report_written) ? report_drops - clear_value : report_drops}
+                      + {15'd0, report_drops_new};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      errors_clear_pending <= 1'b0;
+      drops_clear_pending <= 1'b0;
+      clear_value <= 16'd0;
+    end else if (register_read && (register_address == ADDRESS_PACKET_ERRORS)) begin
+      errors_clear_pending <= 1'b1;
+      drops_clear_pending <= 1'b0;
+      clear_value <= packet_errors;
+    end else if (register_read && (register_address == ADDRESS_REPORT_DROPS)) begin
+      errors_clear_pending <= 1'b0;
+      drops_clear_pending <= 1'b1;
+      clear_value <= report_drops;
+    end else if (report_taken || soft_reset_execute) begin
+      errors_clear_pending <= 1'b0;
+      drops_clear_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_errors <= 16'd0;
       report_drops <= 16'd0;
     end else begin
-      if (register_read && (register_address == ADDRESS_PACKET_ERRORS)) begin
-        packet_errors <= {15'd0, packet_error};
-      end else if (packet_error && (packet_errors != 16'hFFFF)) begin
-        packet_errors <= packet_errors + 16'd1;
-      end
-      if (register_read && (register_address == ADDRESS_REPORT_DROPS)) begin
-        report_drops <= {14'd0, report_drops_new};
-      end else if (report_drops > 16'hFFFF - {14'd0, report_drops_new}) begin
-        report_drops <= 16'hFFFF;
+      if (packet_error && (errors_kept != 16'hFFFF)) begin
+        packet_errors <= errors_kept + 16'd1;
       end else begin
-        report_drops <= report_drops + {14'd0, report_drops_new};
+        packet_errors <= errors_kept;
       end
+      report_drops <= drops_kept[16] ? 16'hFFFF : drops_kept[15:0];
     end
   end
 

@@ -575,7 +575,7 @@ module cpich_bank #(
   assign cpich_energy = best_energy;
   assign scrambling_code = {group, best_index};
 
-  // Test best x 128 against total x threshold, one threshold bit per cycle
+  // Test best x 128 > total x threshold, one threshold bit per cycle; energies of 0 fail
   logic [7:0]  threshold;
   logic [26:0] test_product;
   logic        test_pass;
@@ -590,7 +590,7 @@ module cpich_bank #(
     end
   end
 
-  assign test_pass = {4'd0, best_energy, 7'd0} >= test_product;
+  assign test_pass = {4'd0, best_energy, 7'd0} > test_product;
 
   // Report the test
   always_ff @(posedge clk or negedge rst_n) begin

@@ -28,6 +28,9 @@ module fcch_detector (
   localparam int LEAK_SHIFT = 5;
   localparam int WARM_UP = 128;
   localparam int SUM_LIMIT = 512;
+  // Samples at the start of a run left out of the frequency sum, since a run can begin on data
+  // before the burst; half the sum length where that is shorter
+  localparam int SUM_SKIP = 64;
   localparam int FREQUENCY_LAG = 8;
   localparam int FRAME_SAMPLES = 2500;
 
@@ -91,6 +94,7 @@ module fcch_detector (
   logic [15:0]        run;
   logic [16:0]        run_next;
   logic [9:0]         sum_length;
+  logic [9:0]         sum_skip;
   logic signed [33:0] sum_real;
   logic signed [33:0] sum_imag;
   logic [33:0]        sum_magnitude;
@@ -225,6 +229,7 @@ module fcch_detector (
   end
 
   assign sum_length = (fcch_run == 16'd0) ? 10'd1 : (fcch_run >= 16'(SUM_LIMIT)) ? 10'(SUM_LIMIT) : fcch_run[9:0];
+  assign sum_skip = (sum_length >= 10'(2 * SUM_SKIP)) ? 10'(SUM_SKIP) : {1'b0, sum_length[9:1]};
   assign run_next = {1'b0, run} + 17'd1;
   assign found_now = ~passed & (run != 16'd0) & (run >= fcch_run);
 
@@ -409,7 +414,7 @@ module fcch_detector (
             if (passed) begin
               run <= run_next[16] ? 16'hFFFF : run_next[15:0];
               last_index <= sample_index;
-              if (run_next <= 17'(sum_length)) begin
+              if ((run_next > 17'(sum_skip)) && (run_next <= 17'(sum_skip) + 17'(sum_length))) begin
                 sum_real <= accumulate_sum;
                 sum_update <= 1'b1;
               end

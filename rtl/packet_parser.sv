@@ -15,7 +15,7 @@ module packet_parser (
   output logic [15:0] register_write_data,
   input  logic [15:0] register_read_data,
   output logic        packet_error,
-  output logic        done_overflow,
+  output logic        soft_reset_execute,
 
   // Search sequencer
   input  logic        search_busy,
@@ -41,7 +41,6 @@ module packet_parser (
   localparam logic [7:0] REPORT_REGISTER = 8'h81;
   localparam logic [7:0] REPORT_BUSY = 8'h82;
   localparam logic [7:0] REPORT_PACKET_ERROR = 8'h83;
-  localparam logic [7:0] REPORT_SOFT_RESET_DONE = 8'hC0;
 
   logic [2:0] byte_count;
   logic [7:0] command;
@@ -56,13 +55,10 @@ module packet_parser (
   logic [1:0] error_reason;
   logic       needs_report;
   logic       report_free;
+  logic       read_free;
   logic       execute;
   logic [7:0] report_buffer [4];
   logic [3:0] reset_count;
-  logic [2:0] done_count;
-  logic       done_load;
-  logic       done_add;
-  logic       soft_reset_blocked;
 
   // CRC-8, x^8 + x^2 + x + 1, most significant bit first
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc_in, input logic [7:0] data);
@@ -107,17 +103,21 @@ module packet_parser (
   assign is_search = (command == CODE_GSM_SEARCH) || (command == CODE_UMTS_SEARCH) ||
                      (command == CODE_UMTS_FOLLOWUP);
   assign needs_report = (error_reason != 2'd0) || (command == CODE_READ) || (is_search && search_busy);
-  assign report_free = !report_request;
-  assign soft_reset_blocked = search_reset || (done_count != 3'd0);
 
-  // Execute when the report buffer and the soft reset allow
+  // The report buffer takes a new report in the cycle that the queue takes the last one. A READ
+  // waits a cycle longer, so that it reads a counter after the clear of an earlier READ's report.
+  assign report_free = !report_request || report_taken;
+  assign read_free = !report_request;
+
+  // Execute when the report buffer allows; a search waits for the end of a soft reset. SOFT_RESET_DONE
+  // reports are kept by the report queue, so no other packet waits for them.
   always_comb begin
     execute = 1'b0;
     if (packet_ready) begin
-      if (needs_report) begin
-        execute = report_free && !soft_reset_blocked;
-      end else if (is_search) begin
-        execute = !soft_reset_blocked;
+      if (is_search) begin
+        execute = !search_reset && (!needs_report || report_free);
+      end else if (needs_report) begin
+        execute = ((error_reason == 2'd0) && (command == CODE_READ)) ? read_free : report_free;
       end else begin
         execute = 1'b1;
       end
@@ -181,19 +181,15 @@ module packet_parser (
     end
   end
 
-  // Soft reset, restarted by every SOFT_RESET
-  assign done_add = execute && (error_reason == 2'd0) && (command == CODE_SOFT_RESET);
-  assign done_load = report_free && !search_reset && (done_count != 3'd0);
+  // Soft reset, restarted by every SOFT_RESET; the report queue counts its SOFT_RESET_DONE
+  assign soft_reset_execute = execute && (error_reason == 2'd0) && (command == CODE_SOFT_RESET);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_reset <= 1'b0;
       reset_count <= 4'd0;
-      done_count <= 3'd0;
-      done_overflow <= 1'b0;
     end else begin
-      done_overflow <= 1'b0;
-      if (done_add) begin
+      if (soft_reset_execute) begin
         search_reset <= 1'b1;
         reset_count <= 4'd15;
       end else if (reset_count != 4'd0) begin
@@ -201,17 +197,10 @@ module packet_parser (
       end else begin
         search_reset <= 1'b0;
       end
-      if (done_add && !done_load && (done_count == 3'd7)) begin
-        done_overflow <= 1'b1;
-      end else if (done_add && !done_load) begin
-        done_count <= done_count + 3'd1;
-      end else if (done_load && !done_add) begin
-        done_count <= done_count - 3'd1;
-      end
     end
   end
 
-  // Report buffer
+  // Report buffer; a SOFT_RESET discards a report that the queue has not taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_request <= 1'b0;
@@ -219,12 +208,8 @@ module packet_parser (
       for (int index = 0; index < 4; index++) begin
         report_buffer[index] <= 8'd0;
       end
-    end else if (report_taken) begin
+    end else if (soft_reset_execute) begin
       report_request <= 1'b0;
-    end else if (done_load) begin
-      report_request <= 1'b1;
-      report_length <= 4'd1;
-      report_buffer[0] <= REPORT_SOFT_RESET_DONE;
     end else if (execute && needs_report) begin
       report_request <= 1'b1;
       if (error_reason != 2'd0) begin
@@ -242,6 +227,8 @@ module packet_parser (
         report_buffer[0] <= REPORT_BUSY;
         report_buffer[1] <= command;
       end
+    end else if (report_taken) begin
+      report_request <= 1'b0;
     end
   end
 

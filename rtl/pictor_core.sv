@@ -51,6 +51,7 @@ module pictor_core #(
   logic [15:0] register_read_data;
   logic        packet_error;
   logic        done_overflow;
+  logic        soft_reset_execute;
   logic        search_reset;
   logic        gsm_search;
   logic        umts_search;
@@ -190,7 +191,7 @@ module pictor_core #(
     .register_write_data(register_write_data),
     .register_read_data(register_read_data),
     .packet_error(packet_error),
-    .done_overflow(done_overflow),
+    .soft_reset_execute(soft_reset_execute),
     .search_busy(status[0]),
     .gsm_search(gsm_search),
     .umts_search(umts_search),
@@ -217,6 +218,9 @@ module pictor_core #(
     .register_read_data(register_read_data),
     .packet_error(packet_error),
     .report_drops_new({1'b0, report_drop} + {1'b0, done_overflow}),
+    .report_taken(parser_report_taken),
+    .report_dropped(report_drop),
+    .soft_reset_execute(soft_reset_execute),
     .search_done(sequencer_report_queued),
     .search_reset(search_reset),
     .status(status),
@@ -238,6 +242,8 @@ module pictor_core #(
     .clk(clk_main),
     .rst_n(rst_main_n),
     .search_reset(search_reset),
+    .soft_reset_execute(soft_reset_execute),
+    .done_overflow(done_overflow),
     .parser_request(parser_report_request),
     .parser_length(parser_report_length),
     .parser_byte(parser_report_byte),

@@ -1,4 +1,4 @@
-// Threshold test, value x 16 >= reference x threshold
+// Threshold test, value x 16 > reference x threshold, so that a value and reference of 0 fail
 module threshold_test #(
   parameter int WIDTH = 17
 ) (
@@ -63,7 +63,7 @@ module threshold_test #(
 
   always_ff @(posedge clk) begin
     if (busy && bit_index == 4'd8) begin
-      pass <= scaled_value >= product;
+      pass <= scaled_value > product;
     end
   end
 
