@@ -90,7 +90,9 @@
       "+test=resets +seed=2",
       "+test=umts_exclusion",
       "+test=gsm_lowest_level",
-      "+test=soft_reset_irq"
+      "+test=soft_reset_irq",
+      "+test=host_pressure",
+      "+test=search_inputs"
     ],
     "defines": [
       "NUM_CORRELATORS=4",

@@ -91,7 +91,9 @@
       "+test=umts_exclusion",
       "+test=gsm_lowest_level",
       "+test=soft_reset_irq",
-      "+test=umts_frame_boundary"
+      "+test=umts_frame_boundary",
+      "+test=host_pressure",
+      "+test=search_inputs"
     ],
     "defines": [
       "NUM_CORRELATORS=8",

@@ -51,6 +51,7 @@ package adc_source_pkg;
   real gsm_path_phase [2] = '{default: 0.0};
   bit gsm_parity_error = 1'b0;
   int unsigned gsm_data_seed = 32'h6b43_a9b5;
+  int gsm_tone_lead = 0;
 
   // Synchronization codes of 3GPP TS 25.213, section 5.2.3.1
   localparam int PSC_A [16] = '{1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1};
@@ -189,6 +190,7 @@ package adc_source_pkg;
   function automatic void clear_signals();
     umts_cells = 0;
     gsm_on = 0;
+    gsm_tone_lead = 0;
     noise_rms = 0.0;
   endfunction
 
@@ -294,6 +296,12 @@ package adc_source_pkg;
     if (symbol < 148 && t3 % 10 == 1) begin
       if (sch_cached_frame != frame_number) build_sch(frame_number);
       return sch_bits[symbol];
+    end
+
+    // Data of the last gsm_tone_lead symbols before an FCCH burst, changing once in 8 symbols,
+    // so that 7 of 8 symbols turn the phase by +pi/2 as the tone does
+    if (GSM_FRAME_SYMBOLS - symbol <= gsm_tone_lead && ((t3 + 1) % 51) % 10 == 0 && t3 != 49) begin
+      return bit'(((GSM_FRAME_SYMBOLS - symbol - 1) / 8) % 2);
     end
     return bit'(hash(n) & 1);
   endfunction

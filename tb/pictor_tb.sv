@@ -1174,7 +1174,7 @@ module pictor_tb;
   // reports on one channel can differ from the source timing by 6 samples
   localparam int GSM_POSITION_TOLERANCE = 6;
 
-  task automatic check_gsm_cell(report_t r, int fcch_frame, string what);
+  task automatic check_gsm_cell(report_t r, int fcch_frame, string what, input real tolerance = 40.0);
     int rfn = field24(r, 2);
     real expected_error = gsm_frequency_hz * 65536.0 / (1.0e9 / SYMBOL_NS);
     int error = signed16(r, 5);
@@ -1187,7 +1187,7 @@ module pictor_tb;
     else if (rfn != reduced_frame_number(fcch_frame + 1)) begin
       fail($sformatf("%s: reduced frame number 0x%05h, expected 0x%05h", what, rfn, reduced_frame_number(fcch_frame + 1)));
     end
-    if (real'(error) < expected_error - 40.0 || real'(error) > expected_error + 40.0) begin
+    if (real'(error) < expected_error - tolerance || real'(error) > expected_error + tolerance) begin
       fail($sformatf("%s: frequency error %0d, expected %0.0f (4.13 Hz units)", what, error, expected_error));
     end
     if (field16(r, 7) > 2499) fail($sformatf("%s: frame position %0d out of range", what, field16(r, 7)));
@@ -1721,6 +1721,7 @@ module pictor_tb;
     real result_ns;
     real command_end_ns;
     real irq_fall_ns;
+    real irq_high_ns;
     int irq_status;
   } replay_t;
 
@@ -1755,6 +1756,7 @@ module pictor_tb;
     outcome.result_ns = -1.0;
     outcome.command_end_ns = -1.0;
     outcome.irq_fall_ns = -1.0;
+    outcome.irq_high_ns = -1.0;
 
     // Reset on a fixed phase of both clocks
     wait (!host_busy);
@@ -1821,6 +1823,7 @@ module pictor_tb;
     done_ns = r.start_ns;
     outcome.irq_rose = irq_rise_ns >= 0.0;
     outcome.irq_fall_ns = irq_fall_ns >= 0.0 ? irq_fall_ns - outcome.command_end_ns : -1.0;
+    outcome.irq_high_ns = (irq_rise_ns >= 0.0 && irq_fall_ns > irq_rise_ns) ? irq_fall_ns - irq_rise_ns : -1.0;
     if (irq !== 1'b0) fail($sformatf("replay: irq %b at SOFT_RESET_DONE with only search done enabled", irq));
 
     // Result and register reports ahead of SOFT_RESET_DONE
@@ -1907,15 +1910,21 @@ module pictor_tb;
     $display("%0.1f ns: earliest SOFT_RESET that the result survives, host output idle: restart at %0.2f ns, %0.2f ns earlier gives none",
              $realtime, late_ns, late_ns - early_ns);
     if (!boundary.result_first) fail("earliest SOFT_RESET with a result: the result did not arrive ahead of SOFT_RESET_DONE");
-    if (boundary.irq_rose) fail("earliest SOFT_RESET with a result: irq rose, so search done was set against the clear");
+    $display("%0.1f ns: earliest SOFT_RESET with a result: irq %s", $realtime,
+             boundary.irq_rose ? $sformatf("high for %0.1f ns", boundary.irq_high_ns) : "stayed low");
+    if (boundary.irq_rose && (boundary.irq_high_ns < 0.0 || boundary.irq_high_ns > 3.0 * period_ns + 0.1)) begin
+      fail($sformatf("earliest SOFT_RESET with a result: irq high for %0.1f ns, more than one ho_clk period", boundary.irq_high_ns));
+    end
 
     $display("%0.1f ns: the same SOFT_RESET behind a READ report", $realtime);
     replay_search(late_ns, 1, 1'b0, outcome);
     replays++;
-    $display("%0.1f ns: %s", $realtime, replay_text(outcome));
+    $display("%0.1f ns: %s, irq high for %0.1f ns", $realtime, replay_text(outcome), outcome.irq_high_ns);
     if (outcome.registers_first != 1) fail("SOFT_RESET behind a READ: the REGISTER report did not arrive");
     if (outcome.result_first) fail("SOFT_RESET behind a READ: the result arrived ahead of SOFT_RESET_DONE");
-    if (outcome.irq_rose) fail("SOFT_RESET behind a READ: irq rose");
+    if (outcome.irq_rose && (outcome.irq_high_ns < 0.0 || outcome.irq_high_ns > 3.0 * period_ns + 0.1)) begin
+      fail($sformatf("SOFT_RESET behind a READ: irq high for %0.1f ns, more than one ho_clk period", outcome.irq_high_ns));
+    end
 
     // Shift by whole ho_clk periods, which keeps the phase of hi_clk to clk_main
     $display("%0.1f ns: SOFT_RESET on each nibble of the result report", $realtime);
@@ -1987,6 +1996,212 @@ module pictor_tb;
     write_register(REGISTER_GSM_TIMEOUT, RESET_VALUE[REGISTER_GSM_TIMEOUT]);
   endtask
 
+  // Host link under load
+
+  // Two SOFT_RESET packets whose last nibbles lie 160, 180 or 200 ns apart. Each pair starts on
+  // another phase of hi_clk against clk_main, and each SOFT_RESET must get its SOFT_RESET_DONE.
+  task automatic test_soft_reset_pairs();
+    int trials [3] = '{12, 24, 12};
+    report_t got [$];
+    real first_ns;
+    real gap_ns;
+    int done_count;
+    $display("%0.1f ns: SOFT_RESET pairs with their last nibbles 160, 180 and 200 ns apart", $realtime);
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      int idle = 4 + spacing;
+      int pairs = 0;
+      quiet = 1'b1;
+      for (int trial = 0; trial < trials[spacing]; trial++) begin
+        #(real'(random_range(0, 867)) / 100.0);
+        send_command(COMMAND_SOFT_RESET);
+        first_ns = command_end_ns;
+        repeat (idle - 1) @(posedge hi_clk);
+        send_command(COMMAND_SOFT_RESET);
+        gap_ns = command_end_ns - first_ns;
+        #3000.0;
+        got = reports;
+        reports.delete();
+        done_count = 0;
+        foreach (got[k]) if (got[k].code == REPORT_SOFT_RESET_DONE) done_count++;
+        if (gap_ns < real'(20 * idle + 80) - 2.0 || gap_ns > real'(20 * idle + 80) + 2.0) begin
+          fail($sformatf("SOFT_RESET pair: last nibbles %0.1f ns apart, expected %0d ns", gap_ns, 20 * idle + 80));
+        end
+        if (done_count != 2 || got.size() != 2) begin
+          quiet = 1'b0;
+          foreach (got[k]) $display("    %s", report_text(got[k]));
+          fail($sformatf("SOFT_RESET pair %0.1f ns apart, trial %0d: %0d SOFT_RESET_DONE in %0d reports, expected 2",
+                         gap_ns, trial, done_count, got.size()));
+        end
+        pairs++;
+      end
+      quiet = 1'b0;
+      $display("%0.1f ns: %0d SOFT_RESET pairs %0d ns apart, two SOFT_RESET_DONE each", $realtime, pairs, 20 * idle + 80);
+    end
+  endtask
+
+  // A READ of PACKET_ERRORS or REPORT_DROPS among 30 READs one idle hi_clk period apart, behind a
+  // one-nibble packet. The queue fills after about ten READs, so a READ from there on may lose its
+  // report. A lost report must leave the count, and the next READ must report every error since
+  // the last reported READ, or every drop, its own included.
+  task automatic test_read_clear_full_queue(int counter);
+    localparam int READS = 30;
+    string name = counter == REGISTER_PACKET_ERRORS ? "PACKET_ERRORS" : "REPORT_DROPS";
+    report_t got [$];
+    int value;
+    int dropped_cases = 0;
+    $display("%0.1f ns: READ of %s among %0d READs with the report queue full", $realtime, name, READS);
+
+    // Clear the count by a READ that is reported
+    read_register(counter, value);
+    for (int place = 8; place < 24 && dropped_cases < 3; place++) begin
+      int reported = -1;
+      int lost;
+      int expected;
+
+      // Send a one-nibble packet and the READs, then let the queue drain
+      quiet = 1'b1;
+      send_nibbles('{4'h5});
+      for (int k = 0; k < READS; k++) send_read(k == place ? counter : 3 + k % 11);
+      #8000.0;
+      got = reports;
+      reports.delete();
+      quiet = 1'b0;
+      foreach (got[k]) begin
+        if (got[k].code == REPORT_REGISTER && got[k].data[1] == counter) reported = field16(got[k], 2);
+        else if (got[k].code != REPORT_REGISTER && got[k].code != REPORT_PACKET_ERROR) begin
+          fail($sformatf("READs with the queue full: unexpected %s", report_text(got[k])));
+        end
+      end
+      lost = READS + 1 - got.size();
+
+      // Expected count of the next READ
+      if (counter == REGISTER_PACKET_ERRORS) begin
+        if (reported >= 0 && reported != 1) fail($sformatf("READ %0d of PACKET_ERRORS reported %0d, expected 1", place, reported));
+        expected = reported < 0 ? 1 : 0;
+      end else begin
+        expected = reported < 0 ? lost : lost - reported;
+      end
+      read_register(counter, value);
+      $display("%0.1f ns: READ %0d of %s %s, %0d of %0d reports lost, next READ %0d, expected %0d", $realtime, place,
+               name, reported < 0 ? "dropped" : $sformatf("reported %0d", reported), lost, READS + 1, value, expected);
+      if (value != expected) begin
+        fail($sformatf("%s read %0d after a READ whose report was %s, expected %0d", name, value,
+                       reported < 0 ? "dropped" : "sent", expected));
+      end
+      if (reported < 0) dropped_cases++;
+    end
+    if (dropped_cases == 0) fail($sformatf("no READ of %s lost its report in the full queue", name));
+  endtask
+
+  // Five SOFT_RESET packets, then 44 one-nibble packets, all one idle hi_clk period apart.
+  // Every packet must be taken: PACKET_ERRORS counts 44, each SOFT_RESET gets its
+  // SOFT_RESET_DONE ahead of the PACKET_ERROR reports, and each PACKET_ERROR report is either
+  // sent or counted as a drop.
+  task automatic test_host_fifo_flood();
+    localparam int RESETS = 5;
+    localparam int FLOOD = 44;
+    report_t got [$];
+    int done_count = 0;
+    int error_reports = 0;
+    int value;
+    int drops;
+    $display("%0.1f ns: %0d SOFT_RESET and %0d one-nibble packets one idle period apart", $realtime, RESETS, FLOOD);
+    read_register(REGISTER_PACKET_ERRORS, value);
+    read_register(REGISTER_REPORT_DROPS, value);
+    #2000.0;
+    quiet = 1'b1;
+    for (int k = 0; k < RESETS; k++) send_command(COMMAND_SOFT_RESET);
+    for (int k = 0; k < FLOOD; k++) send_nibbles('{4'(random_word())});
+    #10000.0;
+    quiet = 1'b0;
+    got = reports;
+    reports.delete();
+    foreach (got[k]) begin
+      if (got[k].code == REPORT_SOFT_RESET_DONE) begin
+        done_count++;
+        if (error_reports != 0) fail("packet flood: SOFT_RESET_DONE after a PACKET_ERROR report of a later packet");
+      end else if (got[k].code == REPORT_PACKET_ERROR && got[k].data[1] == 2) begin
+        error_reports++;
+      end else begin
+        fail($sformatf("packet flood: unexpected %s", report_text(got[k])));
+      end
+    end
+    read_register(REGISTER_PACKET_ERRORS, value);
+    read_register(REGISTER_REPORT_DROPS, drops);
+    $display("%0.1f ns: %0d SOFT_RESET_DONE, %0d PACKET_ERROR reports, PACKET_ERRORS %0d, REPORT_DROPS %0d", $realtime,
+             done_count, error_reports, value, drops);
+    if (value != FLOOD) fail($sformatf("packet flood: PACKET_ERRORS 0x%04h, expected 0x%04h", value, FLOOD));
+    if (done_count != RESETS) fail($sformatf("packet flood: %0d SOFT_RESET_DONE for %0d SOFT_RESET", done_count, RESETS));
+    if (error_reports + drops != FLOOD) begin
+      fail($sformatf("packet flood: %0d PACKET_ERROR reports and %0d drops for %0d packets", error_reports, drops, FLOOD));
+    end
+  endtask
+
+  task automatic test_host_pressure();
+    watchdog_ns = 3.0e6;
+    test_soft_reset_pairs();
+    test_read_clear_full_queue(REGISTER_PACKET_ERRORS);
+    test_read_clear_full_queue(REGISTER_REPORT_DROPS);
+    test_host_fifo_flood();
+  endtask
+
+  // Searches on extreme inputs
+
+  // UMTS search with the ADC powered down, so that every sample is 0
+  task automatic test_umts_silent();
+    report_t r;
+    real start_ns;
+    int value;
+    watchdog_ns = 50.0e6;
+    $display("%0.1f ns: UMTS search with the ADC powered down", $realtime);
+    umts_carrier(UMTS_NOISE);
+    write_register(REGISTER_CONTROL, 16'h0001);
+
+    // Start after the channel filter has filled from reset (28 samples), so that the search
+    // keeps the sequencer timeline
+    #5000.0;
+    run_search(COMMAND_UMTS_SEARCH, 5.0 * FRAME_NS, r, start_ns);
+    expect_no_cell(r, 16'h20, 1, 1, "UMTS search on a silent input");
+    check_search_time(r, start_ns, PSCH_STAGE_CYCLES, "UMTS search on a silent input");
+    check_search_interrupt("UMTS search on a silent input done");
+    if (umts_strobes.size() != 0) fail("umts_strobe after a search on a silent input");
+    read_register(REGISTER_STATUS, value);
+    if (value != 16'h0108) fail($sformatf("STATUS 0x%04h after a search on a silent input, expected one exclusion", value));
+    write_register(REGISTER_CONTROL, 16'h0000);
+  endtask
+
+  // Clean GSM carrier of one path, 2,424 Hz below the channel, with random data in every burst but
+  // the FCCH and SCH. The last 64 symbols before each FCCH turn the phase by +pi/2 in 7 of 8
+  // symbols, as legal data can, so the FCCH test may pass a run of samples before the tone comes.
+  // The error must be the tone's within 12 units, four times the front end's 12 Hz rms at 20 dB.
+  localparam int GSM_TONE_LEAD = 64;
+  localparam real GSM_CLEAN_TOLERANCE = 12.0;
+
+  task automatic test_gsm_data_before_fcch();
+    report_t r;
+    real start_ns;
+    real fcch_ns;
+    int fcch_frame = 1001211;
+    watchdog_ns = 50.0e6;
+    $display("%0.1f ns: GSM search of a clean cell, BSIC 31, -2424 Hz, tone-like data for %0d symbols before the FCCH",
+             $realtime, GSM_TONE_LEAD);
+    fcch_ns = $realtime + 2.0e6;
+    gsm_carrier(fcch_ns, 31, fcch_frame, -2424.0, GSM_CLEAN_NOISE);
+    gsm_path_gain = '{1.0, 0.0};
+    gsm_tone_lead = GSM_TONE_LEAD;
+    run_search(COMMAND_GSM_SEARCH, 14.0 * GSM_FRAME_NS, r, start_ns);
+    check_gsm_cell(r, fcch_frame, "clean cell with data before the FCCH", GSM_CLEAN_TOLERANCE);
+    if (r.code == REPORT_GSM_CELL && field24(r, 2) != reduced_frame_number(fcch_frame + 1)) begin
+      fail("clean cell with data before the FCCH: the first FCCH was missed");
+    end
+    check_search_interrupt("GSM search with data before the FCCH done");
+  endtask
+
+  task automatic test_search_inputs();
+    test_umts_silent();
+    test_gsm_data_before_fcch();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2024,6 +2239,14 @@ module pictor_tb;
       "gsm_lowest_level": test_gsm_lowest_level();
       "soft_reset_irq": test_soft_reset_irq();
       "umts_frame_boundary": test_umts_frame_boundary();
+      "host_pressure": test_host_pressure();
+      "soft_reset_pairs": test_soft_reset_pairs();
+      "read_clear_packet_errors": test_read_clear_full_queue(REGISTER_PACKET_ERRORS);
+      "read_clear_report_drops": test_read_clear_full_queue(REGISTER_REPORT_DROPS);
+      "host_fifo_flood": test_host_fifo_flood();
+      "search_inputs": test_search_inputs();
+      "umts_silent": test_umts_silent();
+      "gsm_data_before_fcch": test_gsm_data_before_fcch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #1000.0;

@@ -220,16 +220,17 @@ module control_tb;
       end
       if (u_dut.u_core.cpich_done && u_dut.u_core.cpich_found) begin
         done_cycle = 1;
-        crc_cycle = 15;
+        crc_cycle = 14;
       end
       if (u_dut.u_core.decode_done && u_dut.u_core.decode_ok) begin
         done_cycle = 1;
-        crc_cycle = 14;
+        crc_cycle = 13;
       end
-      if (u_dut.u_core.u_report_queue.write_state == 2'd3 &&
-          u_dut.u_core.u_report_queue.source_sequencer && done_cycle > 0) begin
-        check(done_cycle - 1 == crc_cycle,
-              $sformatf("result CRC written in cycle %0d after the done pulse", done_cycle - 1));
+
+      // Take the CRC write cycle from the queue's report-queued pulse, one cycle later
+      if (u_dut.u_core.u_report_queue.sequencer_queued && done_cycle > 0) begin
+        check(done_cycle - 2 == crc_cycle,
+              $sformatf("result CRC written in cycle %0d after the done pulse", done_cycle - 2));
         done_cycle = 0;
         latency_checks++;
       end
@@ -545,13 +546,12 @@ module control_tb;
 
   always @(posedge clk_main) begin
     main_cycle++;
-    if (u_dut.u_core.u_report_queue.write_state == 2'd3 && u_dut.u_core.u_report_queue.source_sequencer &&
-        !u_dut.u_core.search_reset) begin
-      result_queued_cycle = main_cycle;
+    if (u_dut.u_core.u_report_queue.sequencer_queued) begin
+      result_queued_cycle = main_cycle - 1;
     end
     if (u_dut.u_core.gsm_search) search_cycle = main_cycle;
     if (soft_reset_cycle == main_cycle - 1) popped_next = u_dut.u_core.u_report_queue.queue_pop;
-    if (u_dut.u_core.u_packet_parser.done_add) soft_reset_cycle = main_cycle;
+    if (u_dut.u_core.u_packet_parser.soft_reset_execute) soft_reset_cycle = main_cycle;
   end
 
   always @(posedge irq) irq_rose = 1'b1;
@@ -596,7 +596,7 @@ module control_tb;
         #((result_cycles - 40) * 2 * MAIN_HALF);
         if (busy) read_register(8'h05);
         command(8'h30);
-        wait_reports(1 + busy, 20);
+        wait_reports(1, 20);
         quiet(3);
         missed = soft_reset_cycle - (search_cycle + result_cycles + stand_in_pkg::fcch_cycles - saved);
         if (result_queued_cycle >= 0) missed = soft_reset_cycle - result_queued_cycle;
