@@ -97,6 +97,34 @@ foreach iterm [$inverter getITerms] {
 }
 puts "ECO: [$inverter getName] now [[$inverter getMaster] getName]"
 
+# Strengthen the single-drive buffers on reset recovery paths under 0.1 ns at slow. In route8-5 the
+# reset tree reached the host link's transmitter through five sg13g2_buf_1 in series, behind the
+# delay cells of removal repair, and recovery there missed by 0.22 ns; removal on those registers
+# had over 2 ns to spare at fast.
+set recovery_buffers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+  if {![string match */RESET_B [get_full_name [$path_end pin]]]} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+      dict set recovery_buffers [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach name [lsort [dict keys $recovery_buffers]] {
+  set buffer [$block findInst $name]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+  lappend eco_cells $name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "ECO: [dict size $recovery_buffers] buffers on reset recovery paths now sg13g2_buf_4"
+
 # Put a diode on the nearest free site beside each gate that the routing stage left over its
 # antenna ratio, and route the net again with the ECO's other nets. On route-11 the stage's three
 # rounds of repair left a hold buffer's input over the Metal2 ratio with three diodes beside it;
