@@ -102,9 +102,9 @@ While rst_n is low, the chip holds this state:
 
 If hi_clk is stopped, the host side stays in reset until two of its edges have passed
 after rst_n rises. No pin resets one clock domain alone. The host can also send
-SOFT_RESET, which clears the search engine and the report queue for 16 clk_main cycles,
-while the host link, the registers and the frame timer keep their state (Interface, section
-Resets).
+SOFT_RESET, which resets the search engine for 16 clk_main cycles and discards the queued
+reports, while the host link, the registers and the frame timer keep their state
+(Interface, section Resets).
 
 Clocks
 ------

@@ -123,7 +123,8 @@ Pin timing
        the internal ho_clk, so they change about 9.5 ns after the rising edge of ho_clk.
    * - scan_in, ho_data (scan mode)
      - clk_main rising edge
-     - Inputs settle 10 ns before the edge. Outputs are valid 10 ns before the next edge.
+     - Inputs change between 0 and 10 ns after the rising edge. Outputs are valid 10 ns
+       before the next edge.
 
 Host input packets
 ------------------
@@ -167,9 +168,19 @@ inversion). The length is fixed by the command.
      - none
      - 2
 
+WRITE is not answered. Every other command gets one report (READ a REGISTER report, a
+search command its result or BUSY, SOFT_RESET a SOFT_RESET_DONE), unless the report is
+dropped or discarded as stated under `Requests that meet`_.
+
 A packet with an odd number of nibbles, a length that does not fit its command, an
 unknown command code or a wrong CRC is dropped whole. PACKET_ERRORS then counts it,
 IRQ_STATUS.packet_error is set and a PACKET_ERROR report is queued.
+
+A command takes effect within 40 ns and 30 clk_main cycles of its last nibble, except that
+a search command waits for the end of a soft reset. Packets that make a report of n bytes
+without its CRC are taken at most one per n + 3 clk_main cycles (a READ one cycle later)
+while their reports are written, and one per 2 to 3 cycles while the full report queue
+drops them. Packets that come faster wait in the 16-entry input FIFO.
 
 Report packets
 --------------
@@ -246,6 +257,11 @@ Field formats:
   2 pi / 65,536 rad, two's complement. One unit is 4.13 Hz.
 - The GSM frame position is the index (0 to 2,499) of the first SCH symbol's first sample
   on the chip's free-running GSM sample counter (two samples per symbol, 2,500 per TDMA frame).
+  On a single path it lies within one symbol of the sample at which the main pulse of the
+  linearized GMSK signal for SCH symbol 0 begins. That pulse spans four symbol periods and
+  peaks at the end of the symbol's own period, so it begins one symbol period before that
+  period. Delayed paths can move the position later, and against the air timing it can
+  differ by up to 4 samples from one single-path carrier to another.
 - The UMTS frame position is the index (0 to 76,799) of the sample that carries chip 0 of
   the frame on the chip's free-running sample counter (two samples per chip, 76,800 per frame).
 - The frequency estimate is the sum over the dwell of the product of each CPICH symbol
@@ -310,17 +326,17 @@ of an address outside the table returns 0.
      - PSCH_THRESHOLD
      - RW
      - 0x002E
-     - The peak passes when peak x 16 >= mean x PSCH_THRESHOLD (default 2.875).
+     - The peak passes when peak x 16 > mean x PSCH_THRESHOLD (default 2.875).
    * - 0x08
      - SSCH_THRESHOLD
      - RW
      - 0x0018
-     - The best comma-free score passes when best x 16 >= second x SSCH_THRESHOLD (default 1.5).
+     - The best comma-free score passes when best x 16 > second x SSCH_THRESHOLD (default 1.5).
    * - 0x09
      - CPICH_THRESHOLD
      - RW
      - 0x0018
-     - The best code passes when energy x 16 >= mean x CPICH_THRESHOLD (default 1.5).
+     - The best code passes when energy x 16 > mean x CPICH_THRESHOLD (default 1.5).
    * - 0x0A
      - FCCH_THRESHOLD
      - RW
@@ -335,43 +351,50 @@ of an address outside the table returns 0.
      - GSM_TIMEOUT
      - RW
      - 0x000C
-     - TDMA frames after which a GSM search without an FCCH ends in NO_CELL.
+     - TDMA frames after which a GSM search without an FCCH ends in NO_CELL. It is compared
+       at the end of each TDMA frame of the search, so a WRITE takes effect in the running
+       search.
    * - 0x0D
      - FOLLOWUP_AGE
      - RW
      - 0x0008
-     - Frames of 10 ms for which stored slot energies stay valid for a follow-up, counted
-       from the end of the peak search.
+     - Stored slot energies are valid for a follow-up from the end of the peak search of a
+       P-SCH accumulation until the FOLLOWUP_AGE-th frame boundary after it (the sample
+       counter wrapping to 0), between FOLLOWUP_AGE - 1 and FOLLOWUP_AGE frames of 10 ms
+       later.
    * - 0x0E
      - PACKET_ERRORS
      - RC
      - 0x0000
-     - Dropped input packets, saturating at 0xFFFF. A READ clears it after reporting.
+     - Dropped input packets, saturating at 0xFFFF. A READ reduces it by the value
+       reported when its REGISTER report is written into the report queue, so counts made
+       meanwhile are kept (section `Requests that meet`_).
    * - 0x0F
      - REPORT_DROPS
      - RC
      - 0x0000
-     - Reports lost because the report queue was full, saturating. A READ clears it after reporting.
+     - Reports lost because the report queue was full, saturating. A READ reduces it as
+       it does PACKET_ERRORS.
    * - 0x10
      - CAPABILITY
      - RO
      - 0x0824 (pictor), 0x0818 (pictor8)
      - Build figures: bits 3 to 0 number of CPICH correlators (4 or 8), bits 7 to 4 CPICH
-       rounds per code group (2 or 1), bits 11 to 8 exclusion list entries (8). Writes are
-       ignored.
+       rounds per code group (2 or 1), bits 11 to 8 exclusion list entries (8).
    * - 0x11
      - REVISION
      - RO
      - 0x0001
      - bits 3 to 0: metal revision of the part, 1 in both parts of release 2.0, changed
-       only by a metal-only revision (section `Metal revision`_). Writes are ignored.
+       only by a metal-only revision (section `Metal revision`_).
 
-Registers that hold a count or a threshold keep bits 7 to 0 only (FOLLOWUP_AGE,
-GSM_TIMEOUT and the four thresholds), and FCCH_RUN keeps all 16. ho_clk and the ADC's
-conv_clk are stopped while rst_n is low.
+Writes to RO and RC registers are ignored. Registers that hold a count or a threshold
+keep bits 7 to 0 only (FOLLOWUP_AGE, GSM_TIMEOUT and the four thresholds), and FCCH_RUN
+keeps all 16. ho_clk and the ADC's conv_clk are stopped while rst_n is low.
 
 The thresholds are read by each stage in the cycle in which it makes its test, so a WRITE
-during a search changes the test of every stage that has not yet made it.
+during a search changes the test of every stage that has not yet made it. The UMTS tests
+are strict, so on an input with no signal (every energy 0) a UMTS search ends in NO_CELL.
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -478,11 +501,12 @@ cell's frame. A failed stage ends the search with NO_CELL and reason 1, 2 or 3.
 
 UMTS_FOLLOWUP runs the same stages on the stored slot energies, skipping every position
 within 2 samples (cyclically) of an entry of the exclusion list. The energies are valid
-from the end of a P-SCH accumulation for FOLLOWUP_AGE frames, which bounds the drift of the
-stored timing to 0.2 samples at 1 ppm. A follow-up with no valid energies (none stored, a
-soft reset since, or too old) first clears the exclusion list and accumulates a new frame,
-so it reports the strongest cell again. A follow-up with a full list ends at once with
-NO_CELL reason 6.
+from the end of the peak search of a P-SCH accumulation until the FOLLOWUP_AGE-th frame
+boundary after it, between FOLLOWUP_AGE - 1 and FOLLOWUP_AGE frames later. The default
+of 8 bounds the drift of the stored timing to 0.6 samples at 1 ppm. A follow-up with no
+valid energies (none stored, a soft reset since, or too old) first clears the exclusion
+list and accumulates a new frame, so it reports the strongest cell again. A follow-up with
+a full list ends at once with NO_CELL reason 6.
 
 Requests that meet
 ------------------
@@ -497,14 +521,30 @@ Requests that meet
      - Rejected with a BUSY report. The running search goes on.
    * - WRITE or READ during a search
      - Served at once. A WRITE takes effect as stated under `Registers`_.
+   * - A search command or READ that executes while a search's result report is being
+       queued
+     - The search runs until the queue has taken its result report (written or dropped),
+       so a search command gets BUSY and STATUS shows the search running. That answer
+       follows the result report.
    * - READ of PACKET_ERRORS or REPORT_DROPS in the cycle a new error or drop is counted
      - The report carries the value before the increment, and the increment is kept.
+   * - READ of PACKET_ERRORS or REPORT_DROPS whose report is dropped because the queue is
+       full
+     - The count stays, and REPORT_DROPS counts the drop.
+   * - READ of PACKET_ERRORS or REPORT_DROPS followed by a SOFT_RESET
+     - If the SOFT_RESET discards the REGISTER report, the count stays, unless the report
+       was written into the queue more than one clk_main cycle before the SOFT_RESET
+       executes. Note that such a report has cleared its count although it is never sent.
    * - Packets back to back
      - Each is taken in order. Reports are queued in order of the commands and events that
        made them.
    * - Report queue full (32 bytes)
-     - A report that does not fit whole is dropped, REPORT_DROPS counts it and
-       IRQ_STATUS.report_drop is set. A packet is never cut.
+     - The queue holds 32 bytes that the transmitter has not yet taken. The transmitter
+       takes each byte as it starts sending it, a report's first byte included, so after
+       a flood 32 bytes can wait behind the byte on the pins. SOFT_RESET_DONE reports are
+       counted apart from the 32 bytes, and up to 7 can wait to be sent. A report that does
+       not fit whole, or the SOFT_RESET_DONE of a SOFT_RESET while 7 wait, is dropped,
+       REPORT_DROPS counts it and IRQ_STATUS.report_drop is set. A packet is never cut.
    * - Bad CRC, odd length or unknown command
      - The packet is dropped whole, as stated under `Host input packets`_.
    * - SOFT_RESET during a search
@@ -512,7 +552,8 @@ Requests that meet
        energies become invalid and the exclusion list is cleared.
    * - SOFT_RESET while a report is being sent
      - The report in flight is completed whole. Queued reports behind it are discarded,
-       then SOFT_RESET_DONE is sent.
+       except SOFT_RESET_DONE reports, which are kept. The SOFT_RESET_DONE reports are
+       sent after the soft reset, ahead of every report made after the SOFT_RESET.
    * - SOFT_RESET in the cycle in which a search's result report is queued, or while a
        result report is being sent
      - The soft reset's clear of IRQ_STATUS bit 0 wins over the search-done event of that
@@ -523,9 +564,10 @@ Requests that meet
      - One PACKET_ERROR report, with the first reason that applies in this order: no whole
        byte (2), unknown command code (3), odd nibble count or wrong length (2), bad CRC (1).
    * - Several SOFT_RESET packets close together
-     - Each restarts the 16-cycle reset and gets its own SOFT_RESET_DONE.
+     - Each restarts the 16-cycle reset and gets its own SOFT_RESET_DONE, up to the limit
+       stated for a full report queue. No SOFT_RESET_DONE starts while a soft reset runs.
    * - A report made by a command that came before a SOFT_RESET but not yet queued
-     - Queued after the queue is cleared and before SOFT_RESET_DONE.
+     - Discarded, like the queued reports.
    * - An event and a write of 1 to its IRQ_STATUS bit in the same cycle
      - The event wins and the bit stays set. The search-done bit is set only when the
        result report is actually queued, not when it is dropped.
@@ -542,21 +584,26 @@ Resets
 rst_n resets the whole chip. It is asserted asynchronously and released through one
 synchronizer per clock domain (clk_main and hi_clk). It must stay low for at least 100 ns
 with clk_main and hi_clk running, which covers two periods of hi_clk and the clearing of
-the host FIFO from both sides. After rst_n rises, a command is accepted from the third
-rising hi_clk edge on, and ho_frame, gsm_strobe, umts_strobe and irq are 0 from reset
-onwards. There is no pin that resets one clock domain alone: if hi_clk is stopped, the
-host side simply stays in reset until two edges have passed.
+the host FIFO from both sides. After rst_n rises, a packet is taken if its first nibble is
+sampled after rst_n has been high for 2 hi_clk periods, and ho_frame, gsm_strobe,
+umts_strobe and irq are 0 from reset onwards. There is no pin that resets one clock
+domain alone: if hi_clk is stopped, the host side simply stays in reset until two edges
+have passed.
 
 SOFT_RESET resets the search engine (GSM and UMTS chains, CPICH bank, search sequencer)
-and the report queue for 16 clk_main cycles, with every clock gate open. In each of those
-cycles it also clears IRQ_STATUS bit 0 (search done), and the clear wins over a search-done
-event in the same cycle (section `Requests that meet`_). A write of 1 to IRQ_STATUS still
+for 16 clk_main cycles, with every clock gate open. At its start the report queue discards
+every report behind the one on the pins, which is completed, and every report being
+written or not yet queued. SOFT_RESET_DONE reports of earlier soft resets are kept. A
+search command that comes during the soft reset waits for its end. Other packets do not
+wait, and their reports follow SOFT_RESET_DONE. In each of the 16 cycles the soft reset
+also clears IRQ_STATUS bit 0 (search done), and the clear wins over a search-done event in
+the same cycle (section `Requests that meet`_). A write of 1 to IRQ_STATUS still
 loses to an event. irq follows IRQ_STATUS and IRQ_ENABLE as at any other time, and falls
 within two ho_clk periods of the clear when no other enabled bit is set. IRQ_STATUS bits 1
 and 2, IRQ_ENABLE, the counters and every other register keep their state, as do the host
 link, its FIFO and the frame timer. The front end keeps running, so gsm_strobe and
 umts_strobe keep following the cell found last. SOFT_RESET_DONE is sent when the soft reset
-has finished.
+has finished, after the report on the pins and any earlier SOFT_RESET_DONE.
 
 Scan
 ----

@@ -99,18 +99,19 @@ clocks more than 0.2 ns early at the slow corner gets clock delay buffers, one a
 until it is within 0.2 ns of the mean. A port register that arrives more than 0.2 ns late
 moves to a nearby leaf of the same clock whose registers sit near the mean.
 
-In pictor the clock-gate branches arrive late against the ungated registers of clk_main
-(in route-13's sign-off the UMTS branch by 1,436 ps and the equalizer branch by 1,105 ps at
-the slow corner), and hold between them rests on delay cells of the ECO stage. pictor8's
-tree is balanced instead. Each clock-gate branch's mean insertion delay must lie within
-about 150 ps of the ungated registers' at the slow corner, and hold between a gated branch
-and the ungated registers must be met with no delay cell on the path. The clock-gate
-branch report (scripts/clock_gate_report.tcl) measures both on the final layout. The tree
-builder gives the ungated registers a tree of their own from the clock's source net and hangs the
-gates three buffers down a second tree, so after it has run, a gate whose branch is late
-takes its clock from the source net. Every branch that is then more than 0.1 ns early,
-the ungated registers' tree included, gets one buffer ahead of it per round until all are
-within 0.1 ns of the latest (``balance_gate_branches`` in flow/lib/clock_balance.tcl).
+In both parts, the mean clock arrival of each clock-gate branch must lie within 150 ps of
+the mean arrival of the ungated registers of the same clock at the slow corner, and no delay
+cell may lie on a path to a D pin between a gated branch and the ungated registers. A delay
+cell here is an sg13g2_dlygate cell or a buffer that hold repair inserted. The clock-gate
+branch report (scripts/clock_gate_report.tcl) measures both on the final layout with
+sign-off's extraction and fails on a branch more than 150 ps from the ungated registers or
+on any such delay cell. Delay cells on scan shift (SCD) and reset removal (RESET_B) paths
+between branches are listed but allowed. The tree builder gives the ungated registers a
+tree of their own from the clock's source net and hangs the gates three buffers down a
+second tree, so after it has run, a gate whose branch is late takes its clock from the
+source net. Every branch that is then more than 0.1 ns early, the ungated registers' tree
+included, gets one buffer ahead of it per round until all are within 0.1 ns of the latest
+(``balance_gate_branches`` in flow/lib/clock_balance.tcl).
 
 .. list-table:: Clock-gate branches of pictor8 against the ungated registers, slow corner (ps)
    :header-rows: 1
@@ -168,11 +169,15 @@ release: two rising edges of each clock with margin (17.4 ns on clk_main, 40 ns 
 Datapath registers without a reset hold no state that is read before it is written.
 
 The soft reset is a synchronous 16-cycle pulse ``search_reset`` from the packet parser. It
-clears both GSM units, the UMTS searcher, the CPICH bank, the search sequencer and the
-report queue. The report queue applies it at the next packet boundary, so host_tx
-finishes the packet in flight. The front end and the frame timer keep running, so that
-the sample counters keep their phase and the strobes keep following the cell found last.
-Sixteen cycles cover every pipeline that it clears, with every clock gate held open.
+clears both GSM units, the UMTS searcher, the CPICH bank and the search sequencer. In its
+first cycle (the second when host_tx takes a byte in the first) the report queue discards
+every stored report behind the packet that host_tx is sending, which host_tx finishes, and
+counts one SOFT_RESET_DONE, which it keeps apart from the stored reports. The parser
+drops its own report that the queue has not taken. Search commands wait for the end of
+the pulse, and other packets are served during it. The front end and the frame timer keep
+running, so that the sample counters keep their phase and the strobes keep following the
+cell found last. Sixteen cycles cover every pipeline that it clears, with every clock gate
+held open.
 
 From release 1.3 (metal revision 1), ``config_regs`` also takes ``search_reset`` and clears
 IRQ_STATUS bit 0 in every cycle in which it is high. The clear is written after the event

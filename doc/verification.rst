@@ -124,7 +124,7 @@ Each run is selected by ``+test=NAME``, and sign-off appends ``+period_ns``. A r
 progress and ends with BENCH PASS or BENCH FAIL. It stops at its first error, which keeps
 the runs on a faulty design (mutants, gate simulation) short. A watchdog ends a run that
 hangs. The long runs use real lengths, about 3.2 frames for a UMTS search at 4 correlators.
-pictor runs the nine runs below and pictor8 the same nine and umts_frame_boundary. In the
+pictor runs the eleven runs below and pictor8 the same eleven and umts_frame_boundary. In the
 shared runs only the CPICH stage differs, with two rounds at 4 correlators and one at 8.
 
 .. list-table::
@@ -230,8 +230,11 @@ shared runs only the CPICH stage differs, with two rounds at 4 correlators and o
        one-frame GSM search on noise queues its NO_CELL report in the same cycle each time,
        and moves SOFT_RESET by restarting hi_clk. It finds by bisection the earliest SOFT_RESET
        that the report survives, lands SOFT_RESET on each nibble of the outgoing report, and
-       sends SOFT_RESET with the report queued behind READ reports. The control unit bench
-       probes the queue's CRC write and lands SOFT_RESET in that cycle exactly, once with the
+       sends SOFT_RESET with the report queued behind READ reports. At the earliest SOFT_RESET
+       that the report survives, and with that SOFT_RESET behind one READ report (whose report
+       must arrive, and the result must not), the result can be queued a cycle or two before
+       the first cycle of the soft reset, so irq may rise there, for one ho_clk period at
+       most. The control unit bench probes the queue's CRC write and lands SOFT_RESET in that cycle exactly, once with the
        report popped in the next cycle and once without. In every case each report before
        SOFT_RESET_DONE must be whole, irq must be 0 by SOFT_RESET_DONE when only bit 0 is
        enabled, IRQ_STATUS bit 0 must read 0 after SOFT_RESET_DONE, and IRQ_STATUS bits 1 and
@@ -240,6 +243,31 @@ shared runs only the CPICH stage differs, with two rounds at 4 correlators and o
        cannot look inside the design, so its same-cycle case rests on timing, and its case
        behind READ reports does not meet the CRC-write cycle.
      - E1, C2
+   * - host_pressure
+     - The host link at its highest packet rate, one idle hi_clk period between packets.
+       Pairs of SOFT_RESET packets whose last nibbles lie 160, 180 and 200 ns apart (12, 24
+       and 12 pairs, each on another phase of hi_clk against clk_main) must each give two
+       SOFT_RESET_DONE reports. A one-nibble packet and 30 READs then fill the report queue,
+       with a READ of PACKET_ERRORS among them, moved from the 9th READ on until three of
+       them have lost their report. The next READ must give 1 after a lost report and 0
+       after a sent one. The same is done for REPORT_DROPS, whose next READ must count every
+       report lost since the last READ that was reported, the lost READ's own included.
+       Last, five SOFT_RESET packets and 44 one-nibble packets: PACKET_ERRORS must read 44,
+       five SOFT_RESET_DONE reports must arrive ahead of every PACKET_ERROR report, and the
+       PACKET_ERROR reports that arrive and REPORT_DROPS must add up to 44.
+     - R7
+   * - search_inputs
+     - A UMTS search with CONTROL bit 0 set, so that every ADC sample is 0, must end in
+       NO_CELL reason 1 within 3 us of the P-SCH stage of the sequencer timeline, with no
+       umts_strobe. Then a GSM search of a clean cell (one path, about 30 dB in the GSM
+       channel, BSIC 31, -2,424 Hz, FCCH in frame 1,001,211) starts 2 ms before the FCCH.
+       Every burst but the FCCH and SCH carries random data, and the last 64 symbols before
+       each FCCH change their bit once in 8 symbols, so that 7 symbols of 8 turn the phase
+       by +pi/2 as the tone does and the FCCH test can pass before the tone comes. The
+       search must report GSM_CELL with the BSIC, the reduced frame number of the first SCH
+       and a frequency error within 12 units (50 Hz, four times the front end's 12 Hz rms
+       at 20 dB) of the tone's -587.
+     - R4, R12
    * - test=umts_frame_boundary (pictor8 only)
      - A full UMTS search at 8 correlators for code 511 (group 63, correlator 7, the longest
        LFSR advance) whose single CPICH dwell starts in slot 14, so that it crosses a frame

@@ -144,9 +144,10 @@ empty FIFO.
 
 The soft reset ``search_reset`` is a 16-cycle pulse from the parser. It goes to the
 four gated groups, the search sequencer, the report queue and the register file, where it
-clears IRQ_STATUS bit 0. The front end and the frame
-timer keep running, so the sample counters keep their phase. While it is high every
-clock-gate enable is on.
+clears IRQ_STATUS bit 0. The parser's one-cycle ``soft_reset_execute``, high in the
+execute cycle of each SOFT_RESET, goes to the report queue and the register file. The
+front end and the frame timer keep running, so the sample counters keep their phase.
+While search_reset is high every clock-gate enable is on.
 
 Host input
 ~~~~~~~~~~
@@ -181,14 +182,19 @@ cycle out of reset already sees the frame rise from the 0 sampled before it.
 a 5-bit ``sync_2ff``, so the read side sees the write pointer 2 to 3 clk_main cycles after
 the write. A word is read only after its write pointer has crossed, so the path from
 the FIFO flops to the parser needs only a maximum delay of one clk_main period and is
-not timed as a synchronous path. The depth follows from the longest parser stall, about 25 cycles (220 ns). That
-is a report waiting behind a 13-byte sequencer report (15 cycles) and then being written
-itself, or a report waiting for a soft reset of 16 cycles and its SOFT_RESET_DONE.
+not timed as a synchronous path. The depth follows from the longest parser stall, about
+25 cycles (220 ns). That is a report waiting behind a 13-byte sequencer report (14 cycles)
+and then being written itself, or a search command waiting for a soft reset of 16 cycles.
 Back-to-back 2-byte packets bring 3 entries per 100 ns, so at most 7 entries plus the 3
 cycles of synchronizer delay collect during a stall, and half the FIFO remains free.
-Between stalls the parser reads one entry per cycle, so it drains a backlog faster than
-the host can fill it. The write side drops an entry when the FIFO is full, which the host
-protocol cannot cause.
+
+The write side drops an entry when the FIFO is full, which the host protocol cannot
+cause. A packet takes at least 40 ns (4.6 cycles) on the link, the parser takes a packet
+whose report of n bytes is written every n + 3 cycles and one whose report is dropped
+every 2 to 3, and only search commands wait for a soft reset. Every packet that makes a
+report, except a malformed single nibble, lasts longer on the link than the n + 3 cycles
+of that report. A flood of single nibbles (5 cycles each) fills the report queue within
+about 15 reports, after which their reports are dropped, so only a few entries collect.
 
 Packet parser
 ~~~~~~~~~~~~~
@@ -217,19 +223,23 @@ gives the outcome:
 
 A dropped packet also gives a one-cycle pulse to config_regs, which counts it in
 PACKET_ERRORS and sets IRQ_STATUS bit 1. WRITE writes the register in the execute cycle.
-READ reads it in the execute cycle into the report buffer, and a read-clear register is
-cleared in that same cycle, so an increment in that cycle is kept and reported by the next
-READ. A search command is passed to the sequencer as a one-cycle pulse, or answered with
-BUSY when STATUS bit 0 is set.
+READ reads it in the execute cycle into the report buffer. A search command is passed to
+the sequencer as a one-cycle pulse, or answered with BUSY when STATUS bit 0 is set.
 
-The parser holds one report of up to 4 bytes (REGISTER, BUSY, PACKET_ERROR or
-SOFT_RESET_DONE). A packet that needs a report waits until this buffer is free. SOFT_RESET
-never waits. It starts or restarts the 16-cycle search_reset and counts one outstanding
-SOFT_RESET_DONE, which is loaded into the buffer when search_reset has ended. A packet
-that makes a report, and every search command, waits until no SOFT_RESET_DONE is
-outstanding and search_reset is low, so its report follows SOFT_RESET_DONE and its search
-does not start into a group that is held in reset. A WRITE never waits. Up to 7
-SOFT_RESET_DONE reports can be outstanding, and a further one is counted in REPORT_DROPS.
+The parser holds one report of up to 4 bytes (REGISTER, BUSY or PACKET_ERROR). A packet
+that makes a report executes once the buffer is free, which includes the cycle in which
+the queue releases the last report (parser_taken). A READ waits one cycle more, so that
+it reads a read-clear counter after the clear of an earlier READ. A packet whose report
+of n bytes is written is therefore taken every n + 3 cycles, and one whose report is
+dropped every 2 cycles (a READ every 3).
+
+WRITE and SOFT_RESET never wait. SOFT_RESET starts or restarts the 16-cycle search_reset,
+gives the one-cycle pulse soft_reset_execute to the report queue and config_regs, and
+drops a report in the buffer that the queue has not taken, so a report made before the
+SOFT_RESET is discarded like the queued ones. A search command waits until search_reset
+is low, so that its search does not start into a group that is held in reset. No other
+packet waits for the soft reset, and the report queue counts the SOFT_RESET_DONE
+reports.
 
 Registers
 ~~~~~~~~~
@@ -261,6 +271,14 @@ discards the report that raised it.
 The OR of the enabled bits is registered on clk_main at ho_step and copied by the
 falling-edge clk_ho register ``irq_out``, so irq follows an event within 5 clk_main cycles.
 
+PACKET_ERRORS and REPORT_DROPS saturate at 0xFFFF. A READ of either keeps the value that
+it reports, and the counter is reduced by that value in the cycle in which the queue
+releases the REGISTER report (parser_taken) as written, that is without report_drop and
+with no soft_reset_execute in the same cycle. Counts made in between are kept. A READ
+whose report is dropped, or discarded by a SOFT_RESET before the queue has written it,
+leaves the counter as it is. One clear at most is pending, because the parser takes no
+READ while a report waits in its buffer.
+
 REVISION holds no flop. ``metal_revision`` gives each of its four bits a pair of kit tie
 cells (``u_bit0_low`` and ``u_bit0_high`` for bit 0, and so on). The bit's net leaves the
 high cell for bit 0, which metal revision 1 set, and the low cell for bits 3 to 1. Both cells carry the keep attribute, and the flow marks them and the bit nets
@@ -272,26 +290,39 @@ Report queue
 ~~~~~~~~~~~~
 
 ``report_queue`` holds 32 bytes in flops with a read pointer, a write pointer and a
-commit pointer, each 6 bits with the wrap bit. Two sources share one write port: the
-parser's report buffer and the sequencer's result report, the parser first when both ask
-in the same cycle. A source asks with its length without the CRC and presents the byte
-selected by the queue's shared index. The queue takes one report at a time:
+commit pointer, each 6 bits with the wrap bit, and a 3-bit count of SOFT_RESET_DONE
+reports, which are not stored. Two sources share one write port: the parser's report
+buffer and the sequencer's result report, the parser first when both ask in the same
+cycle. A source asks with its length without the CRC and presents the byte selected by
+the queue's shared index. The queue takes one report at a time:
 
-1. In the first cycle it compares the free space with the length plus one. A report that
-   does not fit is dropped whole, REPORT_DROPS counts it and the source is released.
+1. In its idle cycle it takes the request and compares the free space with the length
+   plus one. A report that does not fit is dropped whole, REPORT_DROPS counts it and the
+   source is released in the next cycle.
 2. It then writes one byte per cycle while computing the CRC-8, and writes the CRC last.
-3. In the CRC cycle the commit pointer moves past the packet, and the source is released.
+3. In the CRC cycle the commit pointer moves past the packet, and the source is released
+   in the next cycle.
 
-host_tx sees only committed bytes, so a packet is never sent in part. A report of n bytes
-with CRC is committed n + 1 cycles after the queue sees the request and released in the
-cycle after that.
+host_tx sees only committed bytes, so a packet is never sent in part. The CRC of a report
+of n bytes with CRC is written n cycles after the idle cycle in which the queue takes the
+request, and the source is released in the cycle after that.
 
-While search_reset is high the write side is idle and takes no request, and in each
-cycle in which host_tx takes no byte the write and commit pointers are set to the read
-pointer plus the bytes of the packet in flight that host_tx has not yet taken. This
-discards every queued report behind the packet in flight and any report being written,
-and keeps the rest of the packet in flight. A parser report that was being written is
-written again from its first byte after search_reset.
+A SOFT_RESET is handled in the first cycle of search_reset, or in the second when host_tx
+takes a byte in the first, because the pointers move only in a cycle without a pop. The
+write and commit pointers are set to the read pointer plus the bytes of the packet in
+flight that host_tx has not yet taken, which discards every stored report behind that
+packet and any report being written, and the SOFT_RESET_DONE count rises by one. A parser
+report being written stops in the cycle in which the SOFT_RESET executes, because the
+parser drops it. The queue takes no sequencer report while search_reset is high, but it
+takes parser reports made after the SOFT_RESET.
+
+The SOFT_RESET_DONE count holds up to 7, and a SOFT_RESET while it is 7 gives a one-cycle
+pulse that REPORT_DROPS counts instead. When the count is not 0, the queue shows itself
+empty while search_reset is high, and otherwise it presents a SOFT_RESET_DONE (0xC0 and
+its CRC) to host_tx at the next packet start, ahead of the stored packets. Every stored
+packet was made after the last SOFT_RESET, so the reports leave in the order of the
+commands and events that made them. A SOFT_RESET while a SOFT_RESET_DONE is on the pins
+discards every stored packet and lets that one finish.
 
 Host output
 ~~~~~~~~~~~
@@ -426,8 +457,9 @@ executes UMTS_SEARCH (cycle 0):
      - ssch_done in cycle S, cpich_start in cycle S + 1. A round is 8 slots (614,400 cycles) of
        dwell plus the LFSR advance and slot alignment
    * - C + 1
-     - cpich_done in cycle C, REPORT. The 13-byte UMTS_CELL is committed in cycle C + 15
-   * - C + 18 to C + 20
+     - cpich_done in cycle C, REPORT. The CRC of the 13-byte UMTS_CELL is written in cycle
+       C + 14
+   * - C + 17 to C + 19
      - First nibble on ho_data. The report takes 26 ho_clk periods (78 cycles)
 
 The control part adds about 20 cycles to the stages, so the search time is that of the
@@ -452,7 +484,7 @@ A GSM search, counted in the same way:
    * - D + 1, D + 2
      - decode_done in cycle D, GSM_WRAP and GSM_FOUND
    * - D + 3
-     - REPORT. The CRC of the 10-byte GSM_CELL is written in cycle D + 14
+     - REPORT. The CRC of the 10-byte GSM_CELL is written in cycle D + 13
 
 Follow-up and exclusion
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,11 +196,11 @@ code of the round if it is the best so far.
 
 After the last round the code passes when
 
-   cpich_energy x 128 >= total x CPICH_THRESHOLD
+   cpich_energy x 128 > total x CPICH_THRESHOLD
 
-which is the register's rule (energy x 16 >= mean x CPICH_THRESHOLD) with the exact mean
-total / 8. CPICH_THRESHOLD is read once, when the test starts, and the product is formed
-one threshold bit per cycle.
+which is the register's rule (energy x 16 > mean x CPICH_THRESHOLD) with the exact mean
+total / 8. The test is strict, so energies of 0 fail. CPICH_THRESHOLD is read once, when
+the test starts, and the product is formed one threshold bit per cycle.
 
 .. list-table::
    :header-rows: 1

@@ -212,11 +212,14 @@ level. The first 128 samples after fcch_start never pass,
 so that the sums have settled.
 
 The frequency is measured separately over four symbols. During a run the detector sums
-s(n) conj(s(n - 8)) without leak over the first FCCH_RUN samples of the run (at most 512).
-For the tone this sum turns by 2 pi plus four times the error, so its angle divided by 4 is
-the error, unambiguous up to 33.8 kHz. Over four symbols the noise of the angle is a
-quarter of that over one, and the leaky sum would also be pulled towards 0 by the data
-after the burst. When a run of at least FCCH_RUN samples ends with a failed test, the FCCH
+s(n) conj(s(n - 8)) without leak over run samples SKIP + 1 to SKIP + L, where L is
+FCCH_RUN capped at 512 (0 acts as 1) and SKIP = min(64, floor(L / 2)). The first samples
+are left out because a run can begin on data before the burst. A run that ends earlier
+sums what it has, so at the default (L 140, SKIP 64) a found run sums at least 76
+samples. For the tone this sum turns by 2 pi plus four times the error, so its angle
+divided by 4 is the error, unambiguous up to 33.8 kHz. Over four symbols the noise of the
+angle is a quarter of that over one, and the leaky sum would also be pulled towards 0 by
+the data after the burst. When a run of at least FCCH_RUN samples ends with a failed test, the FCCH
 is found. The frequency sum is normalised to 15 bits and its angle z taken by the CORDIC,
 in units of 2 pi / 65,536, and frequency_error is floor(z / 4) with z read as a signed
 number. fcch_done then pulses with fcch_found high, up to 200 cycles after the sample
@@ -236,8 +239,10 @@ cycles each, with a pre-rotation by pi for the left half-plane. Its angle table 
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The detector uses
 it until the FCCH is found and the burst capture uses it afterwards.
 
-The model gives these results for a single FCCH burst at a random frequency offset up to
-6 kHz (16 cases for each level). SNR is measured in the 541.67 kHz GSM band.
+The model gives these results at the default FCCH_THRESHOLD and FCCH_RUN for a carrier
+with random data around one FCCH burst and an SCH burst a frame later, at a random
+frequency offset up to 6 kHz, 64 carriers at each level (model/fcch_accuracy.py, run with
+``--cases 64``). SNR is measured in the 541.67 kHz GSM band.
 
 .. list-table::
    :header-rows: 1
@@ -245,23 +250,23 @@ The model gives these results for a single FCCH burst at a random frequency offs
    * - SNR
      - Found
      - Frequency error (rms)
-     - First SCH symbol in the window
+     - Largest error
    * - 20 dB
-     - 16
-     - 12 Hz
-     - 111 to 133
+     - 64
+     - 24 Hz
+     - 59 Hz
    * - 12 dB
-     - 16
-     - 37 Hz
-     - 120 to 134
+     - 64
+     - 72 Hz
+     - 178 Hz
    * - 9 dB
-     - 16
-     - 88 Hz
-     - 124 to 135
+     - 64
+     - 130 Hz
+     - 328 Hz
    * - 7 dB
-     - 8
-     - 119 Hz
-     - 133 to 136
+     - 64
+     - 170 Hz
+     - 424 Hz
 
 Burst capture
 ~~~~~~~~~~~~~

@@ -264,8 +264,7 @@ SNR the SCH timing search settles on any offset at which the five taps hold the 
 the first symbol can be reported up to three symbols early.
 
 The values that these figures support are PSCH_THRESHOLD 0x2E, SSCH_THRESHOLD 0x18,
-CPICH_THRESHOLD 0x18, FCCH_THRESHOLD 0x0B and FCCH_RUN 0x008C. The register table of the
-interface document still gives the earlier defaults.
+CPICH_THRESHOLD 0x18, FCCH_THRESHOLD 0x0B and FCCH_RUN 0x008C.
 
 Limits
 ~~~~~~

@@ -207,8 +207,9 @@ Each entry opens a five-position window when the scan is two positions before it
 not evaluated) so that windows that wrap past position 0 are open when position 0 comes.
 
 The mean is floor(sum / 5,120), from a 16-step restoring division. The peak passes when
-``peak_energy`` x 16 >= ``mean_energy`` x ``psch_threshold``, computed by a serial
-multiplier in 9 cycles, so ``peak_done`` comes 5,152 cycles (0.07 slot) after the start.
+``peak_energy`` x 16 > ``mean_energy`` x ``psch_threshold``, so a peak and mean of 0 fail.
+The product is formed by a serial multiplier in 9 cycles, and ``peak_done`` comes 5,152
+cycles (0.07 slot) after the start.
 
 S-SCH correlator
 ~~~~~~~~~~~~~~~~
@@ -246,9 +247,9 @@ decoder reads one entry per cycle, in the order g, then t, then s, 14,400 reads 
 old best becomes the second, otherwise a score strictly larger than the second becomes the
 second, so the first of equal scores wins. Scores are 20 bits, signed.
 
-The decode passes when best x 16 >= second x ``ssch_threshold`` (signed). The code group
-is g of the best. Captured slot s is slot (s + t) mod 15 of the frame, so with n0 the
-``slot_number`` of the first captured chip 0,
+The decode passes when best x 16 > second x ``ssch_threshold`` (signed), so scores of 0
+fail. The code group is g of the best. Captured slot s is slot (s + t) mod 15 of the
+frame, so with n0 the ``slot_number`` of the first captured chip 0,
 
   frame_position = ((n0 + (15 - t) mod 15) mod 15) x 5,120 + c0.
 
