@@ -97,6 +97,35 @@ foreach iterm [$inverter getITerms] {
 }
 puts "ECO: [$inverter getName] now [[$inverter getMaster] getName]"
 
+# Strengthen each clock-tree buffer that leaves a register's clock pin over 0.17 ns of slew at slow,
+# about 140 ps at the typical corner. In route8-5 a level-6 buffer of the UMTS branch reached one
+# slot-energy register over a long wire, 156 ps at typical against the 150 ps limit.
+set clock_buffers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= 0.17} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_* [$driver getName]] &&
+        [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+      dict set clock_buffers [$driver getName] 1
+    }
+  }
+}
+foreach name [lsort [dict keys $clock_buffers]] {
+  set buffer [$block findInst $name]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  lappend eco_cells $name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "ECO: [dict size $clock_buffers] clock buffers now sg13g2_buf_16"
+
 # Strengthen the single-drive buffers on reset recovery paths under 0.1 ns at slow. In route8-5 the
 # reset tree reached the host link's transmitter through five sg13g2_buf_1 in series, behind the
 # delay cells of removal repair, and recovery there missed by 0.22 ns; removal on those registers
