@@ -53,12 +53,12 @@ sg13g2_IOPadOut30mA, the 30 mA output pad, and their timing is specified at a bo
      - The ADC alone (see `ADC supply and pads`_)
 
 The core grid is sized for 150 mA on VDD, about three times the estimate from the cell
-count. On pictor's route-12 the project's own check measures 40.9 mW at the slow corner
-from the workload's activity (36.0 mW on the core grid, about 33 mA) and a worst static
-drop of 0.59% on VDD and 0.45% on VSS, fed at the supply pads (Specification, section
-Static drop). On pictor8's route8-4 the same check
-measures 44.4 mW and a worst static drop of 0.61% on VDD and 0.47% on VSS, and the ADC
-supplies drop 0.66% (AVDD) and 0.85% (AVSS) at 9 mA. Sign-off's
+count. On pictor's route-14 the project's own check measures 41.4 mW at the slow corner
+from the workload's activity (36.5 mW on the core grid, about 34 mA) and a worst static
+drop of 0.61% on VDD and 0.47% on VSS, fed at the supply pads (Specification, section
+Static drop). On pictor8's route8-5 the same check measures 43.6 mW and a worst static drop
+of 0.66% on VDD and 0.48% on VSS, and the ADC supplies drop 0.66% (AVDD) and 0.85% (AVSS)
+at 9 mA. Sign-off's
 own power and drop items are open (see `Open items`_).
 
 Power-up and reset
@@ -257,7 +257,7 @@ BLOCK=pictor8. Each set holds the GDS with seal ring and fill, the final netlist
 each mode (the same files for both parts), the SPEF of each corner, the ADC views that the
 chip is built with (abstract, Liberty at three corners and the behavioral model), the
 part's pad list, the scan test note, the spare list and a manifest with each file's size
-and SHA-256. pictor's set also holds the mask list of its metal patch. The chip's own
+and SHA-256. The chip's own
 abstract and timing models are described below, and the spare list under Metal-only
 changes. ``make pad-list`` writes the part's pad list again from its final layout
 (doc/pad_list.rst, or doc/pad_list_pictor8.rst with BLOCK=pictor8).
@@ -366,16 +366,16 @@ themselves, so sign-off's timing of the layout remains the reference.
 Metal-only changes
 ------------------
 
-pictor's base layers take a later fix in the metal layers only from release 1.2, and
-pictor8's from its first release. Each layout holds clusters of spare cells on a grid of
+Each part's base layers take a later fix in the metal layers only. Each layout holds clusters of spare cells on a grid of
 its own (222 um in pictor, 203 um in pictor8, Specification, section Spare cells), and
 ``make handoff`` lists every spare cell in the part's hand-off set as spares.csv, with its
 cell, cluster, lower-left corner in um and whether a patch uses it (column ``used``). Every
 placed register must lie within 160 um of a cluster.
 
-Release 1.3 is the first such change, made on pictor alone: SOFT_RESET clears IRQ_STATUS
-bit 0 (Interface, section Resets), and REVISION reads 0x0001. It was made on route-12, the
-layout of release 1.2, as follows.
+Release 1.3 was such a change, made on pictor alone: SOFT_RESET clears IRQ_STATUS bit 0
+(Interface, section Resets), and REVISION reads 0x0001. It was made on route-12, the layout
+of release 1.2, by the targets of flow/revision1.mk, which ran at commit ee2c4d3 and which
+make signoff no longer uses, as follows.
 
 1. The RTL takes the fix, with the clear written last so that it wins, and is synthesized
    as usual. That netlist is the reference of sign-off's equivalence check.
@@ -407,9 +407,9 @@ layout of release 1.2, as follows.
    base, with their counts, and fails on any layer outside Metal1 to Metal3, Via1, Via2 and
    their fill.
 
-The next change to pictor is made the same way on release 1.3's layout, and a change to
-pictor8 on its own released layout. Write its lines into a new
-patch list in a flow variant of its own, point the base stage at release 1.3's commit and
+The next change to either part is made the same way on that part's released layout. Write
+its lines into a new
+patch list in a flow variant of its own, point the base stage at the release's commit and
 checksums, and pick spares that ``spares.csv`` does not mark as used. The spare check
 reads the patch list, checks that each listed pin is on its listed net and fails on a spare
 that is changed but not listed. Pick a tap or driver whose net keeps at most 7 loads, and
@@ -444,10 +444,10 @@ parts.
      - 0x0000
      - none
    * - pictor
-     - 1.3, 2.0
+     - 1.3
      - 0x0001
      - bit 0, moved by the metal patch
-   * - pictor8
+   * - pictor, pictor8
      - 2.0
      - 0x0001
      - bit 0, from the RTL
@@ -464,10 +464,8 @@ back to its low tie fails.
 Open items
 ----------
 
-Neither part is signed off. The items below come from run route-13, pictor's closing
-layout since release 1.3, and stand in the sign-off pending list under their keys.
-pictor8's final layout, route8-4, ended its whole sign-off in SIGNOFF OPEN on the same
-three rows, which its pending list holds under the key pictor8, and its own checks passed.
+Neither part is signed off. The items below come from the final layouts route-14 (pictor)
+and route8-5 (pictor8) and stand in the sign-off pending list under their keys.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +473,13 @@ three rows, which its pending list holds under the key pictor8, and its own chec
 
    * - Item (key)
      - Figure and stand-in
+   * - RTL against the final netlist (pictor:rtl:registers, pictor8:rtl:registers)
+     - Failed: the next states of the report queue's write side differ from the RTL, and
+       registers elsewhere are unmatched. Synthesis merges bits of the parser's
+       report_length register with the report code register, which holds the same
+       information. Taking the length from the report code in the RTL passes the check on a
+       scratch build; the layouts do not carry that change yet. The final netlist is proved
+       equal to the synthesized one, which passes every gate-simulation run.
    * - Gate simulation of the final netlist (pictor:gatesim:final/build)
      - Not run, a fault of sign-off: its flattening writes a circular wire for each analog
        supply pad, whose pad pin is on the supply net AVDD or AVSS, and Verilator refuses
@@ -483,17 +488,23 @@ three rows, which its pending list holds under the key pictor8, and its own chec
        one, which passes every gate-simulation run, and the reset X check, the revision read,
        the SOFT_RESET simulation and the scan shift simulation run on the final netlist.
    * - Power (pictor:power)
-     - Not measured by sign-off, for the same reason. The own check gives 40.9 mW at the
-       slow corner from the RTL workload's activity mapped onto the final flops.
+     - Not measured by sign-off, for the same reason. The own check gives 41.4 mW (pictor)
+       and 43.6 mW (pictor8) at the slow corner from the RTL workload's activity mapped onto
+       the final flops.
    * - Static drop (pictor:ir)
      - Not measured by sign-off. The own check, with OpenROAD's grid analysis fed at the
-       supply pads: VDD 0.59% and VSS 0.45% against 3%, AVDD 0.63% and AVSS 0.80% at 9 mA
-       against 2%.
+       supply pads: VDD 0.61% and VSS 0.47% (pictor), 0.66% and 0.48% (pictor8) against 3%,
+       AVDD 0.63% and AVSS 0.80% (pictor), 0.66% and 0.85% (pictor8) at 9 mA against 2%.
+   * - Utilization (pictor-floorplan)
+     - 53.66% of pictor's free core area against 53.0% within 0.5. The outline is frozen,
+       so a change that adds cells must recover their area first.
+   * - Clock-gate branches (pictor-clock-gates, pictor8-clock-gates)
+     - pictor's GSM branch is 174.1 ps after the ungated registers at slow against 150 ps,
+       and 5 (pictor) and 4 (pictor8) delay cells lie on D paths between a gated branch and
+       the ungated registers (Specification, section Clocks).
 
-The bench's nine runs take 96 s together in route-13's sign-off against the 40 s aim,
-and hold is met with 58 ps of slack above the 50 ps uncertainty at the fast corner. The UMTS
-clock gate's branch still arrives late against the ungated registers (Runs, section
-Clock-gate branches). Utilization is 53.49%, 0.01 points inside the target's half point, so a
-change that adds cells must recover their area first.
+The bench's runs take 100 s (pictor) and 109 s (pictor8) in the sign-off runs against the
+40 s aim, and hold is met with 51 ps (pictor) and 76 ps (pictor8) of slack above the 50 ps
+uncertainty at the fast corner.
 Sign-off also notes that its equivalence rests, for a few compare points in the FCCH detector
 and the DC removal, on random cycles rather than a proof.

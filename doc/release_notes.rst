@@ -7,15 +7,34 @@ Release 2.0 (in progress)
 Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small cells that
 need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
 the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
-own. The part ``pictor`` stays as released in 1.3 (route-13, rebuilt from release 1.2's
-commit and patched in metal), and the release commit still builds and signs it off. The
-release is not made yet: ``make signoff`` from a clean clone of one commit for both parts,
-the hand-off of both from that build and ``signoff run --release`` for each configuration
-are still to run. The figures below come from runs in the working checkout.
+own. Five faults at the host link, the UMTS tests and the FCCH detector are mended in the
+RTL of both parts, so ``pictor`` is laid out again from its RTL (route-14) instead of
+release 1.3's patched layout, and pictor8's layout is route8-5. The release is not made yet:
+``make signoff`` from a clean clone of one commit for both parts, the hand-off of both from
+that build and ``signoff run --release`` for each configuration are still to run. The
+figures below come from runs in the working checkout.
 
 Changes since release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- A second SOFT_RESET keeps the SOFT_RESET_DONE reports of earlier ones. They are counted
+  apart from the 32-byte report queue and sent after the soft reset, ahead of every later
+  report, and only search commands wait for the end of a soft reset. A report of a packet
+  that came before a SOFT_RESET and is not yet queued is discarded like the queued ones
+  (Interface, section Requests that meet).
+- A READ of PACKET_ERRORS or REPORT_DROPS clears the reported value when its REGISTER
+  report is written into the queue, and leaves the count when the full queue drops it.
+- The P-SCH, S-SCH and CPICH tests are strict, so a UMTS search on an input with every
+  energy 0 ends in NO_CELL.
+- The FCCH frequency sum leaves out the first min(64, L/2) samples of a run, which can
+  begin on data before the burst.
+- A report of n bytes takes n + 3 clk_main cycles in the report queue (n + 5 before), so
+  the host protocol can no longer fill the host FIFO.
+- pictor is built by the flow from its RTL, with pictor8's clock-gate branch balance. The
+  scripts of metal revision 1 stay in flow/revision1 and made route-13 at commit ee2c4d3.
+- The clock-gate branch report fails on a branch more than 150 ps from the ungated
+  registers at slow and on a delay cell on a D path between a gated branch and the ungated
+  registers (Specification, section Clocks).
 - New part pictor8: top module in rtl/pictor8.sv, which differs from rtl/pictor.sv only in
   the module name and the parameter passed to ``pictor_core``, design file
   designs/pictor8.json, sign-off configuration signoff/pictor8.toml with its limits, flow
@@ -26,7 +45,7 @@ Changes since release 1.3
 - pictor8's outline is a 1,829.76 um by 1,829.52 um core in a 2,540 um die, sized for 53.0%
   of the free area on the final layout from its scan-stage area scaled by the first part's
   growth (Specification, section Outline). Its pads keep pictor's order, edges and cells.
-- pictor8's spare grid has a pitch of 203 um, a ninth of its core, with 69 clusters
+- pictor8's spare grid has a pitch of 203 um, a ninth of its core, with 68 clusters
   (Specification, section Spare cells).
 - pictor8's clock tree balances each clock-gate branch against the ungated registers of
   clk_main with buffers ahead of the early branches (Specification, section Clocks).
@@ -53,48 +72,51 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - pictor (route-13)
-     - pictor8 (route8-4)
+     - pictor (route-14)
+     - pictor8 (route8-5)
    * - Synthesized cells (sign-off's count)
-     - 57,350
-     - 61,072 (planned 66,000)
+     - 57,817
+     - 61,554 (planned 66,000)
    * - Placed cells, cell area
-     - 76,289, 1,183,462 um2
-     - 81,367, 1,271,771 um2
+     - 76,643, 1,187,220 um2
+     - 81,678, 1,272,829 um2
    * - Die
      - 2,487 um
      - 2,540 um
    * - Utilization of the free area
-     - 53.49%
-     - 52.88%
+     - 53.66% (target 53.0 within 0.5)
+     - 52.93%
    * - Full UMTS search
      - 3.175 frames
      - 2.575 frames
-   * - Setup at the slow corner (func, scan), recovery
-     - +0.412, +0.913, +0.504 ns
-     - +0.549, +0.754, +0.764 ns
+   * - Setup at the slow corner (func, scan)
+     - +0.369, +0.727 ns
+     - +0.360, +0.745 ns
    * - Hold at the fast corner (func, scan)
-     - +0.058, +0.058 ns
-     - +0.085, +0.057 ns
+     - +0.079, +0.051 ns
+     - +0.080, +0.076 ns
    * - Worst clock-gate branch against the ungated registers, slow corner
-     - +1,436 ps (UMTS)
-     - +150 ps (equalizer)
+     - +174.1 ps (GSM)
+     - +134.0 ps (equalizer)
    * - Power at slow from the workload, worst core-rail drop
-     - 40.9 mW, 0.59% (VDD)
-     - 44.4 mW, 0.61% (VDD)
+     - 41.4 mW, 0.61% (VDD)
+     - 43.6 mW, 0.66% (VDD)
    * - Wire
-     - 2.689 m
-     - 2.864 m
+     - 2.711 m
+     - 2.866 m
 
 Open
 ~~~~
 
 - The release runs above.
+- The rtl check of both final netlists, which fails on the report queue's write side: the
+  parser's report_length register is partly merged with the report code register by
+  synthesis. Taking the length from the report code in the RTL passes the check on a
+  scratch build's scan-stage netlist; the layouts do not carry that change yet.
 - The three 'tool:' rows of both parts: gate simulation of the final netlist, power and
   drop, with their stand-ins.
-- pictor8's clock-gate balance leaves ten delay cells on scan shift paths and five on reset
-  removal paths between a gated branch and the ungated registers.
-- pictor's open items are those of release 1.3.
+- pictor's utilization (53.66%) and GSM clock-gate branch (+174.1 ps), and delay cells on
+  D paths between a gated branch and the ungated registers (5 at pictor, 4 at pictor8).
 
 Release 1.3
 -----------

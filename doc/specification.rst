@@ -113,41 +113,37 @@ source net. Every branch that is then more than 0.1 ns early, the ungated regist
 included, gets one buffer ahead of it per round until all are within 0.1 ns of the latest
 (``balance_gate_branches`` in flow/lib/clock_balance.tcl).
 
-.. list-table:: Clock-gate branches of pictor8 against the ungated registers, slow corner (ps)
+.. list-table:: Clock-gate branches against the ungated registers, final layouts with sign-off's extraction, slow corner (ps)
    :header-rows: 1
 
    * - Branch
-     - Tree builder alone, placement estimate (route8-1)
-     - Balanced, placement estimate (route8-2)
-     - Balanced, final layout with sign-off's extraction (route8-4)
+     - pictor (route-14)
+     - pictor8 (route8-5)
    * - CPICH
-     - +212
-     - +35
-     - +83
+     - +36.3
+     - +50.1
    * - Equalizer
-     - +837
-     - +27
-     - +150
+     - +96.7
+     - +134.0
    * - GSM
-     - -123
-     - -6
-     - +35
+     - +174.1
+     - +100.6
    * - ADC capture
-     - -610
-     - +39
-     - -3
+     - -124.5
+     - +63.3
    * - UMTS
-     - +1,141
-     - +92
-     - +138
+     - +33.6
+     - +109.6
 
-Balancing added 38 buffers in 13 rounds and left every branch within 98 ps of the latest
-one, the UMTS branch, at the estimate. On the final layout the equalizer branch is the
-farthest, 150 ps after the ungated registers at slow (0 ps at fast). Hold between the gated
-branches and the ungated registers is met with no delay cell on a data path between them.
-Ten delay cells lie on scan shift paths between branches, where the chains pass from one
-branch to the next, and five on reset removal paths that fan out to every branch (the
-clock-gate branch report of route8-4).
+Balancing added 50 buffers in 15 rounds at pictor and 33 in 12 rounds at pictor8, and left
+every branch within 0.1 ns of the latest at the placement estimate. On the final layouts
+pictor's GSM branch lies 174.1 ps after the ungated registers, over the limit. The large
+branches spread their registers over more than 0.5 ns each, so hold repair still put delay
+cells on D paths between a gated branch and the ungated registers: 5 at pictor (two into
+the UMTS branch, three out of the GSM branch) and 4 at pictor8 (into the UMTS branch), and
+both parts miss that rule. Delay cells also lie on scan shift paths between branches, where
+the chains pass from one branch to the next (9 at pictor, 8 at pictor8), and on reset
+removal paths that fan out to every branch (6 and 4).
 
 Resets
 ------
@@ -179,16 +175,13 @@ running, so that the sample counters keep their phase and the strobes keep follo
 cell found last. Sixteen cycles cover every pipeline that it clears, with every clock gate
 held open.
 
-From release 1.3 (metal revision 1), ``config_regs`` also takes ``search_reset`` and clears
-IRQ_STATUS bit 0 in every cycle in which it is high. The clear is written after the event
+``config_regs`` also takes ``search_reset`` and clears IRQ_STATUS bit 0 in every cycle in
+which it is high. The clear is written after the event
 and write terms of the register, so it wins over a search-done event in the same cycle.
 Such an event arises when the report queue writes a result report's CRC byte in the cycle
 in which SOFT_RESET executes, because ``search_done`` then rises in the first cycle of
 ``search_reset``. IRQ_STATUS bits 1 and 2, IRQ_ENABLE, the counters and every other
-register keep their state. In pictor's layout, a spare 2:1 multiplexer of the nearest
-cluster drives the D input of irq_status bit 0, with the former D net on one input, a
-tie-low on the other and a tap of the search_reset buffer tree on its select. pictor8 is
-synthesized from RTL that already holds the clear, so its layout carries no such patch.
+register keep their state.
 
 ADC interface
 -------------
@@ -591,24 +584,24 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - Group
      - Synthesized cells
    * - front_end
-     - 8,158
+     - 8,143
    * - gsm_acquisition
-     - 8,391
+     - 8,502
    * - gsm_decoder
-     - 13,720
+     - 13,744
    * - umts_searcher
-     - 15,420
+     - 15,406
    * - cpich_bank (4 correlators)
-     - 6,608
+     - 6,602
    * - host link, registers, sequencer, frame timer, clocks
-     - 5,068 (8 of them the revision ties)
+     - 5,454 (8 of them the revision ties)
    * - Chip (with pads and ties)
-     - 57,425 (sign-off counts 57,324 logic cells)
+     - 57,863
    * - Placed, final layout
-     - 76,289 cells with 627 spare cells, 1,183,462 um2 (route-12)
+     - 76,643 cells with 627 spare cells, 1,187,220 um2 (route-14)
 
-At 8 correlators, pictor8's first synthesis gives cpich_bank 10,361 cells, with eight
-cpich_correlator instances of 779 cells each, and the chip 61,118 cells in 929,701 um2.
+At 8 correlators, pictor8's synthesis gives cpich_bank 10,334 cells, with eight
+cpich_correlator instances, and the chip 61,600 cells in 934,327 um2.
 The size check allows 1.5 times the planned 66,000.
 
 Parts
@@ -634,20 +627,20 @@ a level of its own with its design file, sign-off configuration and build folder
      - 4
      - 0x0824
      - 0x0001
-     - 57,396
+     - 57,863
      - 1,776.00 x 1,776.60
      - 2,487
-     - 3.175 (route-13)
-     - 53.49% (route-13)
+     - 3.175 (route-14)
+     - 53.66% (route-14)
    * - pictor8
      - 8
      - 0x0818
      - 0x0001
-     - 61,118
+     - 61,600
      - 1,829.76 x 1,829.52
      - 2,540
-     - 2.575 (route8-4)
-     - 52.88% (route8-4)
+     - 2.575 (route8-5)
+     - 52.93% (route8-5)
 
 .. list-table:: Files of each part
    :header-rows: 1
@@ -672,17 +665,14 @@ a level of its own with its design file, sign-off configuration and build folder
      - build/pictor8
 
 The synthesized cells are the synthesis report's count of the current RTL with pads and
-macros. pictor ships as route-13, which is release 1.2's layout rebuilt from its own commit
-and patched in metal, and sign-off counts 57,350 cells in that netlist. The search time is
+macros, and sign-off counts 57,817 and 61,554 logic cells. The search time is
 the bench's workload figure on the RTL (``umts_search_frames``), against the specification's
 goal of 4 frames for pictor and 3 frames for pictor8. Utilization is the floorplan check's
 reading of the final layout over the free core area (section Outline).
 
-REVISION reads 0x0001 in both parts, set in different ways. In pictor, bit 0 was moved
-from its tie-low to its tie-high by the metal patch of release 1.3. pictor8 is a new base
-built from the current RTL, in which bit 0 is tied high and SOFT_RESET already clears
-IRQ_STATUS bit 0. A later metal revision of either part moves a bit of that part's own tie
-pairs, so from then on REVISION can differ between the parts.
+REVISION reads 0x0001 in both parts, whose layouts are built from the current RTL, in
+which bit 0 is tied high. A later metal revision of either part moves a bit of that part's
+own tie pairs, so from then on REVISION can differ between the parts.
 
 .. include:: units/front_end.rst
 .. include:: units/gsm_decoder.rst

@@ -516,12 +516,11 @@ there. The raised CPICH threshold of the aged follow-up was run once without its
 and the follow-up then reported the cell. Coverage, gate simulation and the other
 checks were not run for this change.
 
-The runs above predate release 1.3. In route-13's sign-off the bench's nine runs passed in
-96 s, with the SOFT_RESET items and REVISION 0x0001, mutants caught 86.7% of all and 95% of
-the control unit's, and coverage reached 99.42% of lines and 98.66% of branches. The
-final-netlist simulations of the REVISION read and the SOFT_RESET clear passed on route-13's
-netlist and failed on the faulty inputs that the sign-off scripts give them (Runs, section
-Release 1.3 closing run).
+In route-14's whole sign-off (pictor) the bench's eleven runs passed in 100 s, mutants
+caught 86.7% of all and 90% of the control unit's, and coverage reached 99.45% of lines and
+98.63% of branches. The final-netlist simulations of the REVISION read and the SOFT_RESET
+clear passed on route-14's netlist and failed on the faulty inputs that the sign-off
+scripts give them (Runs, section RTL mends laid out on both parts).
 
 
 Both parts
@@ -539,15 +538,15 @@ the CPICH bank's logic and the runs' paths through it.
      - Mutants caught (all, control logic)
      - Where they run
    * - pictor
-     - 99.42%, 98.66% (route-13)
-     - 86.7%, 95% (route-13)
+     - 99.45%, 98.63% (route-14)
+     - 86.7%, 90% (route-14)
      - Every landing, and the part's whole sign-off
    * - pictor8
-     - 99.42%, 98.66% (route8-2)
-     - 86.7% (26 of 30), 90% (18 of 20) (route8-2)
+     - 99.45%, 98.63% (route8-5)
+     - 86.7% (26 of 30), 90% (18 of 20) (route8-5)
      - The part's whole sign-off only
 
-In route8-2's whole sign-off pictor8's ten bench runs passed in 110 s, and the workload
+In route8-5's whole sign-off pictor8's twelve bench runs passed in 109 s, and the workload
 printed ``FIGURE num_correlators 8`` and a search of 2.575 frames against the 3 frames of
 the specification. The bench with pictor8's design file and its defines set to 4
 correlators (tests/cases/bench/pictor8_four_correlators.toml, run with

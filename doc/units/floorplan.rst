@@ -81,13 +81,17 @@ through routing and the ECO stage reads within a quarter point of 53.0%.
      - 1,272,666 um2, 52.92%
    * - Cell area of the final layout (route8-2 and route8-4)
      - 1,271,771 um2, 52.88%
+   * - Cell area of the final layout with the mended RTL (route8-5)
+     - 1,272,829 um2, 52.93%
    * - Die
      - 2,540 um square, 6,451,600 um2
 
 route8-1 was stopped in detailed routing to rebuild the clock tree, so it did not reach
 the ECO stage. route8-2 read 52.88% on its final layout, within a quarter point of 53.0%,
 and the outline was fixed there. The final layout must read 53% within half a point of the
-free area by the floorplan check, and route8-4 reads 52.88%.
+free area by the floorplan check, and route8-5 reads 52.93%. pictor's final layout from the
+mended RTL, route-14, reads 53.66% (1,187,220 um2) in its frozen outline, over the half
+point, since the mends add 5,460 um2 of synthesized area.
 
 The core origin is at (355.20, 355.32) um, on the site and row grid of the die, and the
 tracks of Metal1 to Metal5 are made from the die origin at 0.48 um across the rows and
@@ -240,9 +244,10 @@ registers that are still farther than the reach (the pitch divided by the square
 from every cluster, until none is left. The plan is made after global placement from the
 registers' places and kept in the database, and the spare check reads it from there.
 Every placed register must then lie within 160 um of a cluster in both parts, measured
-from the register's centre to the cluster's nearest cell. On route-12 the farthest
-register lies 142.1 um from a cluster. On pictor8's route8-4 the farthest register lies
-131.0 um from a cluster, with 69 clusters placed. The spare check also reports the
+from the register's centre to the cluster's nearest cell. On pictor's route-14 the farthest
+register lies 142.5 um from a cluster, with 57 clusters placed. On pictor8's route8-5 it
+lies 138.0 um from a cluster, with 68 clusters placed (69 on route8-4, from the same rule
+on that layout's registers). The spare check also reports the
 distance to the cluster's centre.
 
 .. list-table::
@@ -388,15 +393,15 @@ to ``build/checks/LEVEL/core_drop/core_drop.txt`` and a map of each core rail to
 check fails when a drop is over its limit, when a file is missing, or when a report line cannot
 be read.
 
-The figures below were measured on route-12, the closing layout of release 1.2 (2,487 um die,
-four scrambling-code correlators), by the check that ``make signoff`` runs on
+The figures below were measured on route-14, pictor's final layout (2,487 um die, four
+scrambling-code correlators), by the check that ``make signoff`` runs on
 ``build/pictor/6_final.odb`` with its ``6_eco.spef``. The RTL that gave the workload is the
-RTL of that layout. Of its 9,008 flops and latches, 8,900 (98.8%) were matched by name, and the
-other 108 took the mean of the matched flops in their scope. The 57 spare flops are among those
-108, so they are counted as toggling although they are held in reset, which overstates the
+RTL of that layout. Of its 9,024 flops and latches, 8,917 (98.8%) were matched by name, and the
+other 107 took the mean of the matched flops in their scope. The 57 spare flops are among those
+107, so they are counted as toggling although they are held in reset, which overstates the
 power by a few tenths of a percent. In this workload the GSM and equalizer clock gates stay
 closed nearly all the time, so the GSM datapath adds almost nothing to the load. The check
-took 109 s on three threads, after the SAIF run.
+took 111 s on three threads, after the SAIF run.
 
 .. list-table::
    :header-rows: 1
@@ -404,13 +409,13 @@ took 109 s on three threads, after the SAIF run.
    * - Quantity
      - Value
    * - Workload
-     - ``+test=workload``, 85.4 ms of simulated time
+     - ``+test=workload``, 85.2 ms of simulated time
    * - Flops and latches matched by name
-     - 8,900 of 9,008 (98.8%), and 108 by their scope's mean
+     - 8,917 of 9,024 (98.8%), and 107 by their scope's mean
    * - Power at the slow corner
-     - 40.90 mW: sequential 17.70, combinational 6.39, clock 11.10, SRAMs 0.78, pads 4.92
+     - 41.40 mW: sequential 17.70, combinational 6.26, clock 11.70, SRAMs 0.78, pads 4.93
    * - Load on the core grid
-     - 36.00 mW, the power without the output pads' pad pins
+     - 36.50 mW, the power without the output pads' pad pins
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +428,15 @@ took 109 s on three threads, after the SAIF run.
      - Limit (%)
    * - VDD
      - 1.08
-     - 36.0
-     - 6.34
-     - 0.59
+     - 36.5
+     - 6.63
+     - 0.61
      - 3
    * - VSS
      - 1.08
-     - 36.0
-     - 4.84
-     - 0.45
+     - 36.5
+     - 5.06
+     - 0.47
      - 3
    * - AVDD
      - 1.2
@@ -448,10 +453,9 @@ took 109 s on three threads, after the SAIF run.
 
 .. figure:: ../figures/core_drop_vdd.png
 
-   Static drop on VDD on route-12, the worst cell pin in each 20 um tile
+   Static drop on VDD on route-14, the worst cell pin in each 20 um tile
 
-The worst drop on both core rails lies in the logic north-east of the ADC, near (970, 970) um
-on VDD and (1,110, 850) um on VSS. Most of it comes from feeding each rail at ten pads only. On
+The worst drop on both core rails lies in the logic north-east of the ADC. Most of it comes from feeding each rail at ten pads only. On
 the route-5 layout, with the whole core ring held at the supply instead (the solver's default,
 which feeds a net at all of its block pins), the drop was 1.58 mV on VDD and 1.50 mV on VSS,
 close to the sheet estimate under Power grid scaled to that current (1.4 mV); that variant was
