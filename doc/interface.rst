@@ -497,7 +497,9 @@ test before the next starts:
 
 Whatever the outcome, the tried position is added to the exclusion list (8 entries). A
 search that passes all three ends with a UMTS_CELL report, and umts_strobe then follows the
-cell's frame. A failed stage ends the search with NO_CELL and reason 1, 2 or 3.
+cell's frame. A failed stage ends the search with NO_CELL and reason 1, 2 or 3. The
+channel filter gives no output until 28 samples have filled it after rst_n rises, so a
+search started within a few microseconds of the reset reports up to about 3.3 us later.
 
 UMTS_FOLLOWUP runs the same stages on the stored slot energies, skipping every position
 within 2 samples (cyclically) of an entry of the exclusion list. The energies are valid

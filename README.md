@@ -36,15 +36,15 @@ report is dropped, strict UMTS threshold tests, the FCCH frequency sum leaving o
 of a run, and a host FIFO that the protocol cannot fill). pictor is no longer release 1.2's
 layout with a metal patch: its layout route-14 comes from the flow like pictor8's route8-5,
 and its tree now takes the same clock-gate branch balance. Both layouts were built and
-signed off in the working checkout on 7 threads, with every input as committed in 3b5bbb8
-(pictor's flow inputs are those of 1b51aed; the later commit changes pictor8's ECO stage
-only). Their whole sign-off runs (with `--record`, which wrote runs/signoff.csv) ended in
+signed off in the working checkout on 7 threads, from the RTL, flow files and bench as
+committed in 3b5bbb8 (the commits after it change documents, run records and the pending
+list only). Their whole sign-off runs (with `--record`, which wrote runs/signoff.csv) ended in
 
     SIGNOFF FAIL pictor (not signed off): 26 passed; failed: rtl; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
     SIGNOFF FAIL pictor8 (not signed off): 26 passed; failed: rtl; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
 
-The rtl rows were added to `signoff/pending` after these runs, so the same layouts now give
-SIGNOFF OPEN. Closed by sign-off at both parts: function (bench, coverage), mutants, gate
+The rtl rows were added to `signoff/pending` after these runs, so a run on the same layouts
+would list rtl as open; no such run was made. Closed by sign-off at both parts: function (bench, coverage), mutants, gate
 simulation of the synthesized netlist, size, equivalence of the final netlist to the
 synthesized one, structure, crossings, placement, macros, power grid, routing, antennas,
 LVS, DRC with density, corners, parasitics, setup, hold, recovery and removal in both modes
