@@ -58,12 +58,13 @@ Changes since release 1.3
 - Every cell that the flow draws in a part's GDS, the seal ring and the vias among them,
   carries the part's name (``pictor_sealring``, ``pictor8_VIA_...``), and ``make handoff`` loads
   both parts' GDS into one library and fails on a shared cell name whose contents differ
-  (Integration notes, section Hand-off views). pictor's GDS changes in cell names only.
+  (Integration notes, section Hand-off views).
 - ``make signoff`` builds and signs off both parts, one after the other.
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
-  each part as a background group beside the benches. From a clean clone of commit 52cd758
-  they passed 27 of 27 in 1,400 s (release 1.3's: 1,802 s).
+  each part as a background group beside the benches, and the self-tests of the library
+  check and the clock-gate branch judge. From a clean clone of commit 3b5bbb8 they passed
+  26 of 26 in 1,406 s (release 1.3's: 1,802 s).
 
 Figures
 ~~~~~~~

@@ -54,7 +54,8 @@ the rebuilt ADC views and the goals. Of the own sign-off scripts, pictor passed 
 and pictor8 passed 14 of 16 (the clock-gate branch report fails, and the first script as at pictor).
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of CI_COMMIT: CI_FIGURE.
+ran from a clean clone of 3b5bbb8 and passed 26 of 26 in 1,406 s, with two 2-thread
+sign-off experiments running beside them for part of the time.
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
