@@ -84,6 +84,12 @@ Open, each with its figure in `signoff/pending` or below:
   one (which passes every gate-simulation run), the reset X check, the revision read, the
   SOFT_RESET simulation and the scan shift simulation on the final netlist, and the own
   static-drop check.
+- Reset recovery at slow rests on the ECO stage. The reset tree carries removal delay cells
+  on its trunk and single-drive buffers toward far registers: pictor8's ECO stage makes
+  such buffers stronger (Runs, section RTL mends laid out on both parts), pictor's does not.
+  A rebuild of pictor in a scratch clone with the length taken from the report code stopped
+  at its ECO stage on recovery, -0.876 ns at slow (report queue crc[3] and slot-energy bank
+  4), so that change needs pictor's ECO stage to take the same fix.
 - pictor's utilization is 53.66% against 53.0% within 0.5 (pictor-floorplan). The mends
   add 5,460 um2 of synthesized area, most of it in the register file's read clears, and
   the outline is frozen.
