@@ -366,15 +366,16 @@ of an address outside the table returns 0.
      - PACKET_ERRORS
      - RC
      - 0x0000
-     - Dropped input packets, saturating at 0xFFFF. A READ reduces it by the value
-       reported when its REGISTER report is written into the report queue, so counts made
-       meanwhile are kept (section `Requests that meet`_).
+     - Dropped input packets, saturating at 0xFFFF. A READ reports the errors that no
+       earlier REGISTER report of this register carries, and they leave the count when its
+       own report is sent, so a report that is dropped or discarded leaves them counted.
+       Counts made meanwhile are kept.
    * - 0x0F
      - REPORT_DROPS
      - RC
      - 0x0000
-     - Reports lost because the report queue was full, saturating. A READ reduces it as
-       it does PACKET_ERRORS.
+     - Reports lost because the report queue was full, saturating. A READ clears it as it
+       does PACKET_ERRORS.
    * - 0x10
      - CAPABILITY
      - RO
@@ -534,9 +535,12 @@ Requests that meet
        full
      - The count stays, and REPORT_DROPS counts the drop.
    * - READ of PACKET_ERRORS or REPORT_DROPS followed by a SOFT_RESET
-     - If the SOFT_RESET discards the REGISTER report, the count stays, unless the report
-       was written into the queue more than one clk_main cycle before the SOFT_RESET
-       executes. Note that such a report has cleared its count although it is never sent.
+     - If the SOFT_RESET discards the REGISTER report, the count stays whole. A report that
+       has started on ho_data is completed and takes its value off the count. A READ that
+       comes during the rest of that report waits for it (at most about 160 ns).
+   * - Several READs of one counter before their reports are sent
+     - Each report carries the count made since the report before it, so the sum of the
+       reports received is the count.
    * - Packets back to back
      - Each is taken in order. Reports are queued in order of the commands and events that
        made them.

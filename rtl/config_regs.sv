@@ -20,7 +20,12 @@ module config_regs #(
   input  logic [1:0]  report_drops_new,
   input  logic        report_taken,
   input  logic        report_dropped,
+  input  logic [15:0] report_value,
   input  logic        soft_reset_execute,
+  input  logic        queue_discard,
+  input  logic        counter_sent,
+  input  logic        counter_sent_drops,
+  input  logic [15:0] counter_sent_value,
   input  logic        search_done,
   input  logic        search_reset,
   input  logic [15:0] status,
@@ -68,10 +73,22 @@ module config_regs #(
   logic [2:0]  irq_enable;
   logic [15:0] packet_errors;
   logic [15:0] report_drops;
-  logic        errors_clear_pending;
-  logic        drops_clear_pending;
-  logic [15:0] clear_value;
-  logic        report_written;
+  logic [15:0] errors_in_flight;
+  logic [15:0] drops_in_flight;
+  logic        errors_read_waiting;
+  logic        drops_read_waiting;
+  logic        read_errors;
+  logic        read_drops;
+  logic        written_errors;
+  logic        written_drops;
+  logic        flight_write;
+  logic [15:0] flight_select;
+  logic [16:0] flight_operand;
+  logic [16:0] flight_sum;
+  logic [15:0] flight_next;
+  logic [15:0] counter_reported;
+  logic [15:0] sent_count;
+  logic [15:0] sent_kept;
   logic [15:0] errors_kept;
   logic [16:0] drops_kept;
   logic [2:0]  irq_events;
@@ -160,31 +177,62 @@ module config_regs #(
     end
   end
 
-  // Saturating counters. A READ of one clears it by the value reported, once the report queue has
-  // written its REGISTER report; a dropped report, or one discarded by SOFT_RESET before the queue
-  // took it, leaves the count. The parser takes no READ while a report waits, so one clear at most
-  // is pending, and counts that come meanwhile are kept.
-  assign report_written = report_taken && !report_dropped && !soft_reset_execute;
-  assign errors_kept = (errors_clear_pending && report_written) ? packet_errors - clear_value : packet_errors;
-  assign drops_kept = {1'b0, (drops_clear_pending && report_written) ? report_drops - clear_value : report_drops}
+  // Saturating counters. Beside each, the part that REGISTER reports in the report queue carry
+  // and that has not yet started on the pins. A READ reports the count less that part, and its
+  // report joins the part once the queue has written it, so a dropped report leaves its count. The
+  // count and the part fall by a report's value when the report is sent, and a SOFT_RESET's flush
+  // empties the part, because it discards those reports.
+  assign read_errors = register_read && (register_address == ADDRESS_PACKET_ERRORS);
+  assign read_drops = register_read && (register_address == ADDRESS_REPORT_DROPS);
+  assign counter_reported = register_address[0] ? report_drops - drops_in_flight
+                                                : packet_errors - errors_in_flight;
+
+  // Take a sent report off its count
+  assign sent_count = counter_sent_drops ? report_drops : packet_errors;
+  assign sent_kept = sent_count - counter_sent_value;
+  assign errors_kept = (counter_sent && !counter_sent_drops) ? sent_kept : packet_errors;
+  assign drops_kept = {1'b0, (counter_sent && counter_sent_drops) ? sent_kept : report_drops}
                       + {15'd0, report_drops_new};
+
+  // Add a written report to the part in flight, or take a sent one off it. The report queue holds
+  // a sent report back in a cycle that writes a parser report. A report on the pins when a flush
+  // empties the part leaves it at 0.
+  assign written_errors = report_taken && !report_dropped && errors_read_waiting;
+  assign written_drops = report_taken && !report_dropped && drops_read_waiting;
+  assign flight_write = written_errors || written_drops;
+  assign flight_select = (written_drops || (!flight_write && counter_sent_drops)) ? drops_in_flight : errors_in_flight;
+  assign flight_operand = flight_write ? {1'b0, report_value} : ~{1'b0, counter_sent_value};
+  assign flight_sum = {1'b0, flight_select} + flight_operand + {16'd0, !flight_write};
+  assign flight_next = (!flight_write && flight_sum[16]) ? 16'd0 : flight_sum[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      errors_clear_pending <= 1'b0;
-      drops_clear_pending <= 1'b0;
-      clear_value <= 16'd0;
-    end else if (register_read && (register_address == ADDRESS_PACKET_ERRORS)) begin
-      errors_clear_pending <= 1'b1;
-      drops_clear_pending <= 1'b0;
-      clear_value <= packet_errors;
-    end else if (register_read && (register_address == ADDRESS_REPORT_DROPS)) begin
-      errors_clear_pending <= 1'b0;
-      drops_clear_pending <= 1'b1;
-      clear_value <= report_drops;
-    end else if (report_taken || soft_reset_execute) begin
-      errors_clear_pending <= 1'b0;
-      drops_clear_pending <= 1'b0;
+      errors_read_waiting <= 1'b0;
+      drops_read_waiting <= 1'b0;
+      errors_in_flight <= 16'd0;
+      drops_in_flight <= 16'd0;
+    end else begin
+      if (read_errors) begin
+        errors_read_waiting <= 1'b1;
+      end else if (report_taken || soft_reset_execute) begin
+        errors_read_waiting <= 1'b0;
+      end
+      if (read_drops) begin
+        drops_read_waiting <= 1'b1;
+      end else if (report_taken || soft_reset_execute) begin
+        drops_read_waiting <= 1'b0;
+      end
+      if (queue_discard) begin
+        errors_in_flight <= 16'd0;
+        drops_in_flight <= 16'd0;
+      end else begin
+        if (written_errors || (counter_sent && !counter_sent_drops)) begin
+          errors_in_flight <= flight_next;
+        end
+        if (written_drops || (counter_sent && counter_sent_drops)) begin
+          drops_in_flight <= flight_next;
+        end
+      end
     end
   end
 
@@ -199,6 +247,14 @@ module config_regs #(
         packet_errors <= errors_kept;
       end
       report_drops <= drops_kept[16] ? 16'hFFFF : drops_kept[15:0];
+    end
+  end
+
+  // Check that a sent report never takes more than its count, and that a write and a send never meet
+  always_ff @(posedge clk) begin
+    if (rst_n && counter_sent) begin
+      assert (sent_count >= counter_sent_value);
+      assert (!flight_write);
     end
   end
 
@@ -219,8 +275,8 @@ module config_regs #(
       ADDRESS_FCCH_RUN: register_read_data = fcch_run;
       ADDRESS_GSM_TIMEOUT: register_read_data = {8'd0, gsm_timeout};
       ADDRESS_FOLLOWUP_AGE: register_read_data = {8'd0, followup_age};
-      ADDRESS_PACKET_ERRORS: register_read_data = packet_errors;
-      ADDRESS_REPORT_DROPS: register_read_data = report_drops;
+      ADDRESS_PACKET_ERRORS: register_read_data = counter_reported;
+      ADDRESS_REPORT_DROPS: register_read_data = counter_reported;
       ADDRESS_CAPABILITY: register_read_data = CAPABILITY;
       ADDRESS_REVISION: register_read_data = {12'd0, metal_revision};
       default: register_read_data = 16'd0;

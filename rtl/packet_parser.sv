@@ -29,7 +29,9 @@ module packet_parser (
   output logic [3:0]  report_length,
   input  logic [3:0]  report_index,
   output logic [7:0]  report_byte,
-  input  logic        report_taken
+  output logic [15:0] report_value,
+  input  logic        report_taken,
+  input  logic        read_hold
 );
 
   localparam logic [7:0] CODE_WRITE = 8'h01;
@@ -105,9 +107,10 @@ module packet_parser (
   assign needs_report = (error_reason != 2'd0) || (command == CODE_READ) || (is_search && search_busy);
 
   // The report buffer takes a new report in the cycle that the queue takes the last one. A READ
-  // waits a cycle longer, so that it reads a counter after the clear of an earlier READ's report.
+  // waits a cycle longer, so that it reads a counter after an earlier READ's report has joined the
+  // part in flight, and while the report queue holds READs after a flush.
   assign report_free = !report_request || report_taken;
-  assign read_free = !report_request;
+  assign read_free = !report_request && !read_hold;
 
   // Execute when the report buffer allows; a search waits for the end of a soft reset. SOFT_RESET_DONE
   // reports are kept by the report queue, so no other packet waits for them.
@@ -204,7 +207,6 @@ module packet_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_request <= 1'b0;
-      report_length <= 4'd0;
       for (int index = 0; index < 4; index++) begin
         report_buffer[index] <= 8'd0;
       end
@@ -213,17 +215,14 @@ module packet_parser (
     end else if (execute && needs_report) begin
       report_request <= 1'b1;
       if (error_reason != 2'd0) begin
-        report_length <= 4'd2;
         report_buffer[0] <= REPORT_PACKET_ERROR;
         report_buffer[1] <= {6'd0, error_reason};
       end else if (command == CODE_READ) begin
-        report_length <= 4'd4;
         report_buffer[0] <= REPORT_REGISTER;
         report_buffer[1] <= payload[0];
         report_buffer[2] <= register_read_data[15:8];
         report_buffer[3] <= register_read_data[7:0];
       end else begin
-        report_length <= 4'd2;
         report_buffer[0] <= REPORT_BUSY;
         report_buffer[1] <= command;
       end
@@ -232,6 +231,9 @@ module packet_parser (
     end
   end
 
+  // Report length from its code
+  assign report_length = (report_buffer[0] == REPORT_REGISTER) ? 4'd4 : 4'd2;
   assign report_byte = report_buffer[report_index[1:0]];
+  assign report_value = {report_buffer[2], report_buffer[3]};
 
 endmodule

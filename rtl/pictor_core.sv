@@ -58,6 +58,12 @@ module pictor_core #(
   logic        umts_followup;
   logic        parser_report_request;
   logic [3:0]  parser_report_length;
+  logic [15:0] parser_report_value;
+  logic        queue_discard;
+  logic        read_hold;
+  logic        counter_sent;
+  logic        counter_sent_drops;
+  logic [15:0] counter_sent_value;
   logic [7:0]  parser_report_byte;
   logic        parser_report_taken;
   logic        sequencer_report_request;
@@ -201,7 +207,9 @@ module pictor_core #(
     .report_length(parser_report_length),
     .report_index(report_index),
     .report_byte(parser_report_byte),
-    .report_taken(parser_report_taken)
+    .report_value(parser_report_value),
+    .report_taken(parser_report_taken),
+    .read_hold(read_hold)
   );
 
   config_regs #(
@@ -220,7 +228,12 @@ module pictor_core #(
     .report_drops_new({1'b0, report_drop} + {1'b0, done_overflow}),
     .report_taken(parser_report_taken),
     .report_dropped(report_drop),
+    .report_value(parser_report_value),
     .soft_reset_execute(soft_reset_execute),
+    .queue_discard(queue_discard),
+    .counter_sent(counter_sent),
+    .counter_sent_drops(counter_sent_drops),
+    .counter_sent_value(counter_sent_value),
     .search_done(sequencer_report_queued),
     .search_reset(search_reset),
     .status(status),
@@ -255,6 +268,11 @@ module pictor_core #(
     .sequencer_queued(sequencer_report_queued),
     .report_index(report_index),
     .report_drop(report_drop),
+    .queue_discard(queue_discard),
+    .read_hold(read_hold),
+    .counter_sent(counter_sent),
+    .counter_sent_drops(counter_sent_drops),
+    .counter_sent_value(counter_sent_value),
     .queue_empty(queue_empty),
     .queue_data(queue_data),
     .queue_pop(queue_pop),

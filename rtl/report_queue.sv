@@ -21,6 +21,13 @@ module report_queue (
 
   output logic [3:0] report_index,
   output logic       report_drop,
+  output logic       queue_discard,
+
+  // Counter reports sent
+  output logic        read_hold,
+  output logic        counter_sent,
+  output logic        counter_sent_drops,
+  output logic [15:0] counter_sent_value,
 
   // Host output
   output logic       queue_empty,
@@ -29,7 +36,10 @@ module report_queue (
   input  logic [3:0] packet_bytes_left
 );
 
+  localparam logic [7:0] REPORT_REGISTER = 8'h81;
   localparam logic [7:0] REPORT_SOFT_RESET_DONE = 8'hC0;
+  localparam logic [7:0] ADDRESS_PACKET_ERRORS = 8'h0E;
+  localparam logic [7:0] ADDRESS_REPORT_DROPS = 8'h0F;
   // CRC-8 of the one-byte SOFT_RESET_DONE report
   localparam logic [7:0] SOFT_RESET_DONE_CRC = 8'h4E;
 
@@ -39,7 +49,19 @@ module report_queue (
     WRITE_CRC
   } write_state_t;
 
+  typedef enum logic [1:0] {
+    SNOOP_IDLE,
+    SNOOP_ADDRESS,
+    SNOOP_HIGH,
+    SNOOP_LOW
+  } snoop_state_t;
+
   write_state_t write_state;
+  snoop_state_t snoop_state;
+  logic [7:0]   sent_high;
+  logic [7:0]   sent_low;
+  logic         sent_ready;
+  logic         sent_owed;
   logic [7:0]   memory [32];
   logic [5:0]   read_pointer;
   logic [5:0]   write_pointer;
@@ -90,6 +112,7 @@ module report_queue (
   // queued in that cycle. The pointers move in a cycle without a pop, which comes at most every
   // other cycle. A parser report being written stops in the execute cycle, as the parser drops it.
   assign flush = flush_next || flush_pending;
+  assign queue_discard = flush && !queue_pop;
   assign abort_parser = soft_reset_execute && !source_sequencer && (write_state != WRITE_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,5 +240,65 @@ module report_queue (
       read_pointer <= read_pointer + 6'd1;
     end
   end
+
+  // Follow each REGISTER report of PACKET_ERRORS or REPORT_DROPS as host_tx takes its bytes, and
+  // give its value to the register file after the last value byte. The value waits while the queue
+  // releases a written parser report, so the register file changes one part a cycle.
+  assign counter_sent = sent_ready && !(parser_taken && !report_drop);
+  assign counter_sent_value = {sent_high, sent_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_state <= SNOOP_IDLE;
+      counter_sent_drops <= 1'b0;
+      sent_high <= 8'd0;
+      sent_low <= 8'd0;
+      sent_ready <= 1'b0;
+    end else begin
+      if (counter_sent) begin
+        sent_ready <= 1'b0;
+      end
+      if (queue_pop) begin
+        unique case (snoop_state)
+          SNOOP_IDLE: begin
+            if (at_packet_start && (queue_data == REPORT_REGISTER)) begin
+              snoop_state <= SNOOP_ADDRESS;
+            end
+          end
+          SNOOP_ADDRESS: begin
+            counter_sent_drops <= (queue_data == ADDRESS_REPORT_DROPS);
+            if ((queue_data == ADDRESS_PACKET_ERRORS) || (queue_data == ADDRESS_REPORT_DROPS)) begin
+              snoop_state <= SNOOP_HIGH;
+            end else begin
+              snoop_state <= SNOOP_IDLE;
+            end
+          end
+          SNOOP_HIGH: begin
+            sent_high <= queue_data;
+            snoop_state <= SNOOP_LOW;
+          end
+          default: begin
+            sent_low <= queue_data;
+            sent_ready <= 1'b1;
+            snoop_state <= SNOOP_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Hold READs from a flush until a REGISTER report then on the pins has been taken off its count,
+  // because the flush has already emptied the part that this report is in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_owed <= 1'b0;
+    end else if (queue_discard && ((snoop_state != SNOOP_IDLE) || sent_ready)) begin
+      sent_owed <= 1'b1;
+    end else if ((snoop_state == SNOOP_IDLE) && !sent_ready) begin
+      sent_owed <= 1'b0;
+    end
+  end
+
+  assign read_hold = sent_owed;
 
 endmodule

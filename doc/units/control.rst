@@ -229,7 +229,8 @@ the sequencer as a one-cycle pulse, or answered with BUSY when STATUS bit 0 is s
 The parser holds one report of up to 4 bytes (REGISTER, BUSY or PACKET_ERROR). A packet
 that makes a report executes once the buffer is free, which includes the cycle in which
 the queue releases the last report (parser_taken). A READ waits one cycle more, so that
-it reads a read-clear counter after the clear of an earlier READ. A packet whose report
+it reads a counter after an earlier READ's report has joined the part in flight (see
+below), and while the report queue raises read_hold. A packet whose report
 of n bytes is written is therefore taken every n + 3 cycles, and one whose report is
 dropped every 2 cycles (a READ every 3).
 
@@ -271,13 +272,23 @@ discards the report that raised it.
 The OR of the enabled bits is registered on clk_main at ho_step and copied by the
 falling-edge clk_ho register ``irq_out``, so irq follows an event within 5 clk_main cycles.
 
-PACKET_ERRORS and REPORT_DROPS saturate at 0xFFFF. A READ of either keeps the value that
-it reports, and the counter is reduced by that value in the cycle in which the queue
-releases the REGISTER report (parser_taken) as written, that is without report_drop and
-with no soft_reset_execute in the same cycle. Counts made in between are kept. A READ
-whose report is dropped, or discarded by a SOFT_RESET before the queue has written it,
-leaves the counter as it is. One clear at most is pending, because the parser takes no
-READ while a report waits in its buffer.
+PACKET_ERRORS and REPORT_DROPS saturate at 0xFFFF. Beside each counter, config_regs
+keeps the part of it that REGISTER reports in the report queue carry and that has not yet
+been sent. A READ reports the counter less that part, so reports of one counter never
+carry the same count twice. The report joins the part when the queue releases it as
+written (parser_taken without report_drop, its value from the parser's buffer on
+``report_value``), so a dropped report leaves its count. When host_tx has taken the last
+value byte of a counter report, the queue pulses ``counter_sent`` with the value, and the
+counter and the part fall by it. The pulse waits one cycle where the queue releases a
+written parser report, so the part changes once per cycle. The flush of a SOFT_RESET
+(``queue_discard``) empties both parts, because it discards every report in the queue
+except one already on the pins.
+
+A REGISTER report on the pins during that flush still takes its value off the counter
+when its value bytes have been taken, and its part stays at 0. From the flush until then
+the queue raises ``read_hold``, and the parser executes no READ, so that no READ reports
+that value a second time. The hold lasts at most three bytes of the report (about 18
+cycles).
 
 REVISION holds no flop. ``metal_revision`` gives each of its four bits a pair of kit tie
 cells (``u_bit0_low`` and ``u_bit0_high`` for bit 0, and so on). The bit's net leaves the
