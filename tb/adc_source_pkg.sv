@@ -52,6 +52,7 @@ package adc_source_pkg;
   bit gsm_parity_error = 1'b0;
   int unsigned gsm_data_seed = 32'h6b43_a9b5;
   int gsm_tone_lead = 0;
+  int gsm_lead_flip = 8;
 
   // Synchronization codes of 3GPP TS 25.213, section 5.2.3.1
   localparam int PSC_A [16] = '{1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1};
@@ -191,6 +192,7 @@ package adc_source_pkg;
     umts_cells = 0;
     gsm_on = 0;
     gsm_tone_lead = 0;
+    gsm_lead_flip = 8;
     noise_rms = 0.0;
   endfunction
 
@@ -299,9 +301,11 @@ package adc_source_pkg;
     end
 
     // Data of the last gsm_tone_lead symbols before an FCCH burst, changing once in 8 symbols,
-    // so that 7 of 8 symbols turn the phase by +pi/2 as the tone does
+    // so that 7 of 8 symbols turn the phase by +pi/2 as the tone does. The differential bit
+    // d'(n) is 1 on the symbols gsm_lead_flip, gsm_lead_flip + 8, ... before the burst (1 to 8),
+    // and d(n) counts those flips between symbol n and the burst.
     if (GSM_FRAME_SYMBOLS - symbol <= gsm_tone_lead && ((t3 + 1) % 51) % 10 == 0 && t3 != 49) begin
-      return bit'(((GSM_FRAME_SYMBOLS - symbol - 1) / 8) % 2);
+      return bit'(((GSM_FRAME_SYMBOLS - symbol + 7 - gsm_lead_flip) / 8) % 2);
     end
     return bit'(hash(n) & 1);
   endfunction

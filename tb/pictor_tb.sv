@@ -2137,12 +2137,154 @@ module pictor_tb;
     end
   endtask
 
+  // READ 0x40, 0x41 and 0x42, a READ of a counter and a SOFT_RESET, one idle hi_clk period apart
+  // plus the extra idle periods given. The reports that reach the pins must be the first of the
+  // four REGISTER reports in order, then SOFT_RESET_DONE. Returns the counter's reported value,
+  // or -1 when the SOFT_RESET discarded its report.
+  task automatic read_before_soft_reset(int counter, int extra_idle [4], string what, output int reported);
+    report_t got [$];
+    int addresses [4] = '{8'h40, 8'h41, 8'h42, counter};
+    int sent = 0;
+    string text = "";
+    reported = -1;
+    quiet = 1'b1;
+    send_read(addresses[0]);
+    for (int k = 1; k < 4; k++) begin
+      repeat (extra_idle[k - 1]) @(posedge hi_clk);
+      send_read(addresses[k]);
+    end
+    repeat (extra_idle[3]) @(posedge hi_clk);
+    send_command(COMMAND_SOFT_RESET);
+
+    // Take the reports once the link is quiet
+    #6000.0;
+    quiet = 1'b0;
+    got = reports;
+    reports.delete();
+    foreach (got[k]) text = k == 0 ? report_text(got[k]) : $sformatf("%s, %s", text, report_text(got[k]));
+    $display("%0.1f ns: %s: %s", $realtime, what, text);
+    while (sent < got.size() && sent < 4 && got[sent].code == REPORT_REGISTER && got[sent].data[1] == addresses[sent]) begin
+      if (sent < 3 && field16(got[sent], 2) != 0) fail($sformatf("%s: %s, expected 0", what, report_text(got[sent])));
+      if (sent == 3) reported = field16(got[sent], 2);
+      sent++;
+    end
+    if (got.size() != sent + 1 || got[sent].code != REPORT_SOFT_RESET_DONE) begin
+      fail($sformatf("%s: %0d reports, not REGISTER reports in order then SOFT_RESET_DONE", what, got.size()));
+    end
+  endtask
+
+  // Extra idle hi_clk periods of a case: none in the first, then one or two at random places
+  function automatic void case_spacing(int index, output int extra_idle [4]);
+    extra_idle = '{0, 0, 0, 0};
+    for (int k = 0; k < index && k < 2; k++) extra_idle[random_range(0, 3)]++;
+  endfunction
+
+  // A counter is reduced by the value that a READ reported only when the REGISTER report reaches
+  // the pins. A report that a SOFT_RESET discards leaves the count.
+  task automatic test_counter_clear();
+    localparam int CASES = 4;
+    localparam int FLOOD = 16;
+    int value;
+    int errors_made;
+    int discarded_cases = 0;
+    watchdog_ns = $realtime + 1.0e6;
+
+    // Read a count whose report is sent, then read it again
+    errors_made = random_range(1, 3);
+    $display("%0.1f ns: PACKET_ERRORS read twice after %0d one-nibble packets", $realtime, errors_made);
+    check_register(REGISTER_PACKET_ERRORS, 0, "PACKET_ERRORS after reset");
+    for (int k = 0; k < errors_made; k++) begin
+      send_nibbles('{4'(random_word())});
+      expect_packet_error(2, "one-nibble packet");
+    end
+    check_register(REGISTER_PACKET_ERRORS, errors_made, "PACKET_ERRORS after one-nibble packets");
+    check_register(REGISTER_PACKET_ERRORS, 0, "PACKET_ERRORS after a reported READ");
+
+    // READ of PACKET_ERRORS whose report a SOFT_RESET discards
+    for (int c = 0; c < CASES; c++) begin
+      int extra_idle [4];
+      int reported;
+      string what = $sformatf("PACKET_ERRORS case %0d", c + 1);
+      case_spacing(c, extra_idle);
+      read_register(REGISTER_PACKET_ERRORS, value);
+      read_register(REGISTER_REPORT_DROPS, value);
+      send_nibbles('{4'(random_word())});
+      expect_packet_error(2, what);
+      #(real'(random_range(0, 867)) / 100.0);
+      read_before_soft_reset(REGISTER_PACKET_ERRORS, extra_idle, what, reported);
+      if (reported > 1) fail($sformatf("%s: READ of PACKET_ERRORS reported %0d, expected 1", what, reported));
+      if (reported < 0) discarded_cases++;
+      read_register(REGISTER_PACKET_ERRORS, value);
+      $display("%0.1f ns: %s: extra idle periods %0d %0d %0d %0d, READ %s, next READ %0d, expected %0d", $realtime, what,
+               extra_idle[0], extra_idle[1], extra_idle[2], extra_idle[3],
+               reported < 0 ? "discarded" : $sformatf("reported %0d", reported), value, reported < 0 ? 1 : 1 - reported);
+      if (value != (reported < 0 ? 1 : 1 - reported)) begin
+        fail($sformatf("%s: PACKET_ERRORS 0x%04h after a READ whose report was %s, expected 0x%04h", what, value,
+                       reported < 0 ? "discarded" : "sent", reported < 0 ? 1 : 1 - reported));
+      end
+    end
+
+    // READ of REPORT_DROPS whose report a SOFT_RESET discards, after a flood of READs
+    for (int c = 0; c < CASES; c++) begin
+      report_t got [$];
+      int extra_idle [4];
+      int addresses [$];
+      int next = 0;
+      int drops;
+      int reported;
+      int expected;
+      string what = $sformatf("REPORT_DROPS case %0d", c + 1);
+      case_spacing(c, extra_idle);
+      read_register(REGISTER_PACKET_ERRORS, value);
+      read_register(REGISTER_REPORT_DROPS, value);
+
+      // Flood READs back to back and count the reports that arrive
+      quiet = 1'b1;
+      for (int k = 0; k < FLOOD; k++) begin
+        addresses.push_back(3 + random_range(0, 10));
+        send_read(addresses[k]);
+      end
+      #8000.0;
+      quiet = 1'b0;
+      got = reports;
+      reports.delete();
+      foreach (got[k]) begin
+        while (next < FLOOD && addresses[next] != got[k].data[1]) next++;
+        if (got[k].code != REPORT_REGISTER || next >= FLOOD || field16(got[k], 2) != RESET_VALUE[got[k].data[1]]) begin
+          fail($sformatf("%s: flood report out of order or wrong: %s", what, report_text(got[k])));
+        end
+        next++;
+      end
+      drops = FLOOD - got.size();
+      $display("%0.1f ns: %s: %0d READs, %0d reports, %0d dropped", $realtime, what, FLOOD, got.size(), drops);
+      if (drops == 0) fail($sformatf("%s: no report dropped by %0d READs back to back", what, FLOOD));
+
+      #(real'(random_range(0, 867)) / 100.0);
+      read_before_soft_reset(REGISTER_REPORT_DROPS, extra_idle, what, reported);
+      if (reported >= 0 && reported != drops) fail($sformatf("%s: READ of REPORT_DROPS reported %0d, expected %0d", what, reported, drops));
+      if (reported < 0) discarded_cases++;
+      expected = reported < 0 ? drops : drops - reported;
+      read_register(REGISTER_REPORT_DROPS, value);
+      $display("%0.1f ns: %s: extra idle periods %0d %0d %0d %0d, READ %s, next READ %0d, expected %0d", $realtime, what,
+               extra_idle[0], extra_idle[1], extra_idle[2], extra_idle[3],
+               reported < 0 ? "discarded" : $sformatf("reported %0d", reported), value, expected);
+      if (value != expected) begin
+        fail($sformatf("%s: REPORT_DROPS 0x%04h after a READ whose report was %s, expected 0x%04h", what, value,
+                       reported < 0 ? "discarded" : "sent", expected));
+      end
+      check_register(REGISTER_REPORT_DROPS, 0, $sformatf("%s: REPORT_DROPS after a reported READ", what));
+    end
+    if (discarded_cases == 0) fail("no SOFT_RESET discarded the REGISTER report of a counter");
+    write_register(REGISTER_IRQ_STATUS, 16'h0007);
+  endtask
+
   task automatic test_host_pressure();
     watchdog_ns = 3.0e6;
     test_soft_reset_pairs();
     test_read_clear_full_queue(REGISTER_PACKET_ERRORS);
     test_read_clear_full_queue(REGISTER_REPORT_DROPS);
     test_host_fifo_flood();
+    test_counter_clear();
   endtask
 
   // Searches on extreme inputs
@@ -2200,6 +2342,50 @@ module pictor_tb;
   task automatic test_search_inputs();
     test_umts_silent();
     test_gsm_data_before_fcch();
+    test_fcch_lead();
+  endtask
+
+  // Clean GSM carriers of one path whose last 64 symbols before each FCCH burst turn the phase by
+  // +pi/2 on seven symbols of eight. d'(n) is 1 on every 8th symbol of that lead, the last symbol
+  // before the burst included. The FCCH test can pass on the lead, and the frequency error must
+  // still be the tone's within the clean-carrier tolerance. The noise puts the
+  // carrier about 37 dB above the noise in the 541.67 kHz band: 0.75 x 83 = 62.3 LSB rms per
+  // rail against 3.3 LSB rms, of which 541.67 / 7680 of the power falls in the band.
+  localparam int FCCH_LEAD_CARRIERS = 8;
+  localparam real GSM_QUIET_NOISE = 3.3;
+
+  task automatic test_fcch_lead();
+    report_t r;
+    real start_ns;
+    real fcch_ns;
+    watchdog_ns = $realtime + 100.0e6;
+    $display("%0.1f ns: %0d clean GSM carriers with tone-like data for %0d symbols before each FCCH", $realtime,
+             FCCH_LEAD_CARRIERS, GSM_TONE_LEAD);
+    for (int c = 0; c < FCCH_LEAD_CARRIERS; c++) begin
+      int bsic = random_range(0, 63);
+      int fcch_frame = 51 * random_range(0, 53000) + 10 * random_range(0, 4);
+      real frequency_hz = real'(random_range(-3000, 3000));
+      real lead_frames = real'(random_range(300, 800)) / 1000.0;
+      string what = $sformatf("carrier %0d of %0d", c + 1, FCCH_LEAD_CARRIERS);
+
+      // Place the FCCH 0.3 to 0.8 TDMA frames after the search command
+      fcch_ns = $realtime + simulation(lead_frames * GSM_FRAME_NS);
+      gsm_carrier(fcch_ns, bsic, fcch_frame, frequency_hz, GSM_QUIET_NOISE);
+      gsm_path_gain = '{1.0, 0.0};
+      gsm_phase = real'(random_range(0, 628)) / 100.0;
+
+      // Set d(n) one symbol further back, so that d'(n) is 0 on the first of the 64 symbols too
+      gsm_tone_lead = GSM_TONE_LEAD + 1;
+      gsm_lead_flip = 1;
+      $display("%0.1f ns: %s: BSIC %0d, FCCH in frame %0d, %0.0f Hz, search %0.3f TDMA frames before the FCCH",
+               $realtime, what, bsic, fcch_frame, frequency_hz, lead_frames);
+      run_search(COMMAND_GSM_SEARCH, 14.0 * GSM_FRAME_NS, r, start_ns);
+      check_gsm_cell(r, fcch_frame, what, GSM_CLEAN_TOLERANCE);
+      if (r.code == REPORT_GSM_CELL && field24(r, 2) != reduced_frame_number(fcch_frame + 1)) begin
+        fail($sformatf("%s: the first FCCH was missed", what));
+      end
+      check_search_interrupt($sformatf("%s: search done", what));
+    end
   endtask
 
   initial begin : main
@@ -2247,6 +2433,8 @@ module pictor_tb;
       "search_inputs": test_search_inputs();
       "umts_silent": test_umts_silent();
       "gsm_data_before_fcch": test_gsm_data_before_fcch();
+      "fcch_lead": test_fcch_lead();
+      "counter_clear": test_counter_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #1000.0;
