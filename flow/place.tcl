@@ -29,7 +29,9 @@ unset_case_analysis $test_inputs
 repair_design
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {$place_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 optimize_mirroring

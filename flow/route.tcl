@@ -130,7 +130,11 @@ if {$overflow != 0} {
   error "Global route overflows ($overflow, see $congestion_file and 6_route_congestion.png)"
 }
 
-# Repair at global route only what the tree stage left
+# Repair at global route only what the tree stage left. Keep the reset pins out of hold repair, as
+# the tree stage does: their removal was set there one corner at a time, and with both corners
+# loaded here repair put eight delay cells on the reset trunk of a scratch pictor build, which then
+# missed recovery at slow by 0.876 ns.
+set_false_path -hold -to [get_pins */RESET_B]
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -corner slow -max]
 set hold_slack [sta::worst_slack -corner fast -min]

@@ -97,6 +97,61 @@ foreach iterm [$inverter getITerms] {
 }
 puts "ECO: [$inverter getName] now [[$inverter getMaster] getName]"
 
+# Strengthen each clock-tree buffer that leaves a register's clock pin over 0.17 ns of slew at slow,
+# which is about 140 ps at the typical corner against its limit of 150 ps
+set clock_buffers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= 0.17} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_* [$driver getName]] &&
+        [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+      dict set clock_buffers [$driver getName] 1
+    }
+  }
+}
+foreach name [lsort [dict keys $clock_buffers]] {
+  set buffer [$block findInst $name]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  lappend eco_cells $name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "ECO: [dict size $clock_buffers] clock buffers now sg13g2_buf_16"
+
+# Strengthen the single-drive buffers on reset recovery paths under 0.1 ns at slow. Hold repair for
+# the removal checks strings delay cells along the reset tree, and the sg13g2_buf_1 stages between
+# them can leave recovery short by most of a nanosecond (report queue, slot-energy bank 4).
+set recovery_buffers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+  if {![string match */RESET_B [get_full_name [$path_end pin]]]} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+      dict set recovery_buffers [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach name [lsort [dict keys $recovery_buffers]] {
+  set buffer [$block findInst $name]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+  lappend eco_cells $name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "ECO: [dict size $recovery_buffers] buffers on reset recovery paths now sg13g2_buf_4"
+
 # Put a diode on the nearest free site beside each gate that the routing stage left over its
 # antenna ratio, and route the net again with the ECO's other nets. On route-11 the stage's three
 # rounds of repair left a hold buffer's input over the Metal2 ratio with three diodes beside it;

@@ -64,5 +64,10 @@ set adc_wire_keepout 20.0
 set place_density 0.65
 set hold_margin 0.05
 
+# Leave hold to the clock tree stage. Against ideal clocks, placement put 971 delay cells (15,856 um2),
+# mostly in front of SRAM inputs, and the built tree left about the same hold misses at fast with or
+# without them, so the tree stage's own repair is enough.
+set place_hold_repair 0
+
 # Clock tree; hold is repaired with a wider margin there, because the routed wires differ from the estimate
 set tree_hold_margin 0.1
