@@ -394,9 +394,13 @@ gsm_acquisition
    * - frequency_error[15:0]
      - out
      - As in the GSM_CELL report
-   * - capture_write, capture_address[8:0], capture_data[31:0]
+   * - capture_write, capture_read, capture_address[8:0], capture_data[31:0]
      - out
-     - Write port into u_burst_mem in gsm_decoder
+     - Port into u_burst_mem in gsm_decoder, for the FCCH detector's block sums and the
+       burst capture
+   * - burst_word[31:0]
+     - in
+     - Read data of u_burst_mem, three cycles after capture_read
    * - capture_done
      - out
      - The 512-sample SCH window is in u_burst_mem
@@ -413,9 +417,12 @@ gsm_decoder
    * - Port
      - Dir
      - Function
-   * - capture_write, capture_address, capture_data
+   * - capture_write, capture_read, capture_address, capture_data
      - in
-     - Burst capture writes, only between fcch_start and capture_done
+     - FCCH block sums and burst capture writes, only between fcch_start and capture_done
+   * - burst_word
+     - out
+     - Read data of u_burst_mem
    * - decode_start
      - in
      - Correlate, equalize and decode the window in u_burst_mem

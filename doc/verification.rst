@@ -255,6 +255,15 @@ shared runs only the CPICH stage differs, with two rounds at 4 correlators and o
        Last, five SOFT_RESET packets and 44 one-nibble packets: PACKET_ERRORS must read 44,
        five SOFT_RESET_DONE reports must arrive ahead of every PACKET_ERROR report, and the
        PACKET_ERROR reports that arrive and REPORT_DROPS must add up to 44.
+       The run ends with the read-clear counters against a SOFT_RESET (test counter_clear,
+       which can also run alone). A counter read twice, its report received in between,
+       must give the count and then 0. Then READ 0x40, 0x41 and 0x42, a READ of the counter
+       and SOFT_RESET follow one another one idle hi_clk period apart (one or two periods
+       more at random places in later cases), four times for PACKET_ERRORS after one
+       counted error and four times for REPORT_DROPS after a flood of 16 READs that drops
+       3. The reports that arrive must be REGISTER reports in order and then
+       SOFT_RESET_DONE, and the next READ must give the count that no received report
+       carried.
      - R7
    * - search_inputs
      - A UMTS search with CONTROL bit 0 set, so that every ADC sample is 0, must end in
@@ -266,7 +275,13 @@ shared runs only the CPICH stage differs, with two rounds at 4 correlators and o
        by +pi/2 as the tone does and the FCCH test can pass before the tone comes. The
        search must report GSM_CELL with the BSIC, the reduced frame number of the first SCH
        and a frequency error within 12 units (50 Hz, four times the front end's 12 Hz rms
-       at 20 dB) of the tone's -587.
+       at 20 dB) of the tone's -587. The run ends with 8 clean one-path carriers (about
+       37 dB in the GSM band, test fcch_lead, which can also run alone), each with a random
+       BSIC, FCCH frame, carrier phase and offset within 3 kHz and its own GSM_SEARCH 0.3 to
+       0.8 TDMA frames before an FCCH. In the 64 symbols before each FCCH the differential
+       code is 1 on every 8th symbol, ending on the last symbol before the burst, and 0 on
+       the others. Each must report GSM_CELL with its BSIC, frame number and a frequency
+       error within 12 units.
      - R4, R12
    * - test=umts_frame_boundary (pictor8 only)
      - A full UMTS search at 8 correlators for code 511 (group 63, correlator 7, the longest

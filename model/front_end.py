@@ -37,7 +37,9 @@ NORM_WIDTH = 15
 CORDIC_STEPS = 16
 WINDOW_LENGTH = 512
 SUM_LIMIT = 512
-SUM_SKIP = 64
+BLOCK_LENGTH = 16
+BLOCK_SKIP = 4
+RING_BLOCKS = 64
 FREQUENCY_LAG = 8
 WINDOW_LEAD = 128
 FRAME_SAMPLES = 2500
@@ -233,18 +235,19 @@ def gsm_acquisition(gsm_i, gsm_q, first_index, threshold, run_length, timeout, t
     """Search from the first sample on, with gsm_index of that sample given.
 
     Without an FCCH the search ends on sample timeout x 2500 - 1 (timeout 0 acts as 1).
+    Every block sum written to the burst memory is listed in "stores" as (address, word).
     """
     product_real = product_imag = energy = 0
-    sum_real = sum_imag = 0
+    block_real = block_imag = 0
+    blocks = []
+    stores = []
     history = [(0, 0)] * FREQUENCY_LAG
     run = 0
     warm = 0
     frames = 0
     last_index = 0
-    sum_length = max(1, min(run_length, SUM_LIMIT))
-    # The frequency sum leaves out the first samples of a run, which can begin on data before the burst
-    sum_skip = min(SUM_SKIP, sum_length >> 1)
-    result = {"found": False, "done_sample": None}
+    window_blocks = max(1, min(run_length, SUM_LIMIT) // BLOCK_LENGTH)
+    result = {"found": False, "done_sample": None, "stores": stores}
     count = len(gsm_i)
     n = 0
     while n < count:
@@ -270,15 +273,22 @@ def gsm_acquisition(gsm_i, gsm_q, first_index, threshold, run_length, timeout, t
         if passed:
             run = min(run + 1, 0xFFFF)
             last_index = index
-            if sum_skip < run <= sum_skip + sum_length:
-                sum_real += lag_real
-                sum_imag += lag_imag
+            block_real = wrap(block_real + lag_real, 34)
+            block_imag = wrap(block_imag + lag_imag, 34)
+            # Store each block of 16 run samples in the ring, real word first
+            if run % BLOCK_LENGTH == 0:
+                slot = (run // BLOCK_LENGTH) % RING_BLOCKS
+                blocks.append((block_real, block_imag))
+                stores.append((2 * slot, block_real & 0xFFFFFFFF))
+                stores.append((2 * slot + 1, block_imag & 0xFFFFFFFF))
+                block_real = block_imag = 0
         elif run != 0 and run >= run_length:
-            result.update(found=True, done_sample=n, last_index=last_index)
+            result.update(found=True, done_sample=n, last_index=last_index, run=run)
             break
         else:
             run = 0
-            sum_real = sum_imag = 0
+            blocks = []
+            block_real = block_imag = 0
         if (n + 1) % FRAME_SAMPLES == 0:
             frames += 1
             if frames >= timeout:
@@ -287,6 +297,20 @@ def gsm_acquisition(gsm_i, gsm_q, first_index, threshold, run_length, timeout, t
         n += 1
     if not result["found"]:
         return result
+
+    # Sum the last blocks that end BLOCK_SKIP blocks before the run end, fewer skipped on a
+    # short run, and the partial block when no block is complete
+    complete = len(blocks)
+    if complete:
+        last = max(1, complete - BLOCK_SKIP)
+        first = last - min(window_blocks, last) + 1
+        sum_real = sum(wrap(real, 32) for real, _ in blocks[first - 1:last])
+        sum_imag = sum(wrap(imag, 32) for _, imag in blocks[first - 1:last])
+        result["window_blocks"] = (first, last)
+    else:
+        sum_real, sum_imag = block_real, block_imag
+        result["window_blocks"] = None
+    result["blocks"] = complete
 
     # The sum turns by four symbol steps, 2 pi plus four times the error
     _, lag_angle = cordic_vector(*normalize(sum_real, sum_imag, NORM_WIDTH))
@@ -336,8 +360,12 @@ def gmsk_phase(bits, samples_per_symbol, length, start):
     return phase * math.pi / 2
 
 
-def gsm_signal(rng, frames, fcch_start_symbol, frequency_offset, snr_db, amplitude):
-    """ADC samples of a carrier with an FCCH burst and one SCH burst a frame later."""
+def gsm_signal(rng, frames, fcch_start_symbol, frequency_offset, snr_db, amplitude, lead_phase=None):
+    """ADC samples of a carrier with an FCCH burst and one SCH burst a frame later.
+
+    With lead_phase (0 to 7) the 64 symbols before the FCCH carry the differential code 1 on
+    every 8th symbol and 0 otherwise, legal data that looks almost like the tone.
+    """
     sps = SAMPLE_RATE / SYMBOL_RATE
     symbols = int(frames * 1250)
     bits = rng.integers(0, 2, symbols)
@@ -350,6 +378,9 @@ def gsm_signal(rng, frames, fcch_start_symbol, frequency_offset, snr_db, amplitu
         bits[sch + 145:sch + 148] = 0
     differential = bits ^ np.concatenate([[0], bits[:-1]])
     differential[fcch_start_symbol:fcch_start_symbol + 148] = 0
+    if lead_phase is not None:
+        lead = np.arange(fcch_start_symbol - 64, fcch_start_symbol)
+        differential[lead] = (lead - lead[0]) % 8 == lead_phase
     a = 1 - 2 * differential.astype(float)
     length = int(symbols * sps)
     phase = gmsk_phase(a, sps, length, 0.0)
@@ -432,6 +463,15 @@ def self_check(corrupt):
     result = gsm_acquisition(noise[0], noise[1], 1234, 12, 200, 2)
     check("no FCCH, done after 2 frames", not result["found"] and result["done_sample"] == 2 * FRAME_SAMPLES - 1,
           "done on sample %s" % result["done_sample"])
+
+    print("checking an FCCH case after a tone-like lead (37 dB, -2,424 Hz)")
+    adc_i, adc_q = gsm_signal(rng, 1.5, 350, -2424.0, 37.0, 141.0, lead_phase=3)
+    streams = front_end(adc_i, adc_q, 10, True)
+    result = gsm_acquisition(streams["gsm_i"], streams["gsm_q"], 0, 11, 140, 12)
+    check("FCCH found after the lead", result["found"], "")
+    if result["found"]:
+        hertz = result["frequency_error"] * SYMBOL_RATE / 65536
+        check("frequency error after the lead", abs(hertz + 2424) < 50, "%.0f Hz" % hertz)
     return failures
 
 

@@ -22,15 +22,19 @@ module fcch_detector (
   output logic signed [17:0] cordic_y,
   input  logic               cordic_done,
   input  logic signed [17:0] cordic_x_out,
-  input  logic signed [15:0] cordic_z_out
+  input  logic signed [15:0] cordic_z_out,
+  output logic               memory_write,
+  output logic               memory_read,
+  output logic [8:0]         memory_address,
+  output logic [31:0]        memory_data,
+  input  logic [31:0]        memory_read_data
 );
 
   localparam int LEAK_SHIFT = 5;
   localparam int WARM_UP = 128;
   localparam int SUM_LIMIT = 512;
-  // Samples at the start of a run left out of the frequency sum, since a run can begin on data
-  // before the burst; half the sum length where that is shorter
-  localparam int SUM_SKIP = 64;
+  // Blocks at the end of a run left out of the frequency sum, because the run outlasts the tone
+  localparam int BLOCK_SKIP = 4;
   localparam int FREQUENCY_LAG = 8;
   localparam int FRAME_SAMPLES = 2500;
 
@@ -41,6 +45,8 @@ module fcch_detector (
     VECTOR,
     DECIDE,
     SUM_IMAG,
+    STORE,
+    READ,
     ANGLE_SHIFT,
     ANGLE_LOAD,
     ANGLE_WAIT
@@ -93,8 +99,12 @@ module fcch_detector (
   logic               passed;
   logic [15:0]        run;
   logic [16:0]        run_next;
-  logic [9:0]         sum_length;
-  logic [9:0]         sum_skip;
+  logic [5:0]         window_blocks;
+  logic [11:0]        last_block;
+  logic [5:0]         read_block;
+  logic [5:0]         read_count;
+  logic               read_word;
+  logic [3:0]         read_valid;
   logic signed [33:0] sum_real;
   logic signed [33:0] sum_imag;
   logic [33:0]        sum_magnitude;
@@ -190,6 +200,16 @@ module fcch_detector (
         operand_next_b = 34'sd0;
         operand_next_c = 34'(lag_imag);
       end
+      3'd5: begin
+        operand_next_a = sum_real;
+        operand_next_b = 34'sd0;
+        operand_next_c = 34'($signed(memory_read_data));
+      end
+      3'd6: begin
+        operand_next_a = sum_imag;
+        operand_next_b = 34'sd0;
+        operand_next_c = 34'($signed(memory_read_data));
+      end
       default: ;
     endcase
   end
@@ -228,8 +248,11 @@ module fcch_detector (
     end
   end
 
-  assign sum_length = (fcch_run == 16'd0) ? 10'd1 : (fcch_run >= 16'(SUM_LIMIT)) ? 10'(SUM_LIMIT) : fcch_run[9:0];
-  assign sum_skip = (sum_length >= 10'(2 * SUM_SKIP)) ? 10'(SUM_SKIP) : {1'b0, sum_length[9:1]};
+  // Place the summed blocks from the end of the run
+  assign window_blocks = (fcch_run >= 16'(SUM_LIMIT)) ? 6'(SUM_LIMIT / 16)
+                         : (fcch_run[8:4] == 5'd0) ? 6'd1 : {1'b0, fcch_run[8:4]};
+  assign last_block = (run[15:4] > 12'(BLOCK_SKIP)) ? run[15:4] - 12'(BLOCK_SKIP) : 12'd1;
+  assign memory_data = memory_address[0] ? sum_imag[31:0] : sum_real[31:0];
   assign run_next = {1'b0, run} + 17'd1;
   assign found_now = ~passed & (run != 16'd0) & (run >= fcch_run);
 
@@ -277,6 +300,13 @@ module fcch_detector (
       sum_imag <= '0;
       history_i <= '0;
       history_q <= '0;
+      memory_write <= 1'b0;
+      memory_read <= 1'b0;
+      memory_address <= '0;
+      read_block <= '0;
+      read_count <= '0;
+      read_word <= 1'b0;
+      read_valid <= '0;
     end else if (search_reset) begin
       state <= IDLE;
       searching <= 1'b0;
@@ -300,6 +330,9 @@ module fcch_detector (
       sum_imag <= '0;
       history_i <= '0;
       history_q <= '0;
+      memory_write <= 1'b0;
+      memory_read <= 1'b0;
+      read_valid <= '0;
     end else begin
       fcch_done <= 1'b0;
       detect <= 1'b0;
@@ -319,6 +352,9 @@ module fcch_detector (
         sum_imag <= '0;
         history_i <= '0;
         history_q <= '0;
+        memory_write <= 1'b0;
+        memory_read <= 1'b0;
+        read_valid <= '0;
       end else begin
         case (state)
           IDLE: begin
@@ -414,10 +450,8 @@ module fcch_detector (
             if (passed) begin
               run <= run_next[16] ? 16'hFFFF : run_next[15:0];
               last_index <= sample_index;
-              if ((run_next > 17'(sum_skip)) && (run_next <= 17'(sum_skip) + 17'(sum_length))) begin
-                sum_real <= accumulate_sum;
-                sum_update <= 1'b1;
-              end
+              sum_real <= accumulate_sum;
+              sum_update <= 1'b1;
             end else if (!found_now) begin
               run <= '0;
               sum_real <= '0;
@@ -426,6 +460,15 @@ module fcch_detector (
             if (found_now) begin
               searching <= 1'b0;
               state <= ANGLE_SHIFT;
+              // Read back the stored blocks, or keep the partial block of a run with none complete
+              if (run[15:4] != 12'd0) begin
+                state <= READ;
+                sum_real <= '0;
+                sum_imag <= '0;
+                read_block <= last_block[5:0];
+                read_count <= (last_block < 12'(window_blocks)) ? last_block[5:0] : window_blocks;
+                read_word <= 1'b0;
+              end
             end else if (frame_sample == 12'(FRAME_SAMPLES - 1)) begin
               frame_sample <= '0;
               frames <= frames + 8'd1;
@@ -439,10 +482,50 @@ module fcch_detector (
             end
           end
 
+          // Store each block of 16 run samples in the ring, at slot run / 16 modulo 64
           SUM_IMAG: begin
             state <= IDLE;
             if (sum_update) begin
               sum_imag <= accumulate_sum;
+              if (run[3:0] == 4'd0) begin
+                memory_write <= 1'b1;
+                memory_address <= {2'b00, run[9:4], 1'b0};
+                state <= STORE;
+              end
+            end
+          end
+
+          STORE: begin
+            memory_address[0] <= 1'b1;
+            if (memory_address[0]) begin
+              memory_write <= 1'b0;
+              sum_real <= '0;
+              sum_imag <= '0;
+              state <= IDLE;
+            end
+          end
+
+          // Read the window back from its last block, real and imaginary words in turn. Read
+          // data comes three cycles after the request, and each word is summed two cycles later.
+          READ: begin
+            read_word <= ~read_word;
+            memory_read <= (read_count != 6'd0);
+            memory_address <= {2'b00, read_block, read_word};
+            if (read_word && (read_count != 6'd0)) begin
+              read_block <= read_block - 6'd1;
+              read_count <= read_count - 6'd1;
+            end
+            read_valid <= {read_valid[2:0], memory_read};
+            operand_select <= read_word ? 3'd5 : 3'd6;
+            if (read_valid[3]) begin
+              if (read_word) begin
+                sum_real <= accumulate_sum;
+              end else begin
+                sum_imag <= accumulate_sum;
+              end
+            end
+            if ((read_count == 6'd0) && !memory_read && (read_valid == 4'd0)) begin
+              state <= ANGLE_SHIFT;
             end
           end
 
@@ -481,6 +564,13 @@ module fcch_detector (
   always_ff @(posedge clk) begin
     if (rst_n && searching && gsm_valid) begin
       assert (state == IDLE);
+    end
+  end
+
+  // Check that the detector reads and writes the burst memory only one at a time
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(memory_write && memory_read));
     end
   end
 

@@ -17,6 +17,8 @@ module gsm_acquisition (
   output logic               capture_write,
   output logic [8:0]         capture_address,
   output logic [31:0]        capture_data,
+  output logic               capture_read,
+  input  logic [31:0]        burst_word,
   output logic               capture_done,
   output logic [11:0]        window_start
 );
@@ -36,6 +38,12 @@ module gsm_acquisition (
   logic signed [17:0] cordic_x_out;
   logic signed [17:0] cordic_y_out;
   logic signed [15:0] cordic_z_out;
+  logic               detector_write;
+  logic [8:0]         detector_address;
+  logic [31:0]        detector_data;
+  logic               window_write;
+  logic [8:0]         window_address;
+  logic [31:0]        window_data;
 
   fcch_detector u_fcch_detector (
     .clk(clk),
@@ -60,7 +68,12 @@ module gsm_acquisition (
     .cordic_y(detector_y),
     .cordic_done(cordic_done & ~capture_active),
     .cordic_x_out(cordic_x_out),
-    .cordic_z_out(cordic_z_out)
+    .cordic_z_out(cordic_z_out),
+    .memory_write(detector_write),
+    .memory_read(capture_read),
+    .memory_address(detector_address),
+    .memory_data(detector_data),
+    .memory_read_data(burst_word)
   );
 
   burst_capture u_burst_capture (
@@ -83,9 +96,9 @@ module gsm_acquisition (
     .cordic_done(cordic_done & capture_active),
     .cordic_x_out(cordic_x_out),
     .cordic_y_out(cordic_y_out),
-    .capture_write(capture_write),
-    .capture_address(capture_address),
-    .capture_data(capture_data),
+    .capture_write(window_write),
+    .capture_address(window_address),
+    .capture_data(window_data),
     .capture_done(capture_done),
     .window_start(window_start)
   );
@@ -105,5 +118,17 @@ module gsm_acquisition (
     .y_out(cordic_y_out),
     .z_out(cordic_z_out)
   );
+
+  // Share the capture port, the detector's block sums during the search and the window after it
+  assign capture_write = window_write | detector_write;
+  assign capture_address = window_write ? window_address : detector_address;
+  assign capture_data = window_write ? window_data : detector_data;
+
+  // Check that the detector never meets a window write on the port
+  always_ff @(posedge clk) begin
+    if (window_write) begin
+      assert (!detector_write && !capture_read);
+    end
+  end
 
 endmodule

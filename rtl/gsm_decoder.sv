@@ -6,6 +6,8 @@ module gsm_decoder (
   input  logic        capture_write,
   input  logic [8:0]  capture_address,
   input  logic [31:0] capture_data,
+  input  logic        capture_read,
+  output logic [31:0] burst_word,
   input  logic        decode_start,
   output logic        decode_done,
   output logic        decode_ok,
@@ -20,7 +22,6 @@ module gsm_decoder (
   logic [8:0]        metric_address;
   logic              burst_request;
   logic [8:0]        burst_address;
-  logic [31:0]       burst_word;
 
   logic signed [7:0] sample_i;
   logic signed [7:0] sample_q;
@@ -69,9 +70,17 @@ module gsm_decoder (
   logic [7:0]        symbol_step;
   logic              traceback_done;
 
-  // Share the burst memory between capture and the readers
-  assign burst_request = capture_write || correlator_read || metric_read;
-  assign burst_address = capture_write ? capture_address : (correlator_read ? correlator_address : metric_address);
+  // Share the burst memory between the capture port and the readers
+  assign burst_request = capture_write || capture_read || correlator_read || metric_read;
+  assign burst_address = (capture_write || capture_read) ? capture_address
+                         : (correlator_read ? correlator_address : metric_address);
+
+  // Check that the capture port never meets a decoder read
+  always_ff @(posedge clk) begin
+    if (capture_write || capture_read) begin
+      assert (!(capture_write && capture_read) && !correlator_read && !metric_read);
+    end
+  end
 
   sram_512x32 u_burst_mem (
     .clk(clk),

@@ -122,6 +122,8 @@ module pictor_core #(
   logic        capture_write;
   logic [8:0]  capture_address;
   logic [31:0] capture_data;
+  logic        capture_read;
+  logic [31:0] burst_word;
   logic        capture_done;
   logic [11:0] window_start;
   logic        decode_start;
@@ -435,6 +437,8 @@ module pictor_core #(
     .capture_write(capture_write),
     .capture_address(capture_address),
     .capture_data(capture_data),
+    .capture_read(capture_read),
+    .burst_word(burst_word),
     .capture_done(capture_done),
     .window_start(window_start)
   );
@@ -446,6 +450,8 @@ module pictor_core #(
     .capture_write(capture_write),
     .capture_address(capture_address),
     .capture_data(capture_data),
+    .capture_read(capture_read),
+    .burst_word(burst_word),
     .decode_start(decode_start),
     .decode_done(decode_done),
     .decode_ok(decode_ok),

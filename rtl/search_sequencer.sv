@@ -280,10 +280,11 @@ module search_sequencer (
     end
   end
 
-  // Clock gates open from the start pulse to the done pulse of each group
+  // Clock gates open from the start pulse to the done pulse of each group. The equalizer group runs
+  // through the FCCH search too, because the FCCH detector keeps its block sums in the burst memory.
   assign gsm_clock_enable = search_reset || (state == GSM_FCCH) || (state == GSM_CAPTURE);
-  assign equalizer_clock_enable = search_reset || (state == GSM_CAPTURE) || (state == GSM_DECODE) ||
-                                  ((state == GSM_FCCH) && fcch_done && fcch_found);
+  assign equalizer_clock_enable = search_reset || (state == GSM_FCCH) || (state == GSM_CAPTURE) ||
+                                  (state == GSM_DECODE);
   assign umts_clock_enable = search_reset || (state == UMTS_CLEAR) || (state == UMTS_PSCH) ||
                              (state == UMTS_PEAK) || (state == UMTS_SSCH);
   assign cpich_clock_enable = search_reset || (state == UMTS_CPICH);

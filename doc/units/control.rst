@@ -437,8 +437,8 @@ that ends the done pulse before it stops.
    * - u_gsm_clock_gate (gsm_acquisition)
      - GSM_FCCH, GSM_CAPTURE
    * - u_equalizer_clock_gate (gsm_decoder)
-     - The done cycle of a found FCCH, GSM_CAPTURE, GSM_DECODE, because the burst
-       memory is written during the capture
+     - GSM_FCCH, GSM_CAPTURE, GSM_DECODE, because the burst memory holds the FCCH
+       detector's block sums and is written during the capture
    * - u_umts_clock_gate (umts_searcher)
      - UMTS_CLEAR, UMTS_PSCH, UMTS_PEAK, UMTS_SSCH
    * - u_cpich_clock_gate (cpich_bank)
@@ -488,7 +488,8 @@ A GSM search, counted in the same way:
    * - 2
      - fcch_start. fcch_done comes within GSM_TIMEOUT TDMA frames (531,692 cycles each)
    * - F + 1
-     - fcch_done in cycle F, GSM_CAPTURE. The equalizer clock runs from cycle F
+     - fcch_done in cycle F, GSM_CAPTURE. The equalizer clock has run since cycle 2,
+       because the FCCH detector keeps its block sums in the burst memory
    * - W + 1
      - capture_done in cycle W, after the SCH window of the next TDMA frame. decode_start
        in cycle W + 1, then the correlation and 148 trellis steps of 16 cycles

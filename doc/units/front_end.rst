@@ -185,8 +185,9 @@ At two samples per symbol the angle of d(n) is the phase step per symbol, pi/2 p
 frequency error for the FCCH tone. The ten real products of a sample (four for d(n), four
 for the frequency sum below, two for the power) are made one bit per cycle on one adder,
 and the leaky sums and the frequency sums share one 34-bit adder. A sample takes
-164 cycles, within the 180 cycles of the shortest GSM sample spacing. An assertion in
-``fcch_detector.sv`` checks that no sample comes while the last one is processed.
+164 cycles, or 166 when it completes a block of the frequency sum, within the 180 cycles
+of the shortest GSM sample spacing. An assertion in ``fcch_detector.sv`` checks that no
+sample comes while the last one is processed.
 
 The test compares the magnitude of P with E. Both are scaled by the same power of two,
 chosen so that E fits 15 bits, and the magnitude is measured by the CORDIC in vectoring
@@ -211,20 +212,69 @@ chain-level threshold study in the reference model section, at the lowest specif
 level. The first 128 samples after fcch_start never pass,
 so that the sums have settled.
 
-The frequency is measured separately over four symbols. During a run the detector sums
-s(n) conj(s(n - 8)) without leak over run samples SKIP + 1 to SKIP + L, where L is
-FCCH_RUN capped at 512 (0 acts as 1) and SKIP = min(64, floor(L / 2)). The first samples
-are left out because a run can begin on data before the burst. A run that ends earlier
-sums what it has, so at the default (L 140, SKIP 64) a found run sums at least 76
-samples. For the tone this sum turns by 2 pi plus four times the error, so its angle
-divided by 4 is the error, unambiguous up to 33.8 kHz. Over four symbols the noise of the
-angle is a quarter of that over one, and the leaky sum would also be pulled towards 0 by
-the data after the burst. When a run of at least FCCH_RUN samples ends with a failed test, the FCCH
-is found. The frequency sum is normalised to 15 bits and its angle z taken by the CORDIC,
-in units of 2 pi / 65,536, and frequency_error is floor(z / 4) with z read as a signed
-number. fcch_done then pulses with fcch_found high, up to 200 cycles after the sample
-that failed the test (so possibly after the next GSM sample). fcch_found and frequency_error hold
-until the next fcch_start.
+The frequency is measured separately over four symbols, from the end of the run. During a
+run the detector sums s(n) conj(s(n - 8)) without leak in blocks of 16 run samples,
+counted from the first sample of the run, and writes every complete block into a ring in
+the burst memory of the GSM decoder. A run can begin well before the burst on legal data
+that turns the phase by +pi/2 on most symbols, for example when the differential code of
+the last 64 symbols before the FCCH is 1 on every 8th symbol only. The end of the run
+follows the end of the tone, so the sum is placed from there. When a run of at least
+FCCH_RUN samples ends with a failed test, the FCCH is found, and the detector reads back
+and adds the last blocks that end 4 blocks before the last complete one:
+
+.. code-block:: text
+
+   C     = floor(R / 16)                            (complete blocks of a run of R samples)
+   Lb    = max(1, floor(min(FCCH_RUN, 512) / 16))
+   last  = max(1, C - 4)
+   Nb    = min(Lb, last)
+   sum   = blocks last - Nb + 1 to last             (block j holds run samples 16 j - 15 to 16 j)
+
+The summed samples therefore end 64 to 79 samples before the last passing sample, and at
+the default FCCH_RUN of 140 they are 8 blocks (128 samples). A run with 1 to 4 complete
+blocks sums its first block alone, and a run with none, which needs an FCCH_RUN below 16,
+sums its own samples. The block skip of 4 is the smallest that keeps the summed samples
+inside the tone for every run length. On carriers with random data from 7 dB to 37 dB the
+last passing sample lies 2 to 53 samples after the last lag product of the tone, which is
+more than the 48 samples that a skip of 3 leaves in the worst case, and at the default the
+summed blocks begin at least 83 samples after the first lag product of the tone
+(``model/fcch_accuracy.py --placement``). An FCCH_RUN of 224 or more can therefore reach
+back before the burst when the run began early.
+
+For the tone this sum turns by 2 pi plus four times the error, so its angle divided by 4
+is the error, unambiguous up to 33.8 kHz. Over four symbols the noise of the angle is a
+quarter of that over one, and the leaky sum would also be pulled towards 0 by the data
+after the burst. The frequency sum is normalised to 15 bits and its angle z taken by the
+CORDIC, in units of 2 pi / 65,536, and frequency_error is floor(z / 4) with z read as a
+signed number. fcch_done then pulses with fcch_found high, 2 Nb + 206 cycles after
+gsm_valid of the sample that failed the test (200 cycles without a complete block, 222 at
+the default and 270 at most), so possibly after the next GSM sample. fcch_found and
+frequency_error hold until the next fcch_start.
+
+The ring holds 64 blocks of two words at the start of the burst memory, which is idle
+during the search. The two words of a block are written in the two cycles after the
+sample that completes it. After the FCCH is found they are read one word a cycle, last
+block first, and each word returns in the third cycle after its request. A block sum
+fits 29 bits (16 products of 25 bits), and the sum of 32 blocks fits the 34-bit register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents during the search
+   * - 2k (k = 0 to 63)
+     - Real part of the block j with j mod 64 = k, 32-bit two's complement
+   * - 2k + 1
+     - Imaginary part of the same block
+   * - 128 to 511
+     - Not used
+
+The detector reaches the memory through the capture port (capture_write,
+capture_address, capture_data, and capture_read with the read data burst_word). The
+burst capture writes that port only after fcch_done, and the decoder reads the memory
+only after capture_done, so no two users meet. Assertions in ``gsm_acquisition.sv`` and
+``gsm_decoder.sv`` check this in every cycle. The sequencer keeps the equalizer clock on during
+the FCCH search, because the memory is in that clock group.
 
 Without an FCCH the search ends on the GSM sample that completes exactly GSM_TIMEOUT x
 2,500 samples from fcch_start, unless the same sample completes an FCCH. fcch_done then
@@ -253,20 +303,24 @@ frequency offset up to 6 kHz, 64 carriers at each level (model/fcch_accuracy.py,
      - Largest error
    * - 20 dB
      - 64
-     - 24 Hz
-     - 59 Hz
+     - 26 Hz
+     - 60 Hz
    * - 12 dB
      - 64
-     - 72 Hz
-     - 178 Hz
+     - 84 Hz
+     - 203 Hz
    * - 9 dB
      - 64
-     - 130 Hz
-     - 328 Hz
+     - 145 Hz
+     - 495 Hz
    * - 7 dB
      - 64
-     - 170 Hz
-     - 424 Hz
+     - 188 Hz
+     - 558 Hz
+
+Run with ``--lead --cases 8``, the script checks carriers at 37 dB whose last 64 symbols
+before the FCCH have the differential code 1 on every 8th symbol. Every one must be found
+with its frequency within 50 Hz.
 
 Burst capture
 ~~~~~~~~~~~~~
@@ -309,9 +363,9 @@ Timing and size
    * - channel filter output to gsm_valid
      - 40, for the CIC sample on which an output falls
    * - GSM sample to the end of its FCCH test
-     - 164
+     - 164, or 166 when it completes a block of the frequency sum
    * - gsm_valid of the failing sample to fcch_done
-     - 200
+     - 2 Nb + 206 with Nb blocks summed (222 at the defaults, at most 270)
    * - gsm_valid of a window sample to its capture write
      - 35
 

@@ -273,11 +273,14 @@ result fields are taken from u(0) to u(24) as the SCH format gives them:
 Memory access
 ~~~~~~~~~~~~~
 
-u_burst_mem has one port, shared in the order capture, sch_correlator, branch_metric. The
-capture writes 512 words, and a decode then reads 15,444 words (512 for scaling, 226 x 64
-for the search, 5 x 64 for the taps and 148 for the symbols), at most one a cycle. Capture
-writes and decode reads never overlap, because the capture ends before
-``decode_start``.
+u_burst_mem has one port, shared in the order capture port, sch_correlator, branch_metric.
+During the FCCH search the capture port carries the FCCH detector's block sums, two words
+per 16 samples into words 0 to 127, and their read-back once the FCCH is found
+(``capture_read``, data on ``burst_word`` three cycles later). The burst capture then
+writes 512 words, and a decode reads 15,444 words (512 for scaling, 226 x 64 for the
+search, 5 x 64 for the taps and 148 for the symbols), at most one a cycle. Capture-port
+accesses and decode reads never overlap, because the capture ends before
+``decode_start``, and an assertion in ``gsm_decoder.sv`` checks it.
 
 u_survivor_mem takes five tap writes during the tap correlation, 32 tap reads during
 setup, five tap reads per equalizer window, one write per trellis step (148, then 39)

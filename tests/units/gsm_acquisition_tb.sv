@@ -18,6 +18,8 @@ module gsm_acquisition_tb;
   logic               capture_write;
   logic [8:0]         capture_address;
   logic [31:0]        capture_data;
+  logic               capture_read;
+  logic [31:0]        burst_word;
   logic               capture_done;
   logic [11:0]        window_start;
 
@@ -25,6 +27,7 @@ module gsm_acquisition_tb;
   longint valid_cycle;
   longint done_cycle;
   int write_latency = 0;
+  bit found = 1'b0;
   int reset_at;
   int input_file;
   int output_file;
@@ -39,21 +42,43 @@ module gsm_acquisition_tb;
 
   gsm_acquisition dut (.*);
 
+  // Burst memory behind the capture port, as in the decoder group
+  sram_512x32 u_burst_mem (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(capture_write | capture_read),
+    .write(capture_write),
+    .address(capture_address),
+    .write_data(capture_data),
+    .write_mask(32'hFFFFFFFF),
+    .read_data(burst_word)
+  );
+
   always #5 clk = ~clk;
 
-  // Record the results and every capture write
+  // Record the results, the block sums and reads of the search, and every window write
   always @(posedge clk) begin
     cycle++;
     if (gsm_valid) begin
       valid_cycle = cycle;
     end
+    if (fcch_start || search_reset) begin
+      found = 1'b0;
+    end
+    if (capture_write && !found) begin
+      $fdisplay(output_file, "store %0d %0d", capture_address, capture_data);
+    end
+    if (capture_read) begin
+      $fdisplay(output_file, "read %0d", capture_address);
+    end
     if (fcch_done) begin
+      found = fcch_found;
       done_cycle = cycle;
       $fdisplay(output_file, "done %0d %0d %0d", fcch_found, $signed(frequency_error), count);
       $display("gsm_acquisition_tb: fcch_done after %0d samples, %0d cycles after the last sample, found %0d, frequency_error %0d",
                count, cycle - valid_cycle, fcch_found, $signed(frequency_error));
     end
-    if (capture_write) begin
+    if (capture_write && found) begin
       write_latency = int'(cycle - valid_cycle);
       $fdisplay(output_file, "write %0d %0d", capture_address, capture_data);
     end

@@ -11,6 +11,8 @@ module gsm_decoder_tb;
   logic        capture_write = 1'b0;
   logic [8:0]  capture_address = '0;
   logic [31:0] capture_data = '0;
+  logic        capture_read = 1'b0;
+  logic [31:0] burst_word;
   logic        decode_start = 1'b0;
   logic        decode_done;
   logic        decode_ok;
@@ -25,6 +27,7 @@ module gsm_decoder_tb;
   integer      cycle = 0;
   integer      wait_count;
   integer      abort_cycle;
+  integer      read_errors = 0;
 
   always #4.34 clk = ~clk;
 
@@ -40,6 +43,8 @@ module gsm_decoder_tb;
     .capture_write(capture_write),
     .capture_address(capture_address),
     .capture_data(capture_data),
+    .capture_read(capture_read),
+    .burst_word(burst_word),
     .decode_start(decode_start),
     .decode_done(decode_done),
     .decode_ok(decode_ok),
@@ -96,6 +101,23 @@ module gsm_decoder_tb;
       @(posedge clk);
     end
     capture_write <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    // Read every word back through the capture port, one a cycle, driven 1 ns after the clock
+    // edge; each word is held in the third cycle after its request
+    #1;
+    for (int index = 0; index < 514; index++) begin
+      capture_read = (index < 512);
+      capture_address = 9'(index);
+      @(posedge clk);
+      #1;
+      if (index >= 2 && burst_word !== window[index - 2]) begin
+        read_errors++;
+        $display("gsm_decoder_tb: read-back of word %0d gave %h, written %h", index - 2, burst_word, window[index - 2]);
+      end
+    end
+    capture_read = 1'b0;
+    $fdisplay(log, "read_errors %0d", read_errors);
     repeat (4) @(posedge clk);
 
     // Abort a first decode with the soft reset

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import pathlib
 import subprocess
 import sys
@@ -14,16 +15,18 @@ sys.path.insert(0, str(ROOT / "model"))
 import front_end as model  # noqa: E402
 
 BUILD = ROOT / "build" / "front_end"
-SOURCES = ["gsm_acquisition.sv", "fcch_detector.sv", "burst_capture.sv", "cordic.sv"]
+SOURCES = ["gsm_acquisition.sv", "fcch_detector.sv", "burst_capture.sv", "cordic.sv", "sram_512x32.sv"]
+SRAM_DIR = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+SRAM_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 TRAINING = [(0xB962040F2D45761B >> (63 - k)) & 1 for k in range(64)]
 
 
 def build():
     BUILD.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint",
-               "--top-module", "gsm_acquisition_tb", "-Mdir", str(BUILD / "obj_gsm_acquisition"),
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", "gsm_acquisition_tb", "-Mdir", str(BUILD / "obj_gsm_acquisition"),
                "-o", "gsm_acquisition_tb", str(ROOT / "tests" / "units" / "gsm_acquisition_tb.sv")]
-    command += [str(ROOT / "rtl" / name) for name in SOURCES]
+    command += [str(ROOT / "rtl" / name) for name in SOURCES] + [str(SRAM_DIR / name) for name in SRAM_MODELS]
     print("building gsm_acquisition_tb", flush=True)
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return BUILD / "obj_gsm_acquisition" / "gsm_acquisition_tb"
@@ -44,6 +47,14 @@ def sch_position(words):
         if value > best:
             best, best_lag = value, lag
     return best_lag - 2 * 42, best / (len(symbols) * np.sqrt(np.mean(np.abs(window) ** 2)))
+
+
+def expected_reads(expected):
+    """Ring addresses that the detector reads after the FCCH is found, last block first."""
+    if not expected["found"] or expected["window_blocks"] is None:
+        return []
+    first, last = expected["window_blocks"]
+    return [2 * (block % model.RING_BLOCKS) + word for block in range(last, first - 1, -1) for word in (0, 1)]
 
 
 def run_reset_case(binary, name, gsm_i, gsm_q, first_index, timeout):
@@ -86,7 +97,8 @@ def run_reset_case(binary, name, gsm_i, gsm_q, first_index, timeout):
     return ok
 
 
-def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, timeout, expect_found, offset=None):
+def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, timeout, expect_found, offset=None,
+             limit=200, sch=True):
     print("case %s: %d GSM samples, first index %d, threshold %d, run %d, timeout %d"
           % (name, len(gsm_i), first_index, threshold, run_length, timeout), flush=True)
     stimulus = BUILD / (name + ".gsm_in")
@@ -99,6 +111,9 @@ def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, tim
     done = [line.split() for line in output.read_text().splitlines() if line.startswith("done")]
     writes = [line.split() for line in output.read_text().splitlines() if line.startswith("write")]
     captures = [line.split() for line in output.read_text().splitlines() if line.startswith("capture")]
+    stores = [tuple(int(v) for v in line.split()[1:]) for line in output.read_text().splitlines()
+              if line.startswith("store")]
+    reads = [int(line.split()[1]) for line in output.read_text().splitlines() if line.startswith("read")]
     ok = True
 
     def check(label, condition, detail):
@@ -109,7 +124,14 @@ def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, tim
     check("fcch_done once", len(done) == 1, "%d pulses" % len(done))
     if len(done) != 1:
         return False
+    check("block sums stored", stores == expected["stores"],
+          "model %d words, RTL %d" % (len(expected["stores"]), len(stores)))
+    check("block sums read", reads == expected_reads(expected),
+          "%d words read, %s complete blocks, blocks %s summed" % (len(reads), expected.get("blocks"),
+                                                                   expected.get("window_blocks")))
     found, error, count = (int(v) for v in done[0][1:])
+    if expect_found is None:
+        expect_found = expected["found"]
     check("fcch_found", found == int(expected["found"]) == int(expect_found),
           "model %d RTL %d expected %d" % (expected["found"], found, expect_found))
     # fcch_done may come after the next sample, up to 200 cycles after the deciding one
@@ -124,7 +146,7 @@ def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, tim
     check("frequency_error", error == expected["frequency_error"],
           "model %d RTL %d (%.0f Hz)" % (expected["frequency_error"], error, hertz))
     if offset is not None:
-        check("error against offset", abs(hertz - offset) < 200, "applied %.0f Hz" % offset)
+        check("error against offset", abs(hertz - offset) < limit, "applied %.0f Hz, limit %d Hz" % (offset, limit))
     if expected["window"] is None:
         return ok
     check("capture_done", len(captures) == 1 and int(captures[0][1]) == expected["window_start"],
@@ -135,6 +157,8 @@ def run_case(binary, name, gsm_i, gsm_q, first_index, threshold, run_length, tim
     mismatch = [m for m in range(min(512, len(words))) if words[m] != expected["window"][m]]
     check("window words", len(words) == 512 and not mismatch,
           "first mismatch %s" % (mismatch[0] if mismatch else "none"))
+    if not sch:
+        return ok
     position, quality = sch_position(expected["window"])
     check("SCH near sample 128", abs(position - 128) <= 24, "first symbol at %d, correlation %.2f" % (position, quality))
     return ok
@@ -157,6 +181,31 @@ def main():
     first_index = int(rng.integers(0, 2500))
     ok &= run_case(binary, "fcch_%d" % args.seed, streams["gsm_i"], streams["gsm_q"], first_index, 12, 200, 12, True,
                    offset)
+
+    # Tone-like lead of 64 symbols before the FCCH, on which the run starts early
+    offset = rng.uniform(-6000, 6000)
+    fcch_symbol = int(rng.integers(200, 900))
+    adc_i, adc_q = model.gsm_signal(rng, 2.35, fcch_symbol, offset, 37.0, 141.0, int(rng.integers(0, 8)))
+    lead = model.front_end(adc_i, adc_q, 10, True)
+    print("FCCH at symbol %d after the tone-like lead, offset %.0f Hz" % (fcch_symbol, offset))
+    ok &= run_case(binary, "lead_%d" % args.seed, lead["gsm_i"], lead["gsm_q"], int(rng.integers(0, 2500)), 11, 140,
+                   12, True, offset, 50)
+
+    # Tone of 2,600 samples, whose blocks wrap the ring, summed over the longest window
+    tone_offset = rng.uniform(-6000, 6000)
+    n = np.arange(4000)
+    phase = (math.pi / 4 + 2 * math.pi * tone_offset / model.GSM_RATE) * n + rng.uniform(0, 2 * math.pi)
+    tone = np.where((n >= 300) & (n < 2900), 300.0, 0.0) * np.exp(1j * phase)
+    tone += rng.normal(0, 60, 4000) + 1j * rng.normal(0, 60, 4000)
+    tone_i = np.clip(np.round(tone.real), -2048, 2047).astype(np.int64)
+    tone_q = np.clip(np.round(tone.imag), -2048, 2047).astype(np.int64)
+    print("tone from sample 300 to 2899, offset %.0f Hz" % tone_offset)
+    ok &= run_case(binary, "tone_%d" % args.seed, tone_i, tone_q, 0, 12, 600, 2, True, tone_offset, 50)
+
+    # Short runs found on data at low thresholds, with fewer blocks skipped or the partial block alone
+    for threshold in (8, 9, 10):
+        ok &= run_case(binary, "short_%d_%d" % (threshold, args.seed), streams["gsm_i"][:3000],
+                       streams["gsm_q"][:3000], first_index, threshold, 10, 2, None, sch=False)
 
     # Soft reset during the capture, then a search that times out
     padding = np.clip(np.round(rng.normal(0, 150, (2, 5200))), -2048, 2047).astype(np.int64)

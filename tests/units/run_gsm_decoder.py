@@ -30,7 +30,7 @@ def sources(rtl_dir):
 def build(simulator, rtl_dir, build_dir):
     print(f"building with {simulator} from {os.path.relpath(rtl_dir, ROOT)}", flush=True)
     if simulator == "verilator":
-        command = ["verilator", "--binary", "--timing", "-j", "1", "-O2", "-DFUNCTIONAL",
+        command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-O2", "-DFUNCTIONAL",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "gsm_decoder_tb",
                    "--Mdir", os.path.join(build_dir, "obj"), "-o", "gsm_decoder_tb"] + sources(rtl_dir)
         executable = [os.path.join(build_dir, "obj", "gsm_decoder_tb")]
@@ -76,6 +76,8 @@ def parse_line(fields, record):
         record["cycles"] = values[0]
     elif kind == "timeout":
         record["timeout"] = True
+    elif kind == "read_errors":
+        record["read_errors"] = values[0]
 
 
 def parse_log(path):
@@ -130,6 +132,7 @@ def run_seed(seed, executable, build_dir, snr, require_decode, abort):
     if record.get("timeout") or "decode_ok" not in record:
         errors.append("no decode_done before the timeout")
         return errors, record, expected, truth
+    compare("capture port read-back errors", record.get("read_errors"), 0, errors)
     compare("done pulses", record["done_pulses"], 1, errors)
     compare("done pulses of the aborted decode", record["early_done"], 0, errors)
     compare("sample shift", record.get("sample_shift"), expected["sample_shift"], errors)

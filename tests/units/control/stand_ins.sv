@@ -81,9 +81,12 @@ module gsm_acquisition (
   output logic        capture_write,
   output logic [8:0]  capture_address,
   output logic [31:0] capture_data,
+  output logic        capture_read,
+  input  logic [31:0] burst_word,
   output logic        capture_done,
   output logic [11:0] window_start
 );
+  assign capture_read = 1'b0;
   int count;
   logic [1:0] phase;
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +125,8 @@ module gsm_decoder (
   input  logic        capture_write,
   input  logic [8:0]  capture_address,
   input  logic [31:0] capture_data,
+  input  logic        capture_read,
+  output logic [31:0] burst_word,
   input  logic        decode_start,
   output logic        decode_done,
   output logic        decode_ok,
@@ -132,6 +137,7 @@ module gsm_decoder (
   int count;
   logic running;
   int writes;
+  assign burst_word = '0;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 0; count <= 0; decode_done <= 0; decode_ok <= 0; bsic <= 0;
