@@ -22,12 +22,17 @@ Changes since release 1.3
   report, and only search commands wait for the end of a soft reset. A report of a packet
   that came before a SOFT_RESET and is not yet queued is discarded like the queued ones
   (Interface, section Requests that meet).
-- A READ of PACKET_ERRORS or REPORT_DROPS clears the reported value when its REGISTER
-  report is written into the queue, and leaves the count when the full queue drops it.
+- A READ of PACKET_ERRORS or REPORT_DROPS reports the count that no earlier REGISTER
+  report of the counter carries, and the count falls by that value only when the REGISTER
+  report is sent. A report that the full queue drops or a SOFT_RESET discards leaves the
+  count (Interface, section Registers).
 - The P-SCH, S-SCH and CPICH tests are strict, so a UMTS search on an input with every
   energy 0 ends in NO_CELL.
-- The FCCH frequency sum leaves out the first min(64, L/2) samples of a run, which can
-  begin on data before the burst.
+- The FCCH frequency sum is placed from the end of the test run, which follows the end of
+  the tone, in blocks of 16 samples kept in the burst memory during the search. Legal data
+  before the burst that turns the phase like the tone no longer moves it. The sum covers
+  128 samples at the default FCCH_RUN, and fcch_done comes 222 cycles after the failing
+  sample (Front end, section FCCH detector).
 - A report of n bytes takes n + 3 clk_main cycles in the report queue (n + 5 before), so
   the host protocol can no longer fill the host FIFO.
 - pictor is built by the flow from its RTL, with pictor8's clock-gate branch balance. The

@@ -57,10 +57,21 @@ proc add_diode {net x y} {
 }
 
 # Protect the macros' pins with diodes before routing. The router judges a macro's side only by
-# its abstract, which the ADC's lacks, so every macro input and every gate behind a macro output
-# gets its own diode.
+# its abstract, so every macro input and every gate behind a macro output gets its own diode.
+# An input driven by a tie cell is left out: the tie cell's output diffusion is on the net, and
+# the antenna check after detailed routing judges such a net with the pin's gate area.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
+set tie_inputs 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -72,6 +83,10 @@ foreach inst [$block getInsts] {
     }
     switch [$iterm getIoType] {
       INPUT {
+        if {[tie_driven $net]} {
+          incr tie_inputs
+          continue
+        }
         lassign [$iterm getAvgXY] found x y
         add_diode $net {*}[beside_macro $inst $x $y]
       }
@@ -86,7 +101,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Added $diode_count diodes at macro pins"
+puts "Added $diode_count diodes at macro pins, none at $tie_inputs inputs driven by tie cells"
 global_connect
 detailed_placement
 check_placement -verbose

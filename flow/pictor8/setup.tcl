@@ -63,7 +63,10 @@ set adc_wire_keepout 20.0
 # Placement
 set place_density 0.65
 set hold_margin 0.05
-set place_hold_repair 1
+
+# Leave hold to the clock tree stage, as pictor does: against ideal clocks placement repair puts
+# delay cells ahead of SRAM inputs that the built tree does not need
+set place_hold_repair 0
 
 # Clock tree; hold is repaired with a wider margin there, because the routed wires differ from the estimate
 set tree_hold_margin 0.1
