@@ -178,7 +178,7 @@ module config_regs #(
   end
 
   // Saturating counters. Beside each, the part that REGISTER reports in the report queue carry
-  // and that has not yet started on the pins. A READ reports the count less that part, and its
+  // and that has not yet been sent. A READ reports the count less that part, and its
   // report joins the part once the queue has written it, so a dropped report leaves its count. The
   // count and the part fall by a report's value when the report is sent, and a SOFT_RESET's flush
   // empties the part, because it discards those reports.
