@@ -7,9 +7,9 @@ Release 2.0 (in progress)
 Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small cells that
 need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
 the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
-own. Five faults at the host link, the UMTS tests and the FCCH detector are mended in the
-RTL of both parts, so ``pictor`` is laid out again from its RTL (route-14) instead of
-release 1.3's patched layout, and pictor8's layout is route8-5. The release is not made yet:
+own. Faults at the host link, the UMTS tests and the FCCH detector are mended in the
+RTL of both parts, so ``pictor`` is laid out again from its RTL (route-15) instead of
+release 1.3's patched layout, and pictor8's layout is route8-6. The release is not made yet:
 ``make signoff`` from a clean clone of one commit for both parts, the hand-off of both from
 that build and ``signoff run --release`` for each configuration are still to run. The
 figures below come from runs in the working checkout.
@@ -68,8 +68,13 @@ Changes since release 1.3
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
-  check and the clock-gate branch judge. From a clean clone of commit 3b5bbb8 they passed
-  26 of 26 in 1,406 s (release 1.3's: 1,802 s).
+  check and the clock-gate branch judge. From a clean clone of commit 7bab70d they passed
+  26 of 26 in 2,617 s, at low priority beside both parts' flows (release 1.3's: 1,802 s).
+- Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
+  route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
+  leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's
+  fixes for recovery buffers and clock buffers (Runs, section Read clears at the pins, FCCH
+  sum from the run's end).
 
 Figures
 ~~~~~~~
@@ -78,51 +83,48 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - pictor (route-14)
-     - pictor8 (route8-5)
+     - pictor (route-15)
+     - pictor8 (route8-6)
    * - Synthesized cells (sign-off's count)
-     - 57,817
-     - 61,554 (planned 66,000)
+     - 59,010
+     - 62,588 (planned 66,000)
    * - Placed cells, cell area
-     - 76,643, 1,187,220 um2
-     - 81,678, 1,272,829 um2
+     - 76,396, 1,182,354 um2
+     - 81,550, 1,272,314 um2
    * - Die
      - 2,487 um
      - 2,540 um
    * - Utilization of the free area
-     - 53.66% (target 53.0 within 0.5)
-     - 52.93%
+     - 53.44% (target 53.0 within 0.5)
+     - 52.91%
    * - Full UMTS search
      - 3.175 frames
      - 2.575 frames
    * - Setup at the slow corner (func, scan)
-     - +0.369, +0.727 ns
-     - +0.360, +0.745 ns
+     - +0.683, +0.802 ns
+     - +0.598, +0.729 ns
    * - Hold at the fast corner (func, scan)
-     - +0.079, +0.051 ns
-     - +0.080, +0.076 ns
+     - +0.081, +0.049 ns
+     - +0.078, +0.078 ns
    * - Worst clock-gate branch against the ungated registers, slow corner
-     - +174.1 ps (GSM)
-     - +134.0 ps (equalizer)
+     - +143.4 ps (GSM)
+     - +173.7 ps (GSM)
    * - Power at slow from the workload, worst core-rail drop
-     - 41.4 mW, 0.61% (VDD)
-     - 43.6 mW, 0.66% (VDD)
+     - 41.6 mW, 0.64% (VDD)
+     - 44.6 mW, 0.66% (VDD)
    * - Wire
-     - 2.711 m
-     - 2.866 m
+     - 2.737 m
+     - 2.927 m
 
 Open
 ~~~~
 
 - The release runs above.
-- The rtl check of both final netlists, which fails on the report queue's write side: the
-  parser's report_length register is partly merged with the report code register by
-  synthesis. Taking the length from the report code in the RTL passes the check on a
-  scratch build's scan-stage netlist; the layouts do not carry that change yet.
 - The three 'tool:' rows of both parts: gate simulation of the final netlist, power and
   drop, with their stand-ins.
-- pictor's utilization (53.66%) and GSM clock-gate branch (+174.1 ps), and delay cells on
-  D paths between a gated branch and the ungated registers (5 at pictor, 4 at pictor8).
+- The clock-gate branches: pictor8's ADC capture (-156.4 ps) and GSM (+173.7 ps) branches,
+  and delay cells on D paths from a gated branch into the ungated registers (8 at pictor, 9
+  at pictor8).
 
 Release 1.3
 -----------

@@ -117,33 +117,32 @@ included, gets one buffer ahead of it per round until all are within 0.1 ns of t
    :header-rows: 1
 
    * - Branch
-     - pictor (route-14)
-     - pictor8 (route8-5)
+     - pictor (route-15)
+     - pictor8 (route8-6)
    * - CPICH
-     - +36.3
-     - +50.1
+     - -37.4
+     - +45.8
    * - Equalizer
-     - +96.7
-     - +134.0
-   * - GSM
-     - +174.1
      - +100.6
+     - +129.2
+   * - GSM
+     - +143.4
+     - +173.7
    * - ADC capture
-     - -124.5
-     - +63.3
+     - -92.0
+     - -156.4
    * - UMTS
-     - +33.6
-     - +109.6
+     - +89.7
+     - +77.6
 
-Balancing added 50 buffers in 15 rounds at pictor and 33 in 12 rounds at pictor8, and left
-every branch within 0.1 ns of the latest at the placement estimate. On the final layouts
-pictor's GSM branch lies 174.1 ps after the ungated registers, over the limit. The large
-branches spread their registers over more than 0.5 ns each, so hold repair still put delay
-cells on D paths between a gated branch and the ungated registers: 5 at pictor (two into
-the UMTS branch, three out of the GSM branch) and 4 at pictor8 (into the UMTS branch), and
-both parts miss that rule. Delay cells also lie on scan shift paths between branches, where
-the chains pass from one branch to the next (9 at pictor, 8 at pictor8), and on reset
-removal paths that fan out to every branch (6 and 4).
+The balance leaves every branch within 0.1 ns of the latest at the placement estimate. On
+the final layouts every branch of pictor lies within 150 ps of the ungated registers, while
+pictor8's ADC capture branch lies 156.4 ps before them and its GSM branch 173.7 ps after,
+over the limit. The large branches spread their registers over more than 0.5 ns each, so
+the tree stage's hold repair put delay cells on D paths from a gated branch into the
+ungated registers: 8 at pictor (three from the GSM branch, two from the equalizer branch,
+three from the UMTS branch) and 9 at pictor8 (four, one and four), and both parts miss
+that rule.
 
 Resets
 ------
@@ -591,24 +590,24 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - Group
      - Synthesized cells
    * - front_end
-     - 8,143
+     - 8,123
    * - gsm_acquisition
-     - 8,502
+     - 9,062
    * - gsm_decoder
-     - 13,744
+     - 13,752
    * - umts_searcher
-     - 15,406
+     - 15,426
    * - cpich_bank (4 correlators)
-     - 6,602
+     - 6,600
    * - host link, registers, sequencer, frame timer, clocks
-     - 5,454 (8 of them the revision ties)
+     - 6,088 (8 of them the revision ties)
    * - Chip (with pads and ties)
-     - 57,863
+     - 59,111
    * - Placed, final layout
-     - 76,643 cells with 627 spare cells, 1,187,220 um2 (route-14)
+     - 76,396 cells with 627 spare cells, 1,182,354 um2 (route-15)
 
-At 8 correlators, pictor8's synthesis gives cpich_bank 10,334 cells, with eight
-cpich_correlator instances, and the chip 61,600 cells in 934,327 um2.
+At 8 correlators, pictor8's synthesis gives cpich_bank 10,188 cells, with eight
+cpich_correlator instances, and the chip 62,689 cells in 945,492 um2.
 The size check allows 1.5 times the planned 66,000.
 
 Parts
@@ -634,20 +633,20 @@ a level of its own with its design file, sign-off configuration and build folder
      - 4
      - 0x0824
      - 0x0001
-     - 57,863
+     - 59,111
      - 1,776.00 x 1,776.60
      - 2,487
-     - 3.175 (route-14)
-     - 53.66% (route-14)
+     - 3.175 (route-15)
+     - 53.44% (route-15)
    * - pictor8
      - 8
      - 0x0818
      - 0x0001
-     - 61,600
+     - 62,689
      - 1,829.76 x 1,829.52
      - 2,540
-     - 2.575 (route8-5)
-     - 52.93% (route8-5)
+     - 2.575 (route8-6)
+     - 52.91% (route8-6)
 
 .. list-table:: Files of each part
    :header-rows: 1

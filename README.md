@@ -11,8 +11,8 @@ reference model, constraints, flow, sign-off configurations, hand-off scripts an
 
 | Part | Correlators | CAPABILITY | REVISION | Full UMTS search | Core, die | Layout |
 |---|---|---|---|---|---|---|
-| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-14, not released |
-| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-5, not released |
+| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-15, not released |
+| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-6, not released |
 
 The two tops differ only in the module name and the correlator count passed to the core,
 so every instance path, constraint, crossing and register is the same. A host driver tells
@@ -20,127 +20,116 @@ the parts apart by CAPABILITY bits 3 to 0 (Interface, section Parts).
 
 <img src="doc/figures/layout_pictor8.png" width="560" alt="Final layout of pictor8">
 
-*Final layout of pictor8, route8-5, drawn by the flow's last stage: the first part's
+*Final layout of pictor8, route8-6, drawn by the flow's last stage: the first part's
 arrangement on a 1,830 um core. The west column and north row of SRAMs with the clock entry
 between the two north ones, banks 3 and 4 on the south edge, the S-SCH accumulator on the
 east edge, and the ADC with its 40 um placement and 20 um routing keep-outs in the
-south-west corner. pictor's final layout, route-14, is doc/figures/layout.png.*
+south-west corner. pictor's final layout, route-15, is doc/figures/layout.png.*
 
 ## Status
 
 Neither part is **signed off**.
 
-Both parts are built by the flow from the current RTL, which mends five faults at the pins
-(SOFT_RESET_DONE kept through a second SOFT_RESET, read-clear counters kept when their
-report is dropped, strict UMTS threshold tests, the FCCH frequency sum leaving out the start
-of a run, and a host FIFO that the protocol cannot fill). pictor is no longer release 1.2's
-layout with a metal patch: its layout route-14 comes from the flow like pictor8's route8-5,
-and its tree now takes the same clock-gate branch balance. Both layouts were built and
-signed off in the working checkout on 7 threads, from the RTL, flow files and bench as
-committed in 3b5bbb8 (the commits after it change documents, run records and the pending
-list only). Their whole sign-off runs (with `--record`, which wrote runs/signoff.csv) ended in
+Both parts are built by the flow from the current RTL (pictor's layout route-15, pictor8's
+route8-6), which mends these faults at the pins: SOFT_RESET_DONE kept through a second
+SOFT_RESET, strict UMTS threshold tests, a host FIFO that the protocol cannot fill, a
+PACKET_ERRORS or REPORT_DROPS count that leaves only with a REGISTER report that is sent
+(so a report that the full queue drops or a SOFT_RESET discards keeps it), and an FCCH
+frequency sum placed from the end of the test run, which tone-like data before the burst
+cannot move. Both layouts were built and signed off in the working checkout on 7 threads,
+from the files of be85db5 (the later commits change one comment in rtl/config_regs.sv,
+documents, run records and the pending list only). Their whole sign-off runs
+(with `--record`, which wrote runs/signoff.csv) ended in
 
-    SIGNOFF FAIL pictor (not signed off): 26 passed; failed: rtl; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
-    SIGNOFF FAIL pictor8 (not signed off): 26 passed; failed: rtl; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN pictor (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN pictor8 (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
 
-The rtl rows were added to `signoff/pending` after these runs, so a run on the same layouts
-would list rtl as open; no such run was made. Closed by sign-off at both parts: function (bench, coverage), mutants, gate
-simulation of the synthesized netlist, size, equivalence of the final netlist to the
-synthesized one, structure, crossings, placement, macros, power grid, routing, antennas,
-LVS, DRC with density, corners, parasitics, setup, hold, recovery and removal in both modes
-at every corner, clock slew and port skew, electrical limits, constraints and exceptions,
-the rebuilt ADC views and the goals. Of the own sign-off scripts, pictor passed 13 of 16
-(clock-gate branches and floorplan fail, and the first script passes only on SIGNOFF PASS)
-and pictor8 passed 14 of 16 (the clock-gate branch report fails, and the first script as at pictor).
+The three open rows are the 'tool:' rows of `signoff/pending`. The rtl rows were taken out
+of that list before these runs, since the layouts carry the fix, and the rtl check passed.
+Closed by sign-off at both parts: function (bench,
+coverage), mutants, gate simulation of the synthesized netlist, size, equivalence of the
+final netlist to the synthesized one, the final netlist against the RTL (rtl, with 5 of
+28,374 compare points at pictor and 6 of 30,463 at pictor8 resting on random cycles),
+structure, crossings, placement, macros, power grid, routing, antennas, LVS, DRC with
+density, corners, parasitics, setup, hold, recovery and removal in both modes at every
+corner, clock slew and port skew, electrical limits, constraints and exceptions, the
+rebuilt ADC views and the goals. Of the own sign-off scripts each part passed 14 of 16:
+the clock-gate branch report fails (see below), and the first script passes only on
+SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of 3b5bbb8 and passed 26 of 26 in 1,406 s, with two 2-thread
-sign-off experiments running beside them for part of the time.
+ran from a clean clone of 7bab70d and passed 26 of 26 in 2,617 s, at low priority beside
+both parts' flows.
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
-to run, and neither part's hand-off set has been written from route-14 or route8-5.
+to run, and neither part's hand-off set has been written from route-15 or route8-6.
 
 Open, each with its figure in `signoff/pending` or below:
 
-- The rtl check of both final netlists (pictor:rtl:registers, pictor8:rtl:registers): the
-  next states of the report queue's write side (291 registers at pictor, from its length
-  and write state to the 32-byte store) are reported as differing from the RTL, and
-  registers elsewhere as unmatched (604 of 8,933 at pictor, 407 of 9,629 at pictor8). The synthesized netlist keeps only bit 2 of the
-  parser's report_length register, because synthesis finds the other bits equal to bits of
-  the report code register loaded in the same cycle, and the queue's length and write side
-  follow from it. With release 1.3's RTL, whose reports had three lengths, the check passed.
-  The synthesized netlist passes every bench run in gate simulation, and equivalence of the
-  final netlist to it is proved. Taking the length from the report code in the RTL is the
-  next change: the same check on a scratch build's scan-stage netlist gave the same 604
-  registers with the committed RTL and passed with that change. The layouts do not carry it
-  yet.
 - Gate simulation of the final netlist, sign-off's power and drop, at both parts:
   sign-off's flattening writes a circular wire for each analog supply pad, whose pad pin is
-  on the supply net AVDD or AVSS. Carrying those pads as ports was tried on copies of
-  route-9's database: sign-off's netlist export writes a pad pin on a port only where its
-  net is no supply net, and then grid and ir fail (Runs, section ADC supply pads as ports).
-  These stay 'tool:' rows. Stand-ins: equivalence of the final netlist to the synthesized
-  one (which passes every gate-simulation run), the reset X check, the revision read, the
-  SOFT_RESET simulation and the scan shift simulation on the final netlist, and the own
-  static-drop check.
-- Reset recovery at slow rests on the ECO stage. The reset tree carries removal delay cells
-  on its trunk and single-drive buffers toward far registers: pictor8's ECO stage makes
-  such buffers stronger (Runs, section RTL mends laid out on both parts), pictor's does not.
-  A rebuild of pictor in a scratch clone with the length taken from the report code stopped
-  at its ECO stage on recovery, -0.876 ns at slow (report queue crc[3] and slot-energy bank
-  4), so that change needs pictor's ECO stage to take the same fix.
-- pictor's utilization is 53.66% against 53.0% within 0.5 (pictor-floorplan). The mends
-  add 5,460 um2 of synthesized area, most of it in the register file's read clears, and
-  the outline is frozen.
-- Clock-gate branches (pictor-clock-gates, pictor8-clock-gates): at pictor the GSM branch
-  is +174.1 ps from the ungated registers at slow against 150 ps, and 5 delay cells lie on
-  data paths between a gated branch and the ungated registers; at pictor8 every branch is
-  within 150 ps (worst, the equalizer, at +134.0 ps) and 4 delay cells lie on data paths
-  from the ungated registers into the UMTS branch. The balance aligns the branches at the
-  placement estimate only, and the tree spreads each large branch over more than 0.5 ns, so
-  hold repair puts delay cells on the shortest paths between them.
-- The bench's runs take 100 s (pictor, eleven runs) and 109 s (pictor8, twelve runs)
-  against the 40 s aim. Sign-off notes it; no run was cut.
-- The FCCH test of the bench uses a carrier whose last 64 symbols before each FCCH turn by
-  +pi/2 in seven of eight. On carriers with random data alone, release 1.3's RTL still
-  reported the tone within a few units on the eight seeds tried, so only that lead shows
+  on the supply net AVDD or AVSS, and sign-off 1.6d still does so on route-15 and route8-6.
+  Carrying those pads as ports was tried on copies of route-9's database: sign-off's
+  netlist export writes a pad pin on a port only where its net is no supply net, and then
+  grid and ir fail (Runs, section ADC supply pads as ports). These stay 'tool:' rows.
+  Stand-ins: equivalence of the final netlist to the synthesized one (which passes every
+  gate-simulation run), the reset X check, the revision read, the SOFT_RESET simulation and
+  the scan shift simulation on the final netlist, and the own static-drop check.
+- Clock-gate branches (pictor-clock-gates, pictor8-clock-gates): at pictor every branch is
+  within 150 ps of the ungated registers at slow (worst the GSM branch, +143.4 ps), but 8
+  delay cells from the tree stage's hold repair lie on data paths from gated branches into
+  the ungated registers; at pictor8 the ADC capture branch is -156.4 ps and the GSM branch
+  +173.7 ps, and 9 such delay cells lie on data paths. The balance aligns the branches at
+  the placement estimate only, and the tree spreads each large branch over more than
+  0.5 ns, so hold repair puts delay cells on the shortest paths between them.
+- pictor's utilization, 53.44% against 53.0% within 0.5, is met with 0.06 points to spare
+  (about 1,300 um2). The outline is frozen, so a change that adds cells must recover their
+  area first.
+- The bench's runs take 165 s (pictor, eleven runs) and 172 s (pictor8, twelve runs) against the 40 s aim. Sign-off notes it; no run was
+  cut.
+- The FCCH frequency sum's block skip of 4 rests on 384 model carriers (the last passing
+  sample lay 2 to 53 samples after the tone's last lag product, against the 64 skipped).
+  An FCCH_RUN of 224 or more can reach back before the burst when a run began early, and a
+  run that ends inside the tone (at low SNR) sums samples from before the burst as before.
+  The bench's fcch_lead carriers fail on the earlier RTL only with the lead's changes on
+  the symbols chosen there; the flips 8, 16 and so on symbols before the burst do not show
   the fault.
-- A REGISTER report of a READ of PACKET_ERRORS or REPORT_DROPS that is already in the
-  queue when a SOFT_RESET discards it has cleared its count (Interface, Requests that meet).
+- The bench's counter_clear run never lands a SOFT_RESET while a counter's REGISTER report
+  is on the pins, so the hold of READs after such a flush (read_hold) is exercised by no
+  bench run.
 - Sign-off's equivalence rests, for a few compare points in the FCCH detector and the DC
   removal, on random cycles rather than a proof.
 - The chip's Liberty models give each output one arc from clk_main with its latest arrival
   at the 10 pF board load.
-- Mutant survivors: the CORDIC start, a peak-search lookahead bit, slot-energy bit 15, the
-  S-SCH store's read enable and one search-sequencer case arm (Verification plan).
+- Mutant survivors: the CORDIC start, a peak-search lookahead bit, slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm and, new with this bench, the report queue's abort of a parser report being written at a SOFT_RESET (with it stuck off, the flush one or two cycles later discards the report all the same, and no bench run tells the two apart) (Verification plan).
 
-| Target | Specification | pictor, route-14 | pictor8, route8-5 |
+| Target | Specification | pictor, route-15 | pictor8, route8-6 |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.369 ns (func), +0.727 ns (scan) | setup +0.360 ns (func), +0.745 ns (scan) |
-| Hold at every corner, 50 ps uncertainty | no violation | +0.051 ns (scan, fast), +0.079 ns (func, fast) | +0.076 ns (scan, fast), +0.080 ns (func, fast) |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.683 ns (func), +0.802 ns (scan) | setup +0.598 ns (func), +0.729 ns (scan) |
+| Hold at every corner, 50 ps uncertainty | no violation | +0.049 ns (scan, fast), +0.081 ns (func, fast) | +0.078 ns (scan and func, fast) |
 | Full UMTS search | at most 5 - N/4 frames | 3.175 frames (N = 4 read from CAPABILITY) | 2.575 frames (N = 8) |
-| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 57,817 synthesized, 76,643 placed | 61,554 synthesized, 81,678 placed |
-| Utilization over the free core area | 53.0% within 0.5 | 53.66% (missed) | 52.93% |
+| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 59,010 synthesized, 76,396 placed | 62,588 synthesized, 81,550 placed |
+| Utilization over the free core area | 53.0% within 0.5 | 53.44% | 52.91% |
 | Core and die | square | core 1,776.0 x 1,776.6 um, die 2,487 um | core 1,829.76 x 1,829.52 um, die 2,540 um |
-| Clock-gate branches against the ungated registers, slow | within 150 ps, no delay cell on a data path between a branch and the ungated registers | GSM +174.1 ps (missed), 5 delay cells (missed) | equalizer +134.0 ps, 4 delay cells (missed) |
-| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 142.5 um, none in use | 68 clusters, 203 um grid, worst register 138.0 um, none in use |
+| Clock-gate branches against the ungated registers, slow | within 150 ps, no delay cell on a data path between a branch and the ungated registers | GSM +143.4 ps, 8 delay cells (missed) | ADC capture -156.4 ps and GSM +173.7 ps (missed), 9 delay cells (missed) |
+| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 158.3 um, none in use | 68 clusters, 203 um grid, worst register 143.6 um, none in use |
 | Metal revision | REVISION reads it | 0x0001 | 0x0001 |
 | SOFT_RESET clears search done | IRQ_STATUS bit 0 clear | irq low 43.5 ns after search_reset (bound 60.8 ns) | irq low 43.5 ns after search_reset |
-| Static drop per core rail | 3% | VDD 0.61%, VSS 0.47% at 41.4 mW | VDD 0.66%, VSS 0.48% at 43.6 mW |
+| Static drop per core rail | 3% | VDD 0.64%, VSS 0.45% at 41.6 mW | VDD 0.66%, VSS 0.50% at 44.6 mW |
 | ADC supply drop at 9 mA | 2% | AVDD 0.63%, AVSS 0.80% | AVDD 0.66%, AVSS 0.85% |
 | ADC keep-out, isolation | none inside, never joined | pass | pass |
-| ADC data to capture flops | 4 to 18 ns window | setup +5.33 ns, hold +4.07 ns | setup +5.62 ns, hold +3.97 ns |
-| Clock-pin slew, typical | 150 ps | 139.9 ps | 130.9 ps |
-| Scan chains | 4, about equal | 2,235 to 2,240 flops | 2,411 to 2,412 flops |
+| ADC data to capture flops | 4 to 18 ns window | setup +5.41 ns, hold +4.05 ns | setup +5.37 ns, hold +4.07 ns |
+| Clock-pin slew, typical | 150 ps | 92.1 ps | 122.8 ps |
+| Scan chains | 4, about equal | 2,255 to 2,256 flops | 2,429 flops each |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | 86.7% / 90% |
-| Coverage (lines / branches) | 90% / 90% | 99.45% / 98.63% | 99.45% / 98.63% |
+| Coverage (lines / branches) | 90% / 90% | 99.47% / 98.55% | 99.47% / 98.55% |
 
 ## Release
 
 | Release | Commit | Part, layout | How it is built |
 |---|---|---|---|
-| 2.0 | not yet made | pictor (route-14) and pictor8 (route8-5) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
+| 2.0 | not yet made | pictor (route-15) and pictor8 (route8-6) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
 | 1.3 | f8f3057 | pictor, route-13 (route-12 with metal revision 1) | `make signoff` in a clean clone of the commit; it builds release 1.2's layout from commit edd42a3 itself |
 | 1.2 | edd42a3 | pictor, route-12 | `make signoff` in a clean clone of the commit |
 | 1.1 | f744e2c | pictor, route-10 | `make signoff` in a clean clone of the commit |
