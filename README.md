@@ -58,8 +58,8 @@ the clock-gate branch report fails (see below), and the first script passes only
 SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of 7bab70d and passed 26 of 26 in 2,617 s, at low priority beside
-both parts' flows.
+ran from a clean clone of 310a204 and passed 26 of 26 in 1,957 s (the commits after it
+change the run record only).
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
