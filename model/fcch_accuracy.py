@@ -16,6 +16,8 @@ FCCH_RUN = 0x008C
 GSM_TIMEOUT = 12
 AMPLITUDE = 141.0
 LEAD_LIMIT_HZ = 50.0
+# FCCH_RUN values of the lead check: the default, and values whose runs sum the most blocks
+LEAD_RUNS = (0x008C, 0x00F0, 0x0100, 0x0120, 0x0140)
 # A lag product belongs to the tone while its angle on the noiseless carrier is this close to the tone's
 TONE_DEGREES = 10.0
 
@@ -50,9 +52,9 @@ def tone_span(seed, lead):
 
 
 def one_case(arguments):
-    snr_db, seed, lead, measure = arguments
+    snr_db, seed, lead, measure, fcch_run = arguments
     offset, streams = carrier(snr_db, seed, lead)
-    result = front_end.gsm_acquisition(streams["gsm_i"], streams["gsm_q"], 0, FCCH_THRESHOLD, FCCH_RUN,
+    result = front_end.gsm_acquisition(streams["gsm_i"], streams["gsm_q"], 0, FCCH_THRESHOLD, fcch_run,
                                        GSM_TIMEOUT)
     if not result["found"]:
         return snr_db, offset, None, None
@@ -116,25 +118,29 @@ def main():
                         help="carriers whose last 64 symbols before the FCCH look almost like the tone, at 37 dB")
     args = parser.parse_args()
 
-    # Check the carriers with the tone-like lead, each of which must give the tone's frequency
+    # Check the carriers with the tone-like lead, each of which must give the tone's frequency at
+    # every FCCH_RUN of the check
     if args.lead:
-        work = [(37.0, 5000 + case, True, True) for case in range(args.cases)]
-        print(f"fcch_accuracy: {len(work)} carriers with the lead at 37 dB, limit {LEAD_LIMIT_HZ:.0f} Hz", flush=True)
+        work = [(37.0, 5000 + case, True, True, run) for run in LEAD_RUNS for case in range(args.cases)]
+        print(f"fcch_accuracy: {args.cases} carriers with the lead at 37 dB, FCCH_RUN "
+              f"{', '.join(f'0x{run:04X}' for run in LEAD_RUNS)}, limit {LEAD_LIMIT_HZ:.0f} Hz", flush=True)
         results = run_cases(work, args.jobs)
         misses = 0
-        for (_, seed, _, _), (_, offset, measured, placement) in zip(work, results):
+        for (_, seed, _, _, run), (_, offset, measured, placement) in zip(work, results):
             good = measured is not None and abs(measured - offset) <= LEAD_LIMIT_HZ
             misses += not good
             error = "not found" if measured is None else f"error {measured - offset:+6.0f} Hz"
             where = "" if placement is None else f", run starts {placement['run_start']:+d}, ends {placement['run_end']:+d}"
-            print(f"  seed {seed}: offset {offset:+7.0f} Hz, {error}{where}  {'pass' if good else 'FAIL'}",
-                  flush=True)
+            if placement is not None and "window_start" in placement:
+                where += f", sum starts {placement['window_start']:+d}"
+            print(f"  FCCH_RUN 0x{run:04X} seed {seed}: offset {offset:+7.0f} Hz, {error}{where}  "
+                  f"{'pass' if good else 'FAIL'}", flush=True)
         print(f"fcch_accuracy lead: {len(work) - misses} of {len(work)} within {LEAD_LIMIT_HZ:.0f} Hz")
         return 1 if misses else 0
 
     # Run every case, each with its own seed
     snrs = RUN_END_SNRS_DB if args.placement else SNRS_DB
-    work = [(snr, 1000 * index + case, False, args.placement) for index, snr in enumerate(snrs)
+    work = [(snr, 1000 * index + case, False, args.placement, FCCH_RUN) for index, snr in enumerate(snrs)
             for case in range(args.cases)]
     print(f"fcch_accuracy: {len(work)} carriers, FCCH_THRESHOLD 0x{FCCH_THRESHOLD:02X}, FCCH_RUN 0x{FCCH_RUN:04X}",
           flush=True)

@@ -36,7 +36,9 @@ WARM_UP = 128
 NORM_WIDTH = 15
 CORDIC_STEPS = 16
 WINDOW_LENGTH = 512
-SUM_LIMIT = 512
+# Samples summed at most: the tone's lag products span 288 samples and the summed samples end up to
+# 77 samples before the last of them, so a longer sum can begin before the burst
+SUM_LIMIT = 192
 BLOCK_LENGTH = 16
 BLOCK_SKIP = 4
 RING_BLOCKS = 64

@@ -32,7 +32,9 @@ module fcch_detector (
 
   localparam int LEAK_SHIFT = 5;
   localparam int WARM_UP = 128;
-  localparam int SUM_LIMIT = 512;
+  // Samples summed at most, 12 blocks: the tone's lag products span 288 samples and the summed samples
+  // end up to 77 samples before the last of them, so a longer sum can begin before the burst
+  localparam int SUM_LIMIT = 192;
   // Blocks at the end of a run left out of the frequency sum, because the run outlasts the tone
   localparam int BLOCK_SKIP = 4;
   localparam int FREQUENCY_LAG = 8;
@@ -250,7 +252,7 @@ module fcch_detector (
 
   // Place the summed blocks from the end of the run
   assign window_blocks = (fcch_run >= 16'(SUM_LIMIT)) ? 6'(SUM_LIMIT / 16)
-                         : (fcch_run[8:4] == 5'd0) ? 6'd1 : {1'b0, fcch_run[8:4]};
+                         : (fcch_run[7:4] == 4'd0) ? 6'd1 : {2'b00, fcch_run[7:4]};
   assign last_block = (run[15:4] > 12'(BLOCK_SKIP)) ? run[15:4] - 12'(BLOCK_SKIP) : 12'd1;
   assign memory_data = memory_address[0] ? sum_imag[31:0] : sum_real[31:0];
   assign run_next = {1'b0, run} + 17'd1;
