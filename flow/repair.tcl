@@ -45,6 +45,12 @@ switch $::env(REPAIR) {
       delay_reset_branches sg13g2_dlygate4sd3_1 0.2 0.3
     }
     repair_timing -hold -hold_margin $tree_hold_margin -repair_tns 100
+
+    # Take the margin's delay cells off D paths between the gated branches and the ungated
+    # registers, then repair only what misses hold
+    source $::env(FLOW_DIR)/lib/clock_balance.tcl
+    release_gate_path_delays clk_main sg13g2_slgcp_1 $gate_path_hold_guard
+    repair_timing -hold -hold_margin 0.0 -repair_tns 100
   }
 }
 detailed_placement

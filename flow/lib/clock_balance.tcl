@@ -362,3 +362,97 @@ proc balance_gate_branches {clock corner gate_master tolerance buffer_master max
   puts "gate balance: $inserted buffers ahead of the clock branches"
   return $inserted
 }
+
+# Branch of each register of a clock, as a dict from instance name to gate name or root
+proc register_branches {clock gate_master} {
+  set branches [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set branches [[$iterm getInst] getName] [clock_branch [$iterm getNet] $gate_master]
+  }
+  return $branches
+}
+
+# Whether a delay cell's paths join a gated branch and the ungated registers at a D pin
+proc crosses_gate_branches {cell branches} {
+  set starts {}
+  foreach pin [get_fanin -to [get_pins $cell/A] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {[dict exists $branches $name]} {
+        lappend starts [dict get $branches $name]
+      }
+    }
+  }
+  foreach pin [get_fanout -from [get_pins $cell/X] -endpoints_only -flat] {
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {![dict exists $branches $name]} {
+      continue
+    }
+    set end [dict get $branches $name]
+    foreach start $starts {
+      if {($start eq "root") != ($end eq "root")} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Join a buffer's loads to its input net and delete it; remove_buffers keeps the repair's delay cells
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# Take out the hold repair's delay cells on D paths between a gated branch and the ungated
+# registers where the worst hold path through the cell still meets the guard without it. The
+# repair margin covers the estimate's error, but the specification allows no delay cell on these
+# paths, so they keep only the hold that they need.
+proc release_gate_path_delays {clock gate_master guard} {
+  set branches [register_branches $clock $gate_master]
+  set block [ord::get_db_block]
+  set released 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![regexp {^hold[0-9]+$} $cell] || ![crosses_gate_branches $cell $branches]} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/X]] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $cell/X] arrival_min_$edge] - \
+                                   [get_property [get_pins $cell/A] arrival_min_$edge])}]
+    }
+    if {$slack - $delay < $guard} {
+      puts [format "gate path delays: keep %s, hold %.3f ns, %.3f ns without it" $cell $slack [expr {$slack - $delay}]]
+      incr kept
+      continue
+    }
+    puts [format "gate path delays: release %s, hold %.3f ns, %.3f ns without it" $cell $slack [expr {$slack - $delay}]]
+    bypass_buffer $inst
+    incr released
+  }
+  puts "gate path delays: $released released, $kept kept"
+}

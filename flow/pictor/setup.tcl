@@ -71,3 +71,5 @@ set place_hold_repair 0
 
 # Clock tree; hold is repaired with a wider margin there, because the routed wires differ from the estimate
 set tree_hold_margin 0.1
+# Hold that a D path between a gated branch and the ungated registers keeps without a delay cell
+set gate_path_hold_guard 0.03
