@@ -63,10 +63,10 @@ signoff-pictor: adc-gds adc-rebuilt
 # Build the eight-correlator part through its ECO stage, then sign it off. The first part's exported
 # settings are cleared, because the other part's make would take them over its own defaults.
 signoff-pictor8: adc-gds adc-rebuilt
-	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SPEF $(MAKE) BLOCK=pictor8 final
+	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SOURCE -u ECO_SPEF $(MAKE) BLOCK=pictor8 final
 	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh pictor8
 
 # Write both parts' hand-off sets, each ending with the check that both GDS load into one library
 handoff-parts:
 	$(MAKE) handoff BLOCK=pictor
-	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SPEF $(MAKE) handoff BLOCK=pictor8
+	env -u BUILD_DIR -u DESIGN_JSON -u FINAL_SOURCE -u SCAN_CHAINS -u ECO_SOURCE -u ECO_SPEF $(MAKE) handoff BLOCK=pictor8

@@ -1,18 +1,35 @@
-# ECO on the routed database, after the routing stage of back.mk
+# Clock gate branch balance and ECO on the routed database, after the routing stage of back.mk
+
+BALANCE_INPUTS := $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/routing.tcl \
+  $(FLOW_DIR)/lib/clock_balance.tcl $(SDC_FILE) $(SETUP)
+
+.PHONY: balance
+balance: $(BUILD_DIR)/6_balance.odb
+
+$(STAMP_DIR)/balance.sha: $(BUILD_DIR)/6_route.odb $(BALANCE_INPUTS)
+
+# Move each clock gate branch that routing left outside the band by whole buffers, and route again
+$(BUILD_DIR)/6_balance.odb: $(STAMP_DIR)/balance.sha
+	@echo "Balancing the clock gate branches of $(BLOCK)"
+	@start=$$(date +%s); \
+	$(OPENROAD) $(FLOW_DIR)/balance.tcl > $(LOG_DIR)/6_balance.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_balance.log; exit 1; }; \
+	echo "6_balance: $$(( $$(date +%s) - start )) s"
+	@cat $(BUILD_DIR)/reports/6_balance.txt
 
 # Parasitics to judge the misses by: the routing stage's extraction of the same database, with the
 # kit's rules. The stage must not extract in its own session before its edits, because extraction
 # drops the router's patches and leaves off-grid wires that the detailed router refuses (DRT-1010).
-ECO_SPEF ?= $(BUILD_DIR)/6_route.spef
-export ECO_SPEF
+ECO_SOURCE ?= 6_balance
+ECO_SPEF ?= $(BUILD_DIR)/$(ECO_SOURCE).spef
+export ECO_SOURCE ECO_SPEF
 
-ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/views.tcl \
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/clock_balance.tcl \
   $(FLOW_DIR)/lib/routing.tcl $(SDC_FILE) $(SCAN_SDC) $(SETUP)
 
 .PHONY: eco
 eco: $(BUILD_DIR)/6_eco.odb
 
-$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/6_route.odb $(ECO_INPUTS)
+$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/$(ECO_SOURCE).odb $(ECO_INPUTS)
 
 # Patch and route, then judge setup and hold one corner a session
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha

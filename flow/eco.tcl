@@ -58,22 +58,42 @@ if {[info exists ::env(ECO_JUDGE_CORNER)]} {
 if {[info exists ::env(ECO_HOLD_MODE)]} {
   set mode $::env(ECO_HOLD_MODE)
   set sdc [expr {$mode eq "scan" ? $::env(SCAN_SDC) : $::env(SDC_FILE)}]
-  load_corner 6_route.odb fast $::env(ECO_SPEF) $sdc
+  load_corner $::env(ECO_SOURCE).odb fast $::env(ECO_SPEF) $sdc
   set file $report_dir/6_eco_hold_$mode.txt
   set handle [open $file w]
   set count 0
+
+  # Leave out D paths between a gated branch and the ungated registers that keep the tree stage's
+  # guard, because the specification allows no delay cell on them
+  source $::env(FLOW_DIR)/lib/clock_balance.tcl
+  set branches [register_branches clk_main sg13g2_slgcp_1]
+  set crossing 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $eco_hold_target] {
     set pin [$path_end pin]
     if {[$pin is_top_level_port]} {
       continue
     }
-    puts $handle [format "%s %.4f" [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set start [[$path_end path] start_path]
+    if {$slack >= $gate_path_hold_guard && [get_property $pin lib_pin_name] eq "D" && $start ni {"" NULL} &&
+        ![[$start pin] is_top_level_port]} {
+      set launch [[[sta::sta_to_db_pin [$start pin]] getInst] getName]
+      set capture [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {[dict exists $branches $launch] && [dict exists $branches $capture] &&
+          (([dict get $branches $launch] eq "root") != ([dict get $branches $capture] eq "root"))} {
+        puts [format "6_eco hold %s: %s left at %.3f ns, between a gated branch and the ungated registers" \
+          $mode [get_full_name $pin] $slack]
+        incr crossing
+        continue
+      }
+    }
+    puts $handle [format "%s %.4f" [get_full_name $pin] $slack]
     incr count
   }
   close $handle
-  puts [format "6_eco hold %s: %d endpoints under %.3f ns at fast, worst %.3f ns" $mode $count \
-    $eco_hold_target [sta::worst_slack -min]]
+  puts [format "6_eco hold %s: %d endpoints under %.3f ns at fast, worst %.3f ns, %d gate branch paths left" $mode \
+    $count $eco_hold_target [sta::worst_slack -min] $crossing]
   exit
 }
 
@@ -83,7 +103,7 @@ set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
 if {$spef eq "" || ![file exists $spef]} {
   error "6_eco: no parasitics for the routed database (ECO_SPEF '$spef')"
 }
-load_corner 6_route.odb slow $spef
+load_corner $::env(ECO_SOURCE).odb slow $spef
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]

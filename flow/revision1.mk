@@ -39,7 +39,7 @@ $(BASE_DIR)/base.ok: FORCE
 	fi
 	@echo "base: building release 1.2's layout on $(BASE_THREADS) threads"
 	@cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BLOCK -u NUM_CORES -u DESIGN_JSON \
-	  -u FLOW_DIR -u BUILD_DIR -u SDC_FILE -u ADC_VIEWS -u FINAL_SOURCE -u ECO_SPEF -u ADC_GDS \
+	  -u FLOW_DIR -u BUILD_DIR -u SDC_FILE -u ADC_VIEWS -u FINAL_SOURCE -u ECO_SOURCE -u ECO_SPEF -u ADC_GDS \
 	  $(MAKE) final NUM_CORES=$(BASE_THREADS)
 	@$(FLOW_DIR)/revision1/base_check.sh $(BASE_SUMS) $(BASE_BUILD)
 	@touch $@

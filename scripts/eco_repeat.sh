@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ECO stage repeat
 #
-#   BLOCK=pictor8 scripts/eco_repeat.sh run SOURCE_BUILD WORK   run the ECO stage twice on SOURCE_BUILD/6_route.odb
+#   BLOCK=pictor8 scripts/eco_repeat.sh run SOURCE_BUILD WORK   run the ECO stage twice on SOURCE_BUILD/6_balance.odb
 #   scripts/eco_repeat.sh compare FIRST SECOND                   compare two ECO results
 set -u
 cd "$(dirname "$0")/.."
@@ -21,8 +21,8 @@ run_eco() {
   local source="$1" build="$2"
   rm -rf "$build"
   mkdir -p "$build/reports" "$build/logs"
-  cp "$source/6_route.odb" "$source/6_route.spef" "$build/" || return 1
-  export BUILD_DIR="$build" ECO_SPEF="$build/6_route.spef"
+  cp "$source/6_balance.odb" "$source/6_balance.spef" "$build/" || return 1
+  export BUILD_DIR="$build" ECO_SOURCE=6_balance ECO_SPEF="$build/6_balance.spef"
   for mode in func scan; do
     echo "eco-repeat: $build hold list, $mode"
     ECO_HOLD_MODE=$mode SCAN_SDC="$SCAN_SDC" openroad_run flow/eco.tcl > "$build/logs/6_eco_hold_$mode.log" 2>&1 \
@@ -73,7 +73,7 @@ case "${1:-}" in
     [ $# -eq 3 ] || { echo "usage: $0 run SOURCE_BUILD WORK"; exit 2; }
     source_build=$(realpath "$2")
     work=$(realpath -m "$3")
-    echo "eco-repeat: level $BLOCK, design file $DESIGN_JSON, settings $FLOW_DIR/$BLOCK, routed database $source_build/6_route.odb, work folder $work"
+    echo "eco-repeat: level $BLOCK, design file $DESIGN_JSON, settings $FLOW_DIR/$BLOCK, balanced database $source_build/6_balance.odb, work folder $work"
     [ -f "$FLOW_DIR/$BLOCK/eco.tcl" ] || { echo "eco-repeat: FAIL, level $BLOCK has no $FLOW_DIR/$BLOCK/eco.tcl"; exit 1; }
     for name in first second; do
       start=$SECONDS

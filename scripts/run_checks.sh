@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 NUM_CORES="${NUM_CORES:-4}"
 export TMPDIR=/tmp
 export FLOW_DIR=flow SDC_FILE=constraints/func.sdc ADC_VIEWS=views/adc_dual10
-unset BLOCK BUILD_DIR DESIGN_JSON SIGNOFF_DIR FINAL_SOURCE SCAN_CHAINS ECO_SPEF
+unset BLOCK BUILD_DIR DESIGN_JSON SIGNOFF_DIR FINAL_SOURCE SCAN_CHAINS ECO_SOURCE ECO_SPEF
 
 # The first part is checked on its synthesized netlist, the other part through scan stitching
 first_build="${PICTOR_BUILD_DIR:-build/pictor}"
