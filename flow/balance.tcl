@@ -152,6 +152,7 @@ dict for {branch change} $plan {
   }
 }
 puts $report "$removed buffers taken out, $inserted put in"
+flush $report
 puts "6_balance: $removed buffers taken out, $inserted put in"
 elapsed "edits"
 
@@ -172,9 +173,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute the touched clock nets
+# Reroute the touched clock nets. A net that a later removal in the same chain joined to its
+# input net is gone already.
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -225,7 +225,7 @@ and adds the last blocks that end 4 blocks before the last complete one:
 .. code-block:: text
 
    C     = floor(R / 16)                            (complete blocks of a run of R samples)
-   Lb    = max(1, floor(min(FCCH_RUN, 512) / 16))
+   Lb    = max(1, floor(min(FCCH_RUN, 192) / 16))
    last  = max(1, C - 4)
    Nb    = min(Lb, last)
    sum   = blocks last - Nb + 1 to last             (block j holds run samples 16 j - 15 to 16 j)
@@ -238,8 +238,12 @@ inside the tone for every run length. On carriers with random data from 7 dB to 
 last passing sample lies 2 to 53 samples after the last lag product of the tone, which is
 more than the 48 samples that a skip of 3 leaves in the worst case, and at the default the
 summed blocks begin at least 83 samples after the first lag product of the tone
-(``model/fcch_accuracy.py --placement``). An FCCH_RUN of 224 or more can therefore reach
-back before the burst when the run began early.
+(``model/fcch_accuracy.py --placement``). The tone's lag products span 288 samples and the
+summed samples end up to 77 samples before the last of them, so the sum is limited to 12
+blocks (192 samples) whatever FCCH_RUN is. A longer sum would begin on the data before the
+burst whenever the run began there. The model's lead check (``model/fcch_accuracy.py
+--lead``) runs the lead carriers above at FCCH_RUN 0x008C, 0x00F0, 0x0100, 0x0120 and
+0x0140, and every sum begins 26 or more samples after the first lag product of the tone.
 
 For the tone this sum turns by 2 pi plus four times the error, so its angle divided by 4
 is the error, unambiguous up to 33.8 kHz. Over four symbols the noise of the angle is a
@@ -248,14 +252,14 @@ after the burst. The frequency sum is normalised to 15 bits and its angle z take
 CORDIC, in units of 2 pi / 65,536, and frequency_error is floor(z / 4) with z read as a
 signed number. fcch_done then pulses with fcch_found high, 2 Nb + 206 cycles after
 gsm_valid of the sample that failed the test (200 cycles without a complete block, 222 at
-the default and 270 at most), so possibly after the next GSM sample. fcch_found and
+the default and 230 at most), so possibly after the next GSM sample. fcch_found and
 frequency_error hold until the next fcch_start.
 
 The ring holds 64 blocks of two words at the start of the burst memory, which is idle
 during the search. The two words of a block are written in the two cycles after the
 sample that completes it. After the FCCH is found they are read one word a cycle, last
 block first, and each word returns in the third cycle after its request. A block sum
-fits 29 bits (16 products of 25 bits), and the sum of 32 blocks fits the 34-bit register.
+fits 29 bits (16 products of 25 bits), and the sum of 12 blocks fits the 34-bit register.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +369,7 @@ Timing and size
    * - GSM sample to the end of its FCCH test
      - 164, or 166 when it completes a block of the frequency sum
    * - gsm_valid of the failing sample to fcch_done
-     - 2 Nb + 206 with Nb blocks summed (222 at the defaults, at most 270)
+     - 2 Nb + 206 with Nb blocks summed (222 at the defaults, at most 230)
    * - gsm_valid of a window sample to its capture write
      - 35
 

@@ -90,8 +90,7 @@ Open, each with its figure in `signoff/pending` or below:
   cut.
 - The FCCH frequency sum's block skip of 4 rests on 384 model carriers (the last passing
   sample lay 2 to 53 samples after the tone's last lag product, against the 64 skipped).
-  An FCCH_RUN of 224 or more can reach back before the burst when a run began early, and a
-  run that ends inside the tone (at low SNR) sums samples from before the burst as before.
+  A run that ends inside the tone (at low SNR) can sum samples from before the burst.
   The bench's fcch_lead carriers fail on the earlier RTL only with the lead's changes on
   the symbols chosen there; the flips 8, 16 and so on symbols before the burst do not show
   the fault.
