@@ -2343,6 +2343,7 @@ module pictor_tb;
     test_umts_silent();
     test_gsm_data_before_fcch();
     test_fcch_lead();
+    test_fcch_long_run();
   endtask
 
   // Clean GSM carriers of one path whose last 64 symbols before each FCCH burst turn the phase by
@@ -2386,6 +2387,46 @@ module pictor_tb;
       end
       check_search_interrupt($sformatf("%s: search done", what));
     end
+  endtask
+
+  // Lead carriers at FCCH_RUN values of 240 to 320 samples. A run that begins on the lead is then
+  // longer than the tone alone, and the frequency sum must still lie inside the burst.
+  localparam int FCCH_LONG_RUNS [4] = '{16'h00F0, 16'h0100, 16'h0120, 16'h0140};
+  localparam real FCCH_LONG_RUN_HZ [4] = '{-1988.0, 1430.0, -2617.0, 2206.0};
+
+  task automatic test_fcch_long_run();
+    report_t r;
+    real start_ns;
+    real fcch_ns;
+    watchdog_ns = $realtime + 60.0e6;
+    $display("%0.1f ns: clean GSM carriers with tone-like data before each FCCH at long FCCH_RUN values", $realtime);
+    foreach (FCCH_LONG_RUNS[k]) begin
+      int bsic = random_range(0, 63);
+      int fcch_frame = 51 * random_range(0, 53000) + 10 * random_range(0, 4);
+      real lead_frames = real'(random_range(300, 800)) / 1000.0;
+      string what = $sformatf("FCCH_RUN 0x%04h", FCCH_LONG_RUNS[k]);
+
+      // Set the run length before the carrier, so that the FCCH keeps its place after the command
+      write_register(REGISTER_FCCH_RUN, FCCH_LONG_RUNS[k]);
+      fcch_ns = $realtime + simulation(lead_frames * GSM_FRAME_NS);
+      gsm_carrier(fcch_ns, bsic, fcch_frame, FCCH_LONG_RUN_HZ[k], GSM_QUIET_NOISE);
+      gsm_path_gain = '{1.0, 0.0};
+      gsm_phase = real'(random_range(0, 628)) / 100.0;
+      gsm_tone_lead = GSM_TONE_LEAD + 1;
+      gsm_lead_flip = 1;
+      $display("%0.1f ns: %s: BSIC %0d, FCCH in frame %0d, %0.0f Hz, search %0.3f TDMA frames before the FCCH",
+               $realtime, what, bsic, fcch_frame, FCCH_LONG_RUN_HZ[k], lead_frames);
+      run_search(COMMAND_GSM_SEARCH, 14.0 * GSM_FRAME_NS, r, start_ns);
+      check_gsm_cell(r, fcch_frame, what, GSM_CLEAN_TOLERANCE);
+      if (r.code == REPORT_GSM_CELL && field24(r, 2) != reduced_frame_number(fcch_frame + 1)) begin
+        fail($sformatf("%s: the first FCCH was missed", what));
+      end
+      check_search_interrupt($sformatf("%s: search done", what));
+    end
+
+    // Restore the default run
+    write_register(REGISTER_FCCH_RUN, RESET_VALUE[REGISTER_FCCH_RUN]);
+    check_register(REGISTER_FCCH_RUN, RESET_VALUE[REGISTER_FCCH_RUN], "FCCH_RUN after the long runs");
   endtask
 
   initial begin : main
@@ -2434,6 +2475,7 @@ module pictor_tb;
       "umts_silent": test_umts_silent();
       "gsm_data_before_fcch": test_gsm_data_before_fcch();
       "fcch_lead": test_fcch_lead();
+      "fcch_long_run": test_fcch_long_run();
       "counter_clear": test_counter_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
