@@ -281,7 +281,12 @@ shared runs only the CPICH stage differs, with two rounds at 4 correlators and o
        0.8 TDMA frames before an FCCH. In the 64 symbols before each FCCH the differential
        code is 1 on every 8th symbol, ending on the last symbol before the burst, and 0 on
        the others. Each must report GSM_CELL with its BSIC, frame number and a frequency
-       error within 12 units.
+       error within 12 units. Four more such carriers follow at FCCH_RUN 0x00F0, 0x0100,
+       0x0120 and 0x0140 (at -1,988, +1,430, -2,617 and +2,206 Hz, test fcch_long_run,
+       which can also run alone), with the same checks, and FCCH_RUN is then written back
+       to 0x008C and read. On the RTL with a frequency sum of up to 512 samples these
+       carriers gave -504 units for -481 at 0x00F0 and 275 for 346 at 0x0100, and NO_CELL
+       reason 5 at the other two.
      - R4, R12
    * - test=umts_frame_boundary (pictor8 only)
      - A full UMTS search at 8 correlators for code 511 (group 63, correlator 7, the longest
