@@ -59,14 +59,46 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
   set mode $::env(ECO_HOLD_MODE)
   set sdc [expr {$mode eq "scan" ? $::env(SCAN_SDC) : $::env(SDC_FILE)}]
   load_corner $::env(ECO_SOURCE).odb fast $::env(ECO_SPEF) $sdc
-  set file $report_dir/6_eco_hold_$mode.txt
-  set handle [open $file w]
-  set count 0
+  source $::env(FLOW_DIR)/lib/clock_balance.tcl
+  set branches [register_branches clk_main sg13g2_slgcp_1]
+
+  # Take out the hold repair's delay cells on D paths between a gated branch and the ungated
+  # registers where the worst hold path through the cell keeps the guard without it. The tree
+  # stage judged them on the placement estimate, which read some of these paths 0.1 ns short.
+  # Each cell is taken out before the next is judged, so cells in series are not both released.
+  set release_file [open $report_dir/6_eco_release_$mode.txt w]
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {![regexp {^hold[0-9]+$} $cell] || ![crosses_gate_branches $cell $branches]} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/X]] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $cell/X] arrival_min_$edge] - \
+                                   [get_property [get_pins $cell/A] arrival_min_$edge])}]
+    }
+    set without [expr {[sta::time_sta_ui [$path slack]] - $delay}]
+    if {$without < $gate_path_hold_guard} {
+      puts [format "6_eco hold %s: keep %s, %.3f ns without it" $mode $cell $without]
+      continue
+    }
+    puts [format "6_eco hold %s: release %s, %.3f ns without it" $mode $cell $without]
+    puts $release_file [format "%s %.4f" $cell $without]
+    bypass_buffer $inst
+    incr released
+  }
+  close $release_file
 
   # Leave out D paths between a gated branch and the ungated registers that keep the tree stage's
   # guard, because the specification allows no delay cell on them
-  source $::env(FLOW_DIR)/lib/clock_balance.tcl
-  set branches [register_branches clk_main sg13g2_slgcp_1]
+  set file $report_dir/6_eco_hold_$mode.txt
+  set handle [open $file w]
+  set count 0
   set crossing 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $eco_hold_target] {
@@ -92,8 +124,8 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
     incr count
   }
   close $handle
-  puts [format "6_eco hold %s: %d endpoints under %.3f ns at fast, worst %.3f ns, %d gate branch paths left" $mode \
-    $count $eco_hold_target [sta::worst_slack -min] $crossing]
+  puts [format "6_eco hold %s: %d endpoints under %.3f ns at fast, worst %.3f ns, %d gate branch paths left, %d delay cells released" \
+    $mode $count $eco_hold_target [sta::worst_slack -min] $crossing $released]
   exit
 }
 
@@ -104,6 +136,7 @@ if {$spef eq "" || ![file exists $spef]} {
   error "6_eco: no parasitics for the routed database (ECO_SPEF '$spef')"
 }
 load_corner $::env(ECO_SOURCE).odb slow $spef
+source $::env(FLOW_DIR)/lib/clock_balance.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -121,6 +154,35 @@ elapsed "global route"
 set eco_cells {}
 set eco_nets {}
 source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl
+
+# Take out the delay cells that both fast-corner sessions released
+set releases {}
+foreach mode {func scan} {
+  set file $report_dir/6_eco_release_$mode.txt
+  if {![file exists $file]} {
+    error "6_eco: no release list $file"
+  }
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $handle
+  dict set releases $mode $names
+}
+set release_count 0
+foreach name [dict get $releases func] {
+  if {$name ni [dict get $releases scan]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lappend eco_nets [[[$inst findITerm A] getNet] getName]
+  bypass_buffer $inst
+  incr release_count
+}
+puts "ECO: $release_count delay cells taken off D paths between a gated branch and the ungated registers"
 
 # Put a delay cell in front of each pin that the fast-corner sessions listed, sized by the
 # hold slack that it lacks, where the pin's setup slack at slow leaves room for the cell
@@ -195,6 +257,9 @@ elapsed "placement"
 # Destroy the wires of every touched net
 foreach name [lsort -unique $eco_nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
