@@ -73,16 +73,18 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
     if {![regexp {^hold[0-9]+$} $cell] || ![crosses_gate_branches $cell $branches]} {
       continue
     }
+    # Read the slack before the pins' arrivals, which free the path ends
     set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/X]] 0]
     if {$path eq ""} {
       continue
     }
+    set slack [sta::time_sta_ui [$path slack]]
     set delay 0.0
     foreach edge {rise fall} {
       set delay [expr {max($delay, [get_property [get_pins $cell/X] arrival_min_$edge] - \
                                    [get_property [get_pins $cell/A] arrival_min_$edge])}]
     }
-    set without [expr {[sta::time_sta_ui [$path slack]] - $delay}]
+    set without [expr {$slack - $delay}]
     if {$without < $gate_path_hold_guard} {
       puts [format "6_eco hold %s: keep %s, %.3f ns without it" $mode $cell $without]
       continue
