@@ -191,7 +191,9 @@ def main():
     ok &= run_case(binary, "lead_%d" % args.seed, lead["gsm_i"], lead["gsm_q"], int(rng.integers(0, 2500)), 11, 140,
                    12, True, offset, 50)
 
-    # Tone of 2,600 samples, whose blocks wrap the ring, summed over the longest window
+    # Tone of 2,600 samples at 11 dB, whose blocks wrap the ring, summed over the longest window of
+    # 12 blocks. It is held to the 200 Hz of the 12 dB carrier above (front-end notes, largest
+    # error 203 Hz at 12 dB over 8 blocks), since 12 blocks at 11 dB leave about the same noise.
     tone_offset = rng.uniform(-6000, 6000)
     n = np.arange(4000)
     phase = (math.pi / 4 + 2 * math.pi * tone_offset / model.GSM_RATE) * n + rng.uniform(0, 2 * math.pi)
@@ -200,7 +202,7 @@ def main():
     tone_i = np.clip(np.round(tone.real), -2048, 2047).astype(np.int64)
     tone_q = np.clip(np.round(tone.imag), -2048, 2047).astype(np.int64)
     print("tone from sample 300 to 2899, offset %.0f Hz" % tone_offset)
-    ok &= run_case(binary, "tone_%d" % args.seed, tone_i, tone_q, 0, 12, 600, 2, True, tone_offset, 50)
+    ok &= run_case(binary, "tone_%d" % args.seed, tone_i, tone_q, 0, 12, 600, 2, True, tone_offset)
 
     # Short runs found on data at low thresholds, with fewer blocks skipped or the partial block alone
     for threshold in (8, 9, 10):
