@@ -53,11 +53,11 @@ sg13g2_IOPadOut30mA, the 30 mA output pad, and their timing is specified at a bo
      - The ADC alone (see `ADC supply and pads`_)
 
 The core grid is sized for 150 mA on VDD, about three times the estimate from the cell
-count. On pictor's route-15 the project's own check measures 41.6 mW at the slow corner
+count. On pictor's route-16 the project's own check measures 41.5 mW at the slow corner
 from the workload's activity (36.7 mW on the core grid, about 34 mA) and a worst static
-drop of 0.64% on VDD and 0.45% on VSS, fed at the supply pads (Specification, section
-Static drop). On pictor8's route8-6 the same check measures 44.6 mW and a worst static drop
-of 0.66% on VDD and 0.50% on VSS, and the ADC supplies drop 0.66% (AVDD) and 0.85% (AVSS)
+drop of 0.63% on VDD and 0.52% on VSS, fed at the supply pads (Specification, section
+Static drop). On pictor8's route8-7 the same check measures 44.5 mW and a worst static drop
+of 0.63% on VDD and 0.48% on VSS, and the ADC supplies drop 0.66% (AVDD) and 0.85% (AVSS)
 at 9 mA. Sign-off's
 own power and drop items are open (see `Open items`_).
 
@@ -464,8 +464,8 @@ back to its low tie fails.
 Open items
 ----------
 
-Neither part is signed off. The items below come from the final layouts route-15 (pictor)
-and route8-6 (pictor8) and stand in the sign-off pending list under their keys.
+Neither part is signed off. The items below come from the final layouts route-16 (pictor)
+and route8-7 (pictor8) and stand in the sign-off pending list under their keys.
 
 .. list-table::
    :header-rows: 1
@@ -481,23 +481,18 @@ and route8-6 (pictor8) and stand in the sign-off pending list under their keys.
        one, which passes every gate-simulation run, and the reset X check, the revision read,
        the SOFT_RESET simulation and the scan shift simulation run on the final netlist.
    * - Power (pictor:power)
-     - Not measured by sign-off, for the same reason. The own check gives 41.6 mW (pictor)
-       and 44.6 mW (pictor8) at the slow corner from the RTL workload's activity mapped onto
+     - Not measured by sign-off, for the same reason. The own check gives 41.5 mW (pictor)
+       and 44.5 mW (pictor8) at the slow corner from the RTL workload's activity mapped onto
        the final flops.
    * - Static drop (pictor:ir)
      - Not measured by sign-off. The own check, with OpenROAD's grid analysis fed at the
-       supply pads: VDD 0.64% and VSS 0.45% (pictor), 0.66% and 0.50% (pictor8) against 3%,
+       supply pads: VDD 0.63% and VSS 0.52% (pictor), 0.63% and 0.48% (pictor8) against 3%,
        AVDD 0.63% and AVSS 0.80% (pictor), 0.66% and 0.85% (pictor8) at 9 mA against 2%.
-   * - Clock-gate branches (pictor-clock-gates, pictor8-clock-gates)
-     - pictor's branches are within 150 ps of the ungated registers at slow (worst GSM,
-       +143.4 ps), pictor8's ADC capture branch is -156.4 ps and its GSM branch +173.7 ps,
-       and 8 (pictor) and 9 (pictor8) delay cells lie on D paths from a gated branch into
-       the ungated registers (Specification, section Clocks).
 
 pictor's utilization is 53.44% of its free core area, 0.06 points inside the window of
 53.0% within 0.5. The outline is frozen, so a change that adds cells must recover their
-area first. The bench's runs take 165 s (pictor) and 172 s (pictor8) in the sign-off runs against the 40 s aim, and
-hold is met with 49 ps (pictor) and 78 ps (pictor8) of slack above the 50 ps uncertainty
-at the fast corner.
+area first. The bench's runs take 140 s (pictor) and 122 s (pictor8) in the sign-off runs
+against the 40 s aim, and hold is met with 53 ps (pictor) and 80 ps (pictor8) of slack above
+the 50 ps uncertainty at the fast corner.
 Sign-off also notes that its equivalence rests, for a few compare points in the FCCH detector
 and the DC removal, on random cycles rather than a proof.

@@ -8,8 +8,8 @@ Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small
 need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
 the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
 own. Faults at the host link, the UMTS tests and the FCCH detector are mended in the
-RTL of both parts, so ``pictor`` is laid out again from its RTL (route-15) instead of
-release 1.3's patched layout, and pictor8's layout is route8-6. The release is not made yet:
+RTL of both parts, so ``pictor`` is laid out again from its RTL (route-16) instead of
+release 1.3's patched layout, and pictor8's layout is route8-7. The release is not made yet:
 ``make signoff`` from a clean clone of one commit for both parts, the hand-off of both from
 that build and ``signoff run --release`` for each configuration are still to run. The
 figures below come from runs in the working checkout.
@@ -68,13 +68,22 @@ Changes since release 1.3
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
-  check and the clock-gate branch judge. From a clean clone of commit 310a204 they passed
-  26 of 26 in 1,957 s (release 1.3's: 1,802 s).
+  check and the clock-gate branch judge. From a clean clone of commit b65de1d they passed
+  26 of 26 in 1,795 s (release 1.3's: 1,802 s).
 - Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
   route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
   leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's
   fixes for recovery buffers and clock buffers (Runs, section Read clears at the pins, FCCH
   sum from the run's end).
+- The FCCH frequency sum covers at most 12 blocks (192 samples) at any FCCH_RUN, so data
+  before the burst stays out of it at long FCCH_RUN values as well, and fcch_done comes at
+  most 230 cycles after the failing sample (Front end, section FCCH detector). The bench's
+  search_inputs run checks four lead carriers at FCCH_RUN 0x00F0 to 0x0140 (fcch_long_run).
+- A balance stage after routing moves each clock-gate branch that lies more than 100 ps from
+  the ungated registers by whole buffers ahead of its gate. The tree stage and the ECO stage
+  take hold repair's delay cells off D paths between a gated branch and the ungated
+  registers where the path keeps 0.03 ns of hold without them (Specification, section
+  Clocks). Both parts now meet the clock-gate rule.
 
 Figures
 ~~~~~~~
@@ -83,38 +92,38 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - pictor (route-15)
-     - pictor8 (route8-6)
+     - pictor (route-16)
+     - pictor8 (route8-7)
    * - Synthesized cells (sign-off's count)
-     - 59,010
-     - 62,588 (planned 66,000)
+     - 59,049
+     - 62,627 (planned 66,000)
    * - Placed cells, cell area
-     - 76,396, 1,182,354 um2
-     - 81,550, 1,272,314 um2
+     - 76,323, 1,182,348 um2
+     - 81,535, 1,269,425 um2
    * - Die
      - 2,487 um
      - 2,540 um
    * - Utilization of the free area
      - 53.44% (target 53.0 within 0.5)
-     - 52.91%
+     - 52.79%
    * - Full UMTS search
      - 3.175 frames
      - 2.575 frames
    * - Setup at the slow corner (func, scan)
-     - +0.683, +0.802 ns
-     - +0.598, +0.729 ns
+     - +0.559, +0.744 ns
+     - +0.603, +0.643 ns
    * - Hold at the fast corner (func, scan)
-     - +0.081, +0.049 ns
-     - +0.078, +0.078 ns
+     - +0.084, +0.053 ns
+     - +0.105, +0.080 ns
    * - Worst clock-gate branch against the ungated registers, slow corner
-     - +143.4 ps (GSM)
-     - +173.7 ps (GSM)
+     - +67.8 ps (equalizer)
+     - +109.6 ps (UMTS)
    * - Power at slow from the workload, worst core-rail drop
-     - 41.6 mW, 0.64% (VDD)
-     - 44.6 mW, 0.66% (VDD)
+     - 41.5 mW, 0.63% (VDD)
+     - 44.5 mW, 0.63% (VDD)
    * - Wire
-     - 2.737 m
-     - 2.927 m
+     - 2.736 m
+     - 2.914 m
 
 Open
 ~~~~
@@ -122,9 +131,6 @@ Open
 - The release runs above.
 - The three 'tool:' rows of both parts: gate simulation of the final netlist, power and
   drop, with their stand-ins.
-- The clock-gate branches: pictor8's ADC capture (-156.4 ps) and GSM (+173.7 ps) branches,
-  and delay cells on D paths from a gated branch into the ungated registers (8 at pictor, 9
-  at pictor8).
 
 Release 1.3
 -----------

@@ -113,36 +113,45 @@ source net. Every branch that is then more than 0.1 ns early, the ungated regist
 included, gets one buffer ahead of it per round until all are within 0.1 ns of the latest
 (``balance_gate_branches`` in flow/lib/clock_balance.tcl).
 
+The tree stage's hold repair works on the placement estimate with a margin of 0.1 ns. It then
+takes each delay cell off a D path between a gated branch and the ungated registers again where
+the worst hold path through the cell keeps 0.03 ns without it, and repairs the rest with no
+margin (``release_gate_path_delays``). The placement estimate reads the ungated registers'
+tree up to 265 ps later than the routed layout does, so the balance stage after routing
+(flow/balance.tcl) measures every branch again on the routing stage's extraction at slow. A
+branch more than 100 ps from the ungated registers loses buffers ahead of its gate when it is
+late, or gets sg13g2_buf_8 buffers beside its gate when it is early, one for each step of the
+median buffer delay (about 110 ps), and the touched clock nets are routed again. The ECO stage
+takes off the remaining delay cells on such D paths where the worst hold path at fast keeps
+0.03 ns without them in both modes, and puts no delay cell of its own in front of such a D pin
+that keeps 0.03 ns.
+
 .. list-table:: Clock-gate branches against the ungated registers, final layouts with sign-off's extraction, slow corner (ps)
    :header-rows: 1
 
    * - Branch
-     - pictor (route-15)
-     - pictor8 (route8-6)
+     - pictor (route-16)
+     - pictor8 (route8-7)
    * - CPICH
-     - -37.4
-     - +45.8
+     - -45.8
+     - +10.0
    * - Equalizer
-     - +100.6
-     - +129.2
+     - +67.8
+     - +67.1
    * - GSM
-     - +143.4
-     - +173.7
+     - -19.4
+     - +22.5
    * - ADC capture
-     - -92.0
-     - -156.4
+     - -62.6
+     - -7.6
    * - UMTS
-     - +89.7
-     - +77.6
+     - +13.2
+     - +109.6
 
-The balance leaves every branch within 0.1 ns of the latest at the placement estimate. On
-the final layouts every branch of pictor lies within 150 ps of the ungated registers, while
-pictor8's ADC capture branch lies 156.4 ps before them and its GSM branch 173.7 ps after,
-over the limit. The large branches spread their registers over more than 0.5 ns each, so
-the tree stage's hold repair put delay cells on D paths from a gated branch into the
-ungated registers: 8 at pictor (three from the GSM branch, two from the equalizer branch,
-three from the UMTS branch) and 9 at pictor8 (four, one and four), and both parts miss
-that rule.
+On the final layouts every branch lies within 68 ps of the ungated registers at pictor and
+within 110 ps at pictor8, and no delay cell lies on a D path between a gated branch and the
+ungated registers at either part. The UMTS gate takes its clock from the pad net with no
+buffer ahead of it, so the balance stage cannot make its branch earlier.
 
 Resets
 ------
@@ -592,7 +601,7 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - front_end
      - 8,123
    * - gsm_acquisition
-     - 9,062
+     - 9,101
    * - gsm_decoder
      - 13,752
    * - umts_searcher
@@ -602,12 +611,12 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - host link, registers, sequencer, frame timer, clocks
      - 6,088 (8 of them the revision ties)
    * - Chip (with pads and ties)
-     - 59,111
+     - 59,150
    * - Placed, final layout
-     - 76,396 cells with 627 spare cells, 1,182,354 um2 (route-15)
+     - 76,323 cells with 627 spare cells, 1,182,348 um2 (route-16)
 
 At 8 correlators, pictor8's synthesis gives cpich_bank 10,188 cells, with eight
-cpich_correlator instances, and the chip 62,689 cells in 945,492 um2.
+cpich_correlator instances, and the chip 62,728 cells in 945,752 um2.
 The size check allows 1.5 times the planned 66,000.
 
 Parts
@@ -633,20 +642,20 @@ a level of its own with its design file, sign-off configuration and build folder
      - 4
      - 0x0824
      - 0x0001
-     - 59,111
+     - 59,150
      - 1,776.00 x 1,776.60
      - 2,487
-     - 3.175 (route-15)
-     - 53.44% (route-15)
+     - 3.175 (route-16)
+     - 53.44% (route-16)
    * - pictor8
      - 8
      - 0x0818
      - 0x0001
-     - 62,689
+     - 62,728
      - 1,829.76 x 1,829.52
      - 2,540
-     - 2.575 (route8-6)
-     - 52.91% (route8-6)
+     - 2.575 (route8-7)
+     - 52.79% (route8-7)
 
 .. list-table:: Files of each part
    :header-rows: 1

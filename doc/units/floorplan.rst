@@ -83,15 +83,16 @@ through routing and the ECO stage reads within a quarter point of 53.0%.
      - 1,271,771 um2, 52.88%
    * - Cell area of the final layout with the mended RTL (route8-5)
      - 1,272,829 um2, 52.93%
+   * - Cell area of the final layout with the branch balance after routing (route8-7)
+     - 1,269,425 um2, 52.79%
    * - Die
      - 2,540 um square, 6,451,600 um2
 
 route8-1 was stopped in detailed routing to rebuild the clock tree, so it did not reach
 the ECO stage. route8-2 read 52.88% on its final layout, within a quarter point of 53.0%,
 and the outline was fixed there. The final layout must read 53% within half a point of the
-free area by the floorplan check, and route8-5 reads 52.93%. pictor's final layout from the
-mended RTL, route-14, reads 53.66% (1,187,220 um2) in its frozen outline, over the half
-point, since the mends add 5,460 um2 of synthesized area.
+free area by the floorplan check, and route8-7 reads 52.79%. pictor's final layout,
+route-16, reads 53.44% (1,182,348 um2) in its frozen outline, within the half point.
 
 The core origin is at (355.20, 355.32) um, on the site and row grid of the die, and the
 tracks of Metal1 to Metal5 are made from the die origin at 0.48 um across the rows and

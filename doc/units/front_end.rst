@@ -322,9 +322,9 @@ frequency offset up to 6 kHz, 64 carriers at each level (model/fcch_accuracy.py,
      - 188 Hz
      - 558 Hz
 
-Run with ``--lead --cases 8``, the script checks carriers at 37 dB whose last 64 symbols
-before the FCCH have the differential code 1 on every 8th symbol. Every one must be found
-with its frequency within 50 Hz.
+Run with ``--lead``, the script checks 16 carriers at 37 dB whose last 64 symbols before the
+FCCH have the differential code 1 on every 8th symbol, at each of the five FCCH_RUN values
+above. Every one must be found with its frequency within 50 Hz, and all 80 are.
 
 Burst capture
 ~~~~~~~~~~~~~

@@ -11,8 +11,8 @@ reference model, constraints, flow, sign-off configurations, hand-off scripts an
 
 | Part | Correlators | CAPABILITY | REVISION | Full UMTS search | Core, die | Layout |
 |---|---|---|---|---|---|---|
-| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-15, not released |
-| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-6, not released |
+| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-16, not released |
+| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-7, not released |
 
 The two tops differ only in the module name and the correlator count passed to the core,
 so every instance path, constraint, crossing and register is the same. A host driver tells
@@ -20,80 +20,86 @@ the parts apart by CAPABILITY bits 3 to 0 (Interface, section Parts).
 
 <img src="doc/figures/layout_pictor8.png" width="560" alt="Final layout of pictor8">
 
-*Final layout of pictor8, route8-6, drawn by the flow's last stage: the first part's
+*Final layout of pictor8, route8-7, drawn by the flow's last stage: the first part's
 arrangement on a 1,830 um core. The west column and north row of SRAMs with the clock entry
 between the two north ones, banks 3 and 4 on the south edge, the S-SCH accumulator on the
 east edge, and the ADC with its 40 um placement and 20 um routing keep-outs in the
-south-west corner. pictor's final layout, route-15, is doc/figures/layout.png.*
+south-west corner. pictor's final layout, route-16, is doc/figures/layout.png.*
 
 ## Status
 
 Neither part is **signed off**.
 
-Both parts are built by the flow from the current RTL (pictor's layout route-15, pictor8's
-route8-6), which mends these faults at the pins: SOFT_RESET_DONE kept through a second
+Both parts are built by the flow from the current RTL (pictor's layout route-16, pictor8's
+route8-7), which mends these faults at the pins: SOFT_RESET_DONE kept through a second
 SOFT_RESET, strict UMTS threshold tests, a host FIFO that the protocol cannot fill, a
 PACKET_ERRORS or REPORT_DROPS count that leaves only with a REGISTER report that is sent
 (so a report that the full queue drops or a SOFT_RESET discards keeps it), and an FCCH
-frequency sum placed from the end of the test run, which tone-like data before the burst
-cannot move. Both layouts were built and signed off in the working checkout on 7 threads,
-from the files of be85db5 (the later commits change one comment in rtl/config_regs.sv,
-documents, run records and the pending list only). Their whole sign-off runs
+frequency sum of at most 12 blocks placed from the end of the test run, which tone-like data
+before the burst cannot move at any FCCH_RUN. After routing, a balance stage moves every
+clock-gate branch to within 100 ps of the ungated registers by whole buffers, and the tree
+and ECO stages take hold repair's delay cells off the D paths between a gated branch and the
+ungated registers (Specification, section Clocks). Both layouts were built from synthesis
+and signed off in the working checkout on 7 threads, from the files of 034814d (the later
+commits change the GSM acquisition unit bench, documents, run records, figures and the pending
+list only). pictor's ECO stage ran before the ECO stage's last change and was run again with
+it in a scratch folder, which wrote the same database byte for byte. Their whole sign-off runs
 (with `--record`, which wrote runs/signoff.csv) ended in
 
     SIGNOFF OPEN pictor (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
     SIGNOFF OPEN pictor8 (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
 
-The three open rows are the 'tool:' rows of `signoff/pending`. The rtl rows were taken out
-of that list before these runs, since the layouts carry the fix, and the rtl check passed.
-Closed by sign-off at both parts: function (bench,
-coverage), mutants, gate simulation of the synthesized netlist, size, equivalence of the
-final netlist to the synthesized one, the final netlist against the RTL (rtl, with 5 of
-28,374 compare points at pictor and 6 of 30,463 at pictor8 resting on random cycles),
-structure, crossings, placement, macros, power grid, routing, antennas, LVS, DRC with
-density, corners, parasitics, setup, hold, recovery and removal in both modes at every
-corner, clock slew and port skew, electrical limits, constraints and exceptions, the
-rebuilt ADC views and the goals. Of the own sign-off scripts each part passed 14 of 16:
-the clock-gate branch report fails (see below), and the first script passes only on
-SIGNOFF PASS.
+The three open rows are the 'tool:' rows of `signoff/pending`, which sign-off 1.6d tried
+again in these runs and which failed on the same fault. Closed by sign-off at both parts:
+function (bench, coverage), mutants, gate simulation of the synthesized netlist, size,
+equivalence of the final netlist to the synthesized one, the final netlist against the RTL
+(rtl), structure, crossings, placement, macros, power grid, routing, antennas, LVS, DRC
+with density, corners, parasitics, setup, hold, recovery and removal in both modes at every
+corner, clock slew and port skew, electrical limits, constraints and exceptions, the rebuilt
+ADC views and the goals. Of the own sign-off scripts each part passed 15 of 16: the first
+script passes only on SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of 310a204 and passed 26 of 26 in 1,957 s (the commits after it
-change the run record only).
+ran from a clean clone of b65de1d and passed 26 of 26 in 1,795 s (the later commits change
+documents, run records, figures and the pending list only).
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
-to run, and neither part's hand-off set has been written from route-15 or route8-6.
+to run, and neither part's hand-off set has been written from route-16 or route8-7.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Gate simulation of the final netlist, sign-off's power and drop, at both parts:
   sign-off's flattening writes a circular wire for each analog supply pad, whose pad pin is
-  on the supply net AVDD or AVSS, and sign-off 1.6d still does so on route-15 and route8-6.
+  on the supply net AVDD or AVSS, and sign-off 1.6d still does so on route-16 and route8-7.
   Carrying those pads as ports was tried on copies of route-9's database: sign-off's
   netlist export writes a pad pin on a port only where its net is no supply net, and then
   grid and ir fail (Runs, section ADC supply pads as ports). These stay 'tool:' rows.
   Stand-ins: equivalence of the final netlist to the synthesized one (which passes every
   gate-simulation run), the reset X check, the revision read, the SOFT_RESET simulation and
   the scan shift simulation on the final netlist, and the own static-drop check.
-- Clock-gate branches (pictor-clock-gates, pictor8-clock-gates): at pictor every branch is
-  within 150 ps of the ungated registers at slow (worst the GSM branch, +143.4 ps), but 8
-  delay cells from the tree stage's hold repair lie on data paths from gated branches into
-  the ungated registers; at pictor8 the ADC capture branch is -156.4 ps and the GSM branch
-  +173.7 ps, and 9 such delay cells lie on data paths. The balance aligns the branches at
-  the placement estimate only, and the tree spreads each large branch over more than
-  0.5 ns, so hold repair puts delay cells on the shortest paths between them.
-- pictor's utilization, 53.44% against 53.0% within 0.5, is met with 0.06 points to spare
+- The UMTS clock gate takes its clock from the pad net with no buffer ahead of it, so the
+  balance stage cannot make that branch earlier. It lies +109.6 ps from the ungated
+  registers at pictor8, the part's worst branch.
+- pictor's utilization, 53.44% (route-16) against 53.0% within 0.5, is met with 0.06 points to spare
   (about 1,300 um2). The outline is frozen, so a change that adds cells must recover their
   area first.
-- The bench's runs take 165 s (pictor, eleven runs) and 172 s (pictor8, twelve runs) against the 40 s aim. Sign-off notes it; no run was
-  cut.
+- The bench's runs take 140 s (pictor, eleven runs) and 122 s (pictor8, twelve runs) against
+  the 40 s aim, on a machine that was also running the other part's sign-off. Sign-off notes
+  it; no run was cut.
 - The FCCH frequency sum's block skip of 4 rests on 384 model carriers (the last passing
   sample lay 2 to 53 samples after the tone's last lag product, against the 64 skipped).
   A run that ends inside the tone (at low SNR) can sum samples from before the burst.
   The bench's fcch_lead carriers fail on the earlier RTL only with the lead's changes on
   the symbols chosen there; the flips 8, 16 and so on symbols before the burst do not show
   the fault.
+- The bench's fcch_long_run checks one lead carrier at each of FCCH_RUN 0x00F0, 0x0100,
+  0x0120 and 0x0140 with one seed. On the RTL that summed up to 512 samples its carrier at
+  0x00F0 was 23 units off, about twice the 12-unit tolerance, so a sum that reached less far
+  before the burst could pass it.
+- A sum of at most 12 blocks averages less noise at long FCCH_RUN values than the earlier
+  sum of up to 32. The GSM acquisition unit bench's 2,600-sample tone at 11 dB read 76 Hz
+  off on seed 1 and is now held to 200 Hz, the limit of its 12 dB carrier case.
 - The bench's counter_clear run never lands a SOFT_RESET while a counter's REGISTER report
   is on the pins, so the hold of READs after such a flush (read_hold) is exercised by no
   bench run.
@@ -103,23 +109,23 @@ Open, each with its figure in `signoff/pending` or below:
   at the 10 pF board load.
 - Mutant survivors: the CORDIC start, a peak-search lookahead bit, slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm and, new with this bench, the report queue's abort of a parser report being written at a SOFT_RESET (with it stuck off, the flush one or two cycles later discards the report all the same, and no bench run tells the two apart) (Verification plan).
 
-| Target | Specification | pictor, route-15 | pictor8, route8-6 |
+| Target | Specification | pictor, route-16 | pictor8, route8-7 |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.683 ns (func), +0.802 ns (scan) | setup +0.598 ns (func), +0.729 ns (scan) |
-| Hold at every corner, 50 ps uncertainty | no violation | +0.049 ns (scan, fast), +0.081 ns (func, fast) | +0.078 ns (scan and func, fast) |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.559 ns (func), +0.744 ns (scan) | setup +0.603 ns (func), +0.643 ns (scan) |
+| Hold at every corner, 50 ps uncertainty | no violation | +0.053 ns (scan, fast), +0.084 ns (func, fast) | +0.080 ns (scan, fast), +0.105 ns (func, fast) |
 | Full UMTS search | at most 5 - N/4 frames | 3.175 frames (N = 4 read from CAPABILITY) | 2.575 frames (N = 8) |
-| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 59,010 synthesized, 76,396 placed | 62,588 synthesized, 81,550 placed |
-| Utilization over the free core area | 53.0% within 0.5 | 53.44% | 52.91% |
+| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | 59,049 synthesized, 76,323 placed | 62,627 synthesized, 81,535 placed |
+| Utilization over the free core area | 53.0% within 0.5 | 53.44% | 52.79% |
 | Core and die | square | core 1,776.0 x 1,776.6 um, die 2,487 um | core 1,829.76 x 1,829.52 um, die 2,540 um |
-| Clock-gate branches against the ungated registers, slow | within 150 ps, no delay cell on a data path between a branch and the ungated registers | GSM +143.4 ps, 8 delay cells (missed) | ADC capture -156.4 ps and GSM +173.7 ps (missed), 9 delay cells (missed) |
-| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 158.3 um, none in use | 68 clusters, 203 um grid, worst register 143.6 um, none in use |
+| Clock-gate branches against the ungated registers, slow | within 150 ps, no delay cell on a data path between a branch and the ungated registers | worst equalizer +67.8 ps, no delay cell | worst UMTS +109.6 ps, no delay cell |
+| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 157.5 um, none in use | 68 clusters, 203 um grid, worst register 144.7 um, none in use |
 | Metal revision | REVISION reads it | 0x0001 | 0x0001 |
 | SOFT_RESET clears search done | IRQ_STATUS bit 0 clear | irq low 43.5 ns after search_reset (bound 60.8 ns) | irq low 43.5 ns after search_reset |
-| Static drop per core rail | 3% | VDD 0.64%, VSS 0.45% at 41.6 mW | VDD 0.66%, VSS 0.50% at 44.6 mW |
+| Static drop per core rail | 3% | VDD 0.63%, VSS 0.52% at 41.5 mW | VDD 0.63%, VSS 0.48% at 44.5 mW |
 | ADC supply drop at 9 mA | 2% | AVDD 0.63%, AVSS 0.80% | AVDD 0.66%, AVSS 0.85% |
 | ADC keep-out, isolation | none inside, never joined | pass | pass |
-| ADC data to capture flops | 4 to 18 ns window | setup +5.41 ns, hold +4.05 ns | setup +5.37 ns, hold +4.07 ns |
-| Clock-pin slew, typical | 150 ps | 92.1 ps | 122.8 ps |
+| ADC data to capture flops | 4 to 18 ns window | setup +5.39 ns, hold +4.05 ns | setup +5.50 ns, hold +4.02 ns |
+| Clock-pin slew, typical | 150 ps | 129.9 ps | 115.7 ps |
 | Scan chains | 4, about equal | 2,255 to 2,256 flops | 2,429 flops each |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | 86.7% / 90% |
 | Coverage (lines / branches) | 90% / 90% | 99.47% / 98.55% | 99.47% / 98.55% |
@@ -128,7 +134,7 @@ Open, each with its figure in `signoff/pending` or below:
 
 | Release | Commit | Part, layout | How it is built |
 |---|---|---|---|
-| 2.0 | not yet made | pictor (route-15) and pictor8 (route8-6) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
+| 2.0 | not yet made | pictor (route-16) and pictor8 (route8-7) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
 | 1.3 | f8f3057 | pictor, route-13 (route-12 with metal revision 1) | `make signoff` in a clean clone of the commit; it builds release 1.2's layout from commit edd42a3 itself |
 | 1.2 | edd42a3 | pictor, route-12 | `make signoff` in a clean clone of the commit |
 | 1.1 | f744e2c | pictor, route-10 | `make signoff` in a clean clone of the commit |
@@ -176,7 +182,9 @@ when the content of its inputs changes.
   passed, N failed".
 - `make signoff` builds and signs off both parts, one after the other, and exits with an
   error unless both end in SIGNOFF PASS. `make signoff-pictor` runs pictor's flow stage by
-  stage to its final layout (`make final`) and then `signoff` and the own sign-off scripts
+  stage to its final layout (`make final`: synthesis, floorplan, power grid, placement, scan
+  stitching, clock tree, routing, the clock-gate branch balance, the ECO and the final
+  layout) and then `signoff` and the own sign-off scripts
   (scripts/run_signoff.sh pictor); `make signoff-pictor8` does the same for pictor8
   (`make final BLOCK=pictor8`, scripts/run_signoff.sh pictor8). The own scripts are the ADC
   keep-out, supply drop, isolation and interface checks, core-rail static drop, clock
