@@ -5,11 +5,10 @@ source $::env(FLOW_DIR)/lib/clock_balance.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 set_thread_count [expr {min($threads, 6)}]
 
-# The tree stage balances the branches on the placement estimate, which read the ungated
-# registers' tree 140 to 265 ps later at slow than the routed layouts of route-15 and route8-6
-# did, so branches that were balanced there ended up to 174 ps from the ungated registers. A
-# branch more than branch_band from them on the routed extraction is moved by whole buffers
-# ahead of its gate, so that 50 ps remain for the difference to sign-off's extraction.
+# The tree stage balances the branches on the placement estimate, which reads the ungated
+# registers' tree up to about 0.27 ns later at slow than the routed layout. A branch more than
+# branch_band from them on the routed extraction is moved by whole buffers ahead of its gate,
+# so that 50 ps remain for the difference to sign-off's extraction.
 set branch_band 0.100
 set branch_limit 0.150
 set gate_master sg13g2_slgcp_1

@@ -41,8 +41,8 @@ clock-gate branch to within 100 ps of the ungated registers by whole buffers, an
 and ECO stages take hold repair's delay cells off the D paths between a gated branch and the
 ungated registers (Specification, section Clocks). Both layouts were built from synthesis
 and signed off in the working checkout on 7 threads, from the files of 034814d (the later
-commits change the GSM acquisition unit bench, documents, run records, figures and the pending
-list only). pictor's ECO stage ran before the ECO stage's last change and was run again with
+commits change the GSM acquisition unit bench, one comment in flow/balance.tcl, documents,
+run records, figures and the pending list only). pictor's ECO stage ran before the ECO stage's last change and was run again with
 it in a scratch folder, which wrote the same database byte for byte. Their whole sign-off runs
 (with `--record`, which wrote runs/signoff.csv) ended in
 
@@ -61,7 +61,7 @@ script passes only on SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
 ran from a clean clone of b65de1d and passed 26 of 26 in 1,795 s (the later commits change
-documents, run records, figures and the pending list only).
+documents, run records, figures, the pending list and one comment in flow/balance.tcl only).
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
@@ -97,9 +97,9 @@ Open, each with its figure in `signoff/pending` or below:
   0x0120 and 0x0140 with one seed. On the RTL that summed up to 512 samples its carrier at
   0x00F0 was 23 units off, about twice the 12-unit tolerance, so a sum that reached less far
   before the burst could pass it.
-- A sum of at most 12 blocks averages less noise at long FCCH_RUN values than the earlier
-  sum of up to 32. The GSM acquisition unit bench's 2,600-sample tone at 11 dB read 76 Hz
-  off on seed 1 and is now held to 200 Hz, the limit of its 12 dB carrier case.
+- At FCCH_RUN values above 192 the sum still covers 12 blocks, so its accuracy there is
+  that of 192 samples. The GSM acquisition unit bench's 2,600-sample tone at 11 dB reads
+  76 Hz off on seed 1 and is held to 200 Hz, the limit of its 12 dB carrier case.
 - The bench's counter_clear run never lands a SOFT_RESET while a counter's REGISTER report
   is on the pins, so the hold of READs after such a flush (read_hold) is exercised by no
   bench run.
