@@ -68,8 +68,8 @@ Changes since release 1.3
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
-  check and the clock-gate branch judge. From a clean clone of commit b65de1d they passed
-  26 of 26 in 1,795 s (release 1.3's: 1,802 s).
+  check and the clock-gate branch judge. From a clean clone of commit 3e10c40 they passed
+  26 of 26 in 1,517 s (release 1.3's: 1,802 s).
 - Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
   route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
   leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's

@@ -60,8 +60,8 @@ ADC views and the goals. Of the own sign-off scripts each part passed 15 of 16: 
 script passes only on SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of b65de1d and passed 26 of 26 in 1,795 s (the later commits change
-documents, run records, figures, the pending list and one comment in flow/balance.tcl only).
+ran from a clean clone of 3e10c40 and passed 26 of 26 in 1,517 s (the later commits change
+documents only).
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
