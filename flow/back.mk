@@ -9,7 +9,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/gds.py \
   $(FLOW_DIR)/lib/layout_image.py $(ADC_GDS) $(SDC_FILE) $(SETUP)
 
-.PHONY: route final check-adc-keepout check-adc-supply clock-report
+.PHONY: route final check-adc-keepout check-adc-supply check-wide-space clock-report
 route: $(BUILD_DIR)/6_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
@@ -36,6 +36,9 @@ check-adc-keepout: $(BUILD_DIR)/6_final.gds
 
 check-adc-supply: $(BUILD_DIR)/6_final.gds
 	openroad -python -exit scripts/check_adc_supply.py $<
+
+check-wide-space: $(BUILD_DIR)/6_final.gds
+	python3 scripts/check_wide_space.py --level $(BLOCK) --build $(BUILD_DIR)
 
 clock-report: $(BUILD_DIR)/6_final.gds
 	openroad -exit -no_init scripts/clock_report.tcl

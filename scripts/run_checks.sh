@@ -134,6 +134,14 @@ run_check chip-views make check-chip-views
 run_check library-check-self-test make check-library
 run_check clock-gates-self-test python3 scripts/clock_gate_judge.py --self-test
 
+# Space beside wide TopMetal2 lines: every case gives its count, the 3 um ring pair and an
+# unparsed case fail
+run_check wide-space-self-test python3 scripts/check_wide_space.py --self-test
+run_check wide-space-ring-3um expect_failure 'check_wide_space: FAIL, 1 TM2.bR markers' \
+  python3 scripts/check_wide_space.py --case tests/cases/wide_space/ring_pair_3um.case
+run_check wide-space-unparsed expect_failure "unparsed line 'box 0 13 200'" \
+  python3 scripts/check_wide_space.py --case tests/cases/wide_space/unparsed.case
+
 # Collect the background groups
 for entry in "${groups[@]}"; do
   group="${entry%%:*}"

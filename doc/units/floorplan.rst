@@ -302,7 +302,7 @@ Power grid
      - Use
    * - TopMetal1, TopMetal2
      - ring
-     - 10.0, 3.0 apart
+     - 10.0, 5.0 apart
      - 4.5 from the core
      - Core ring, joined to the 20 core supply pads
    * - Metal1
@@ -339,6 +339,18 @@ uniform load drops at most 0.074 times its sheet resistance times its current, w
 5.9 mV. The Metal1 rails add under 0.1 mV between straps, so the static drop stays near
 0.5% against the 3% limit per rail. The straps are wider than that needs because the top
 metals carry no signals.
+
+The two rings are 5 um apart because the kit's recommended rule TM2.bR asks 5 um beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the rings' north
+and south sides are such lines, side by side over the core's width. The same rule keeps
+pictor8's TopMetal2 straps about 25 um inside the core's south and north edges (their
+offset is 26.5 um), and pictor's lie 12.1 and 22.7 um inside them. Sign-off's DRC does
+not report this rule's markers on these layouts, so ``scripts/check_wide_space.py`` judges it
+on the final layout: it takes the rule's space, width and run from the kit's rule values and
+reports every space of the merged drawn TopMetal2 below 5 um over a projection of more than
+50 um where one side lies along a part wider than 5 um for more than 50 um.
+``scripts/run_signoff.sh`` runs it on each part's final layout, and the landing checks run its
+cases in tests/cases/wide_space, among them two 10 um ring sides 3 um apart, which must fail.
 
 The ADC supply joins both pads of each net and the ADC pin into one net, AVDD or AVSS,
 which touches no core supply. Each strap is about 16 squares of Metal4 or Metal5 at

@@ -19,9 +19,11 @@ set avss [join_supply AVSS GROUND {adc_avss[0] u_pad_adc_avss_0 adc_avss[1] u_pa
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring on the top metals, joined to the core supply pads
+# Core ring on the top metals, joined to the core supply pads. The two 10 um rings are 5 um
+# apart, since TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a parallel run of
+# more than 50 um, and the ring's north and south sides are such lines on TopMetal2
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 
 # Rails, then vertical TopMetal1 and horizontal TopMetal2 straps
