@@ -24,14 +24,15 @@ ECO_SPEF ?= $(BUILD_DIR)/$(ECO_SOURCE).spef
 export ECO_SOURCE ECO_SPEF
 
 ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/clock_balance.tcl \
-  $(FLOW_DIR)/lib/routing.tcl $(SDC_FILE) $(SCAN_SDC) $(SETUP)
+  $(FLOW_DIR)/lib/routing.tcl $(FLOW_DIR)/lib/sram_buffers.tcl $(SDC_FILE) $(SCAN_SDC) $(SETUP)
 
 .PHONY: eco
 eco: $(BUILD_DIR)/6_eco.odb
 
 $(STAMP_DIR)/eco.sha: $(BUILD_DIR)/$(ECO_SOURCE).odb $(ECO_INPUTS)
 
-# Patch and route, then judge setup and hold one corner a session
+# Patch and route, buffer the SRAM pins that the ECO's own wires took over their limits, then
+# judge setup and hold one corner a session
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	@echo "Applying the ECO to $(BLOCK)"
 	@for mode in func scan; do \
@@ -43,6 +44,9 @@ $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_eco.log; exit 1; }; \
 	echo "6_eco: $$(( $$(date +%s) - start )) s"
 	@cat $(BUILD_DIR)/reports/6_eco.txt | head -n 5
+	@ECO_SRAM_ROUND=1 $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco_sram.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_eco_sram.log; exit 1; }; \
+	grep "^6_eco second round" $(LOG_DIR)/6_eco_sram.log
 	@for corner in slow fast; do \
 	  ECO_JUDGE_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/6_eco_$$corner.log; exit 1; }; \

@@ -131,6 +131,103 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
   exit
 }
 
+# Second round, in a session of its own on the ECO's database and extraction: list the SRAM pins
+# again with the first round's limits and buffer each one that is over them. The first round
+# chose its pins on the routing stage's extraction, and its own new wires can add coupling to a
+# read-data net that it left alone. With no pin over, the session writes nothing; a pin still
+# over after this round stops the stage.
+if {[info exists ::env(ECO_SRAM_ROUND)]} {
+  source $::env(FLOW_DIR)/lib/sram_buffers.tcl
+  load_corner 6_eco.odb slow $build_dir/6_eco.spef
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set block [ord::get_db_block]
+  set over_pins [sram_pins_over $report_dir/6_eco_limits_after.txt]
+  puts "6_eco second round: [llength $over_pins] SRAM pins over their limits on the ECO's extraction"
+  if {[llength $over_pins] == 0} {
+    exit
+  }
+  remove_fillers
+  adjust_route_layers
+  global_route -start_incremental
+  set eco_cells {}
+  set eco_nets {}
+  buffer_sram_pins $over_pins eco_sram_after eco_cells eco_nets
+
+  # Legalize only the new cells, route their nets, and repair antennas as the first round does
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach name $eco_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $eco_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/6_eco_sram_congestion.rpt
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
+  check_placement -verbose
+  set route_command [list detailed_route -output_drc $report_dir/6_eco_sram_drc.rpt -verbose 1]
+  tee -file $report_dir/6_eco_sram_detailed_route.txt $route_command
+  set antenna_nets [check_antennas -report_file $report_dir/6_eco_sram_antenna.txt]
+  for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    filler_placement $fill_cells
+    tee -file $report_dir/6_eco_sram_detailed_route.txt $route_command
+    set antenna_nets [check_antennas -report_file $report_dir/6_eco_sram_antenna.txt]
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0 || $antenna_nets > 0} {
+    error "6_eco second round: routing left $violations violations and $antenna_nets antenna nets"
+  }
+
+  # Save before extraction, which drops the router's patches, then extract and list again
+  global_connect
+  write_stage 6_eco
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_eco.spef
+  read_spef $build_dir/6_eco.spef
+  set left [sram_pins_over $report_dir/6_eco_limits_left.txt]
+  set setup_slack [sta::worst_slack -max]
+  set handle [open $report_dir/6_eco.txt a]
+  foreach line [list "second round" \
+    [format "%-28s %8d" "SRAM pins buffered" [llength $over_pins]] \
+    [format "%-28s %8d" "nets rerouted" [llength [lsort -unique $eco_nets]]] \
+    [format "%-28s %8d" "router violations" $violations] \
+    [format "%-28s %8d" "antenna nets" $antenna_nets] \
+    [format "%-28s %8d" "SRAM pins still over" [llength $left]] \
+    [format "%-28s %8.3f" "setup WNS at slow (ns)" $setup_slack]] {
+    puts "6_eco second round: $line"
+    puts $handle $line
+  }
+  close $handle
+  report_check_types -max_slew -max_capacitance -violators >> $report_dir/6_eco.txt
+  if {[llength $left] > 0} {
+    error "6_eco second round: [llength $left] SRAM pins still over their limits"
+  }
+  exit
+}
+
 # Load the routed database at the slow corner with the routing stage's parasitics. Extraction in
 # this session would drop the router's patches before the edits, so a missing SPEF stops the stage.
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]

@@ -31,6 +31,9 @@ run_eco() {
   echo "eco-repeat: $build patch and route"
   openroad_run flow/eco.tcl > "$build/logs/6_eco.log" 2>&1 || { tail -n 20 "$build/logs/6_eco.log"; return 1; }
   head -n 5 "$build/reports/6_eco.txt"
+  echo "eco-repeat: $build second round of SRAM buffers"
+  ECO_SRAM_ROUND=1 openroad_run flow/eco.tcl > "$build/logs/6_eco_sram.log" 2>&1 \
+    || { tail -n 20 "$build/logs/6_eco_sram.log"; return 1; }
 
   # Write the patched database as DEF and netlist
   cat > "$build/write.tcl" <<EOF
