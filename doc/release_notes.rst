@@ -84,6 +84,16 @@ Changes since release 1.3
   take hold repair's delay cells off D paths between a gated branch and the ungated
   registers where the path keeps 0.03 ns of hold without them (Specification, section
   Clocks). Both parts now meet the clock-gate rule.
+- The two core rings are 5 um apart (3 um before), so that their TopMetal2 sides meet the
+  kit's recommended rule TM2.bR, 5 um beside a line wider than 5 um over a run of more than
+  50 um. ``scripts/check_wide_space.py`` judges that rule on each part's final layout among
+  the own sign-off scripts, and the landing checks run its cases (Floorplan and power, section Power
+  grid).
+- The ECO stage has a second round in a session of its own: it lists the SRAM pins again on
+  the ECO's own extraction, with the first round's limits (85% of 64 fF and of 0.595 ns), and
+  buffers each one over them beside its macro. The first round's new wires can add coupling
+  to a read-data net that it left alone. A pin still over after the second round stops the
+  stage.
 
 Figures
 ~~~~~~~
