@@ -68,8 +68,9 @@ Changes since release 1.3
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
-  check and the clock-gate branch judge. From a clean clone of commit 3e10c40 they passed
-  26 of 26 in 1,517 s (release 1.3's: 1,802 s).
+  check and the clock-gate branch judge, and the TM2.bR check's cases. From a clean clone of
+  commit c693b3b they passed 29 of 29 in 3,096 s on a machine that was also routing both
+  parts (release 1.3's: 26 checks in 1,802 s).
 - Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
   route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
   leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's
