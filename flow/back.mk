@@ -9,7 +9,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/
 FINAL_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/gds.py \
   $(FLOW_DIR)/lib/layout_image.py $(ADC_GDS) $(SDC_FILE) $(SETUP)
 
-.PHONY: route final check-adc-keepout check-adc-supply check-wide-space clock-report
+.PHONY: route final check-adc-keepout check-adc-supply check-wide-space check-pad-join clock-report
 route: $(BUILD_DIR)/6_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
@@ -39,6 +39,9 @@ check-adc-supply: $(BUILD_DIR)/6_final.gds
 
 check-wide-space: $(BUILD_DIR)/6_final.gds
 	python3 scripts/check_wide_space.py --level $(BLOCK) --build $(BUILD_DIR)
+
+check-pad-join: $(BUILD_DIR)/6_final.gds
+	openroad -python -exit -no_init scripts/check_pad_join.py --level $(BLOCK) --build $(BUILD_DIR)
 
 clock-report: $(BUILD_DIR)/6_final.gds
 	openroad -exit -no_init scripts/clock_report.tcl

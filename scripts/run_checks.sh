@@ -142,6 +142,14 @@ run_check wide-space-ring-3um expect_failure 'check_wide_space: FAIL, 1 TM2.bR m
 run_check wide-space-unparsed expect_failure "unparsed line 'box 0 13 200'" \
   python3 scripts/check_wide_space.py --case tests/cases/wide_space/unparsed.case
 
+# Core supply pads joined to their own ring: every case gives its verdict, route-17's final
+# layout and an unparsed case fail
+run_check pad-join-self-test python3 scripts/check_pad_join.py --self-test
+run_check pad-join-route17 expect_failure 'u_pad_vss_n0 (VSS, N edge) has no stub joined to the VSS ring within 80 um' \
+  python3 scripts/check_pad_join.py --case tests/cases/pad_join/route17_pictor.case
+run_check pad-join-unparsed expect_failure "unparsed line 'ring VDD TopMetal2 100 890 900 900 5'" \
+  python3 scripts/check_pad_join.py --case tests/cases/pad_join/unparsed.case
+
 # Collect the background groups
 for entry in "${groups[@]}"; do
   group="${entry%%:*}"

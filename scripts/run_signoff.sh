@@ -84,6 +84,7 @@ run_check clocks env CLOCK_STAGE="$final_stage" openroad -exit -no_init scripts/
 run_check clock-gates openroad -exit -no_init scripts/clock_gate_report.tcl
 run_check floorplan python3 scripts/check_floorplan.py --level "$level" --odb "$BUILD_DIR/6_final.odb" --tolerance 0.5
 run_check wide-space python3 scripts/check_wide_space.py --level "$level"
+run_check pad-join openroad -python -exit -no_init scripts/check_pad_join.py --level "$level" --odb "$BUILD_DIR/6_final.odb"
 run_check reset-x python3 scripts/reset_xcheck.py --level "$level" --netlist "$BUILD_DIR/6_final.v"
 run_check revision-read python3 scripts/revision_read.py --level "$level" --netlist "$BUILD_DIR/6_final.v" \
   --out "$checks/revision_read"

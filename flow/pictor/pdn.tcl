@@ -50,6 +50,10 @@ routing_obstruction {TopMetal1 TopMetal2} [grown_box $adc $adc_wire_keepout]
 
 pdngen
 
+# Carry the pad stubs that stop short of their own ring into it (Floorplan and power, section
+# Power grid)
+join_pad_stubs
+
 # Straps under the core ring, west ones on Metal5 and south ones on Metal4 as the pins are;
 # the two nets take separate corridors because their pads and pins overlap in reach
 supply_strap $avdd u_pad_adc_avdd_0 u_adc avdd Metal5 {12.0 26.0}
