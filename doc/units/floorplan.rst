@@ -91,8 +91,8 @@ through routing and the ECO stage reads within a quarter point of 53.0%.
 route8-1 was stopped in detailed routing to rebuild the clock tree, so it did not reach
 the ECO stage. route8-2 read 52.88% on its final layout, within a quarter point of 53.0%,
 and the outline was fixed there. The final layout must read 53% within half a point of the
-free area by the floorplan check, and route8-7 reads 52.79%. pictor's final layout,
-route-16, reads 53.44% (1,182,348 um2) in its frozen outline, within the half point.
+free area by the floorplan check, and route8-9 reads 52.78% (1,269,407 um2). pictor's final
+layout, route-18, reads 53.44% (1,182,428 um2) in its frozen outline, within the half point.
 
 The core origin is at (355.20, 355.32) um, on the site and row grid of the die, and the
 tracks of Metal1 to Metal5 are made from the die origin at 0.48 um across the rows and
@@ -245,10 +245,9 @@ registers that are still farther than the reach (the pitch divided by the square
 from every cluster, until none is left. The plan is made after global placement from the
 registers' places and kept in the database, and the spare check reads it from there.
 Every placed register must then lie within 160 um of a cluster in both parts, measured
-from the register's centre to the cluster's nearest cell. On pictor's route-14 the farthest
-register lies 142.5 um from a cluster, with 57 clusters placed. On pictor8's route8-5 it
-lies 138.0 um from a cluster, with 68 clusters placed (69 on route8-4, from the same rule
-on that layout's registers). The spare check also reports the
+from the register's centre to the cluster's nearest cell. On pictor's route-18 the farthest
+register lies 140.6 um from a cluster, with 57 clusters placed. On pictor8's route8-9 it
+lies 127.8 um from a cluster, with 69 clusters placed. The spare check also reports the
 distance to the cluster's centre.
 
 .. list-table::
@@ -352,6 +351,33 @@ reports every space of the merged drawn TopMetal2 below 5 um over a projection o
 ``scripts/run_signoff.sh`` runs it on each part's final layout, and the landing checks run its
 cases in tests/cases/wide_space, among them two 10 um ring sides 3 um apart, which must fail.
 
+Every core supply pad is joined to its own ring on every edge. The pad cells carry the core
+supply as two buses along the pad row on TopMetal1 (VDD outside, VSS nearer the core), and
+pdngen draws a stub from each bus towards the core ring over every cell of the row, on
+TopMetal2. On the east and west edges these stubs cross the rings' TopMetal1 sides and join
+their own ring through TopVia2 arrays. On the north and south edges the rings' sides are on
+TopMetal2 themselves, where pdngen stops each stub at the spacing before the outer ring, so
+the grid stage then joins them (``join_pad_stubs`` in flow/lib/power.tcl): a VDD stub is
+carried 5 um on into the VDD ring, the outer one, on TopMetal2; a VSS stub crosses the VDD
+ring on TopMetal1, from the VSS bus to the far edge of the VSS ring, and joins it through a
+TopVia2 array. A crossing keeps 2 um from TopMetal1 that it does not overlap, narrowed or slid
+along the bus where a strap lies in its way, and adds no cuts where it lies over a via of its
+own net into the ring. The stubs beside the south-west corner, which meet the end of a ring's
+TopMetal2 side, are carried on in the same way. At pictor the stage carries 39 stubs on
+TopMetal2 and draws 58 crossings, at pictor8 39 and 70, and leaves none out (the grid stage's
+log, routes route-18 and route8-9).
+
+``scripts/check_pad_join.py`` judges this on each part's final database. It joins the rings,
+the VDD and VSS wires on the top metals outside the rings' inner edge, their TopVia2 arrays
+and the bus pins of every cell of the pad row (not following the bus from one cell to the
+next, so that a stub counts only where it lands), and fails where a core supply pad has no
+stub of its net joined to its own ring over the pad or over a cell within 80 um (one pad
+width) of it on the same edge, where a stub within that reach ends short of its ring, or where
+a ring is not one connected shape. ``scripts/run_signoff.sh`` runs it on each final layout,
+and the landing checks run its cases in tests/cases/pad_join, among them the final layouts
+route-17 and route8-8 of the grid before the stage joined the north and south stubs, which
+must fail.
+
 The ADC supply joins both pads of each net and the ADC pin into one net, AVDD or AVSS,
 which touches no core supply. Each strap is about 16 squares of Metal4 or Metal5 at
 0.103 ohm, so 9 mA through the two straps in parallel drops about 7 mV, 0.6% of the
@@ -406,15 +432,17 @@ to ``build/checks/LEVEL/core_drop/core_drop.txt`` and a map of each core rail to
 check fails when a drop is over its limit, when a file is missing, or when a report line cannot
 be read.
 
-The figures below were measured on route-14, pictor's final layout (2,487 um die, four
+The figures below were measured on route-18, pictor's final layout (2,487 um die, four
 scrambling-code correlators), by the check that ``make signoff`` runs on
 ``build/pictor/6_final.odb`` with its ``6_eco.spef``. The RTL that gave the workload is the
-RTL of that layout. Of its 9,024 flops and latches, 8,917 (98.8%) were matched by name, and the
-other 107 took the mean of the matched flops in their scope. The 57 spare flops are among those
-107, so they are counted as toggling although they are held in reset, which overstates the
+RTL of that layout. Of its 9,092 flops and latches, 8,986 (98.8%) were matched by name, and the
+other 106 took the mean of the matched flops in their scope. The 57 spare flops are among those
+106, so they are counted as toggling although they are held in reset, which overstates the
 power by a few tenths of a percent. In this workload the GSM and equalizer clock gates stay
 closed nearly all the time, so the GSM datapath adds almost nothing to the load. The check
-took 111 s on three threads, after the SAIF run.
+took 199 s on two threads, after the SAIF run, beside a sign-off run. On pictor8's route8-9
+the same check gives 44.50 mW, a grid load of 39.60 mW and drops of 5.18 mV (0.48%) on VDD,
+4.32 mV (0.40%) on VSS, 7.97 mV (0.66%) on AVDD and 10.20 mV (0.85%) on AVSS.
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +452,11 @@ took 111 s on three threads, after the SAIF run.
    * - Workload
      - ``+test=workload``, 85.2 ms of simulated time
    * - Flops and latches matched by name
-     - 8,917 of 9,024 (98.8%), and 107 by their scope's mean
+     - 8,986 of 9,092 (98.8%), and 106 by their scope's mean
    * - Power at the slow corner
-     - 41.40 mW: sequential 17.70, combinational 6.26, clock 11.70, SRAMs 0.78, pads 4.93
+     - 41.50 mW: sequential 17.90, combinational 6.30, clock 11.70, SRAMs 0.78, pads 4.92
    * - Load on the core grid
-     - 36.50 mW, the power without the output pads' pad pins
+     - 36.70 mW, the power without the output pads' pad pins
 
 .. list-table::
    :header-rows: 1
@@ -441,15 +469,15 @@ took 111 s on three threads, after the SAIF run.
      - Limit (%)
    * - VDD
      - 1.08
-     - 36.5
-     - 6.63
-     - 0.61
+     - 36.7
+     - 5.10
+     - 0.47
      - 3
    * - VSS
      - 1.08
-     - 36.5
-     - 5.06
-     - 0.47
+     - 36.7
+     - 4.79
+     - 0.44
      - 3
    * - AVDD
      - 1.2
@@ -466,7 +494,7 @@ took 111 s on three threads, after the SAIF run.
 
 .. figure:: ../figures/core_drop_vdd.png
 
-   Static drop on VDD on route-14, the worst cell pin in each 20 um tile
+   Static drop on VDD on route-18, the worst cell pin in each 20 um tile
 
 The worst drop on both core rails lies in the logic north-east of the ADC. Most of it comes from feeding each rail at ten pads only. On
 the route-5 layout, with the whole core ring held at the supply instead (the solver's default,
