@@ -53,12 +53,14 @@ sg13g2_IOPadOut30mA, the 30 mA output pad, and their timing is specified at a bo
      - The ADC alone (see `ADC supply and pads`_)
 
 The core grid is sized for 150 mA on VDD, about three times the estimate from the cell
-count. On pictor's route-16 the project's own check measures 41.5 mW at the slow corner
+count. On pictor's route-18 the project's own check measures 41.5 mW at the slow corner
 from the workload's activity (36.7 mW on the core grid, about 34 mA) and a worst static
-drop of 0.63% on VDD and 0.52% on VSS, fed at the supply pads (Specification, section
-Static drop). On pictor8's route8-7 the same check measures 44.5 mW and a worst static drop
-of 0.63% on VDD and 0.48% on VSS, and the ADC supplies drop 0.66% (AVDD) and 0.85% (AVSS)
-at 9 mA. Sign-off's
+drop of 0.47% on VDD and 0.44% on VSS, fed at the supply pads (Specification, section
+Static drop). On pictor8's route8-9 the same check measures 44.5 mW and a worst static drop
+of 0.48% on VDD and 0.40% on VSS, and the ADC supplies drop 0.66% (AVDD) and 0.85% (AVSS)
+at 9 mA (0.63% and 0.80% at pictor). Every core supply pad reaches its own core ring through
+a stub over the pad or a cell beside it, on every edge (Floorplan and power, section Power
+grid). Sign-off's
 own power and drop items are open (see `Open items`_).
 
 Power-up and reset
@@ -464,8 +466,9 @@ back to its low tie fails.
 Open items
 ----------
 
-Neither part is signed off. The items below come from the final layouts route-16 (pictor)
-and route8-7 (pictor8) and stand in the sign-off pending list under their keys.
+Neither part is signed off. The items below come from the final layouts route-18 (pictor)
+and route8-9 (pictor8), the layouts to be handed off, and stand in the sign-off pending list
+under their keys.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +489,13 @@ and route8-7 (pictor8) and stand in the sign-off pending list under their keys.
        the final flops.
    * - Static drop (pictor:ir)
      - Not measured by sign-off. The own check, with OpenROAD's grid analysis fed at the
-       supply pads: VDD 0.63% and VSS 0.52% (pictor), 0.63% and 0.48% (pictor8) against 3%,
+       supply pads: VDD 0.47% and VSS 0.44% (pictor), 0.48% and 0.40% (pictor8) against 3%,
        AVDD 0.63% and AVSS 0.80% (pictor), 0.66% and 0.85% (pictor8) at 9 mA against 2%.
 
 pictor's utilization is 53.44% of its free core area, 0.06 points inside the window of
 53.0% within 0.5. The outline is frozen, so a change that adds cells must recover their
-area first. The bench's runs take 140 s (pictor) and 122 s (pictor8) in the sign-off runs
-against the 40 s aim, and hold is met with 53 ps (pictor) and 80 ps (pictor8) of slack above
+area first. The bench's runs take 234 s (pictor) and 279 s (pictor8) in the sign-off runs
+against the 40 s aim, and hold is met with 51 ps (pictor) and 84 ps (pictor8) of slack above
 the 50 ps uncertainty at the fast corner.
 Sign-off also notes that its equivalence rests, for a few compare points in the FCCH detector
 and the DC removal, on random cycles rather than a proof.

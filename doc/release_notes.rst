@@ -8,8 +8,8 @@ Release 2.0 adds a second part, ``pictor8``, with NUM_CORRELATORS at 8 for small
 need the faster UMTS search, at most 3 frames against pictor's 4. It is the same RTL under
 the top module pictor8, laid out in its own 2,540 um die and signed off as a level of its
 own. Faults at the host link, the UMTS tests and the FCCH detector are mended in the
-RTL of both parts, so ``pictor`` is laid out again from its RTL (route-16) instead of
-release 1.3's patched layout, and pictor8's layout is route8-7. The release is not made yet:
+RTL of both parts, so ``pictor`` is laid out again from its RTL (route-18) instead of
+release 1.3's patched layout, and pictor8's layout is route8-9. The release is not made yet:
 ``make signoff`` from a clean clone of one commit for both parts, the hand-off of both from
 that build and ``signoff run --release`` for each configuration are still to run. The
 figures below come from runs in the working checkout.
@@ -68,9 +68,9 @@ Changes since release 1.3
 - The landing checks run the benches on both design files, pictor's checks on its
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
-  check and the clock-gate branch judge, and the TM2.bR check's cases. From a clean clone of
-  commit c693b3b they passed 29 of 29 in 3,096 s on a machine that was also routing both
-  parts (release 1.3's: 26 checks in 1,802 s).
+  check and the clock-gate branch judge, and the cases of the TM2.bR and pad-join checks.
+  From a clean clone of commit a35a833 they passed 32 of 32 in about 38 minutes on a machine
+  that was also routing both parts (release 1.3's: 26 checks in 1,802 s).
 - Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
   route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
   leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's
@@ -95,6 +95,13 @@ Changes since release 1.3
   buffers each one over them beside its macro. The first round's new wires can add coupling
   to a read-data net that it left alone. A pin still over after the second round stops the
   stage.
+- Every core supply pad is joined to its own core ring on every edge. The power-grid stage
+  carries the north and south pad stubs, which pdngen stopped 2 um short of the rings'
+  TopMetal2 sides, into their own ring: VDD on TopMetal2, VSS across the VDD ring on
+  TopMetal1 with a TopVia2 array into the VSS ring. ``scripts/check_pad_join.py`` judges the
+  joins on each part's final layout among the own sign-off scripts, and the landing checks
+  run its cases (Floorplan and power, section Power grid). The worst static drop falls to
+  0.47% (VDD) and 0.44% (VSS) at pictor and 0.48% and 0.40% at pictor8.
 
 Figures
 ~~~~~~~
@@ -103,35 +110,35 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - pictor (route-16)
-     - pictor8 (route8-7)
+     - pictor (route-18)
+     - pictor8 (route8-9)
    * - Synthesized cells (sign-off's count)
      - 59,049
      - 62,627 (planned 66,000)
    * - Placed cells, cell area
-     - 76,323, 1,182,348 um2
-     - 81,535, 1,269,425 um2
+     - 76,327, 1,182,428 um2
+     - 81,535, 1,269,407 um2
    * - Die
      - 2,487 um
      - 2,540 um
    * - Utilization of the free area
      - 53.44% (target 53.0 within 0.5)
-     - 52.79%
+     - 52.78%
    * - Full UMTS search
      - 3.175 frames
      - 2.575 frames
    * - Setup at the slow corner (func, scan)
-     - +0.559, +0.744 ns
-     - +0.603, +0.643 ns
+     - +0.623, +0.750 ns
+     - +0.590, +0.627 ns
    * - Hold at the fast corner (func, scan)
-     - +0.084, +0.053 ns
-     - +0.105, +0.080 ns
+     - +0.093, +0.051 ns
+     - +0.105, +0.084 ns
    * - Worst clock-gate branch against the ungated registers, slow corner
-     - +67.8 ps (equalizer)
-     - +109.6 ps (UMTS)
+     - +75.0 ps (equalizer)
+     - +110.4 ps (UMTS)
    * - Power at slow from the workload, worst core-rail drop
-     - 41.5 mW, 0.63% (VDD)
-     - 44.5 mW, 0.63% (VDD)
+     - 41.5 mW, 0.47% (VDD)
+     - 44.5 mW, 0.48% (VDD)
    * - Wire
      - 2.736 m
      - 2.914 m

@@ -130,26 +130,26 @@ that keeps 0.03 ns.
    :header-rows: 1
 
    * - Branch
-     - pictor (route-16)
-     - pictor8 (route8-7)
+     - pictor (route-18)
+     - pictor8 (route8-9)
    * - CPICH
-     - -45.8
-     - +10.0
+     - -42.1
+     - +5.9
    * - Equalizer
-     - +67.8
-     - +67.1
+     - +75.0
+     - +70.0
    * - GSM
-     - -19.4
-     - +22.5
+     - -12.9
+     - +22.8
    * - ADC capture
-     - -62.6
-     - -7.6
+     - -57.9
+     - -5.4
    * - UMTS
-     - +13.2
-     - +109.6
+     - +38.2
+     - +110.4
 
-On the final layouts every branch lies within 68 ps of the ungated registers at pictor and
-within 110 ps at pictor8, and no delay cell lies on a D path between a gated branch and the
+On the final layouts every branch lies within 75 ps of the ungated registers at pictor and
+within 111 ps at pictor8, and no delay cell lies on a D path between a gated branch and the
 ungated registers at either part. The UMTS gate takes its clock from the pad net with no
 buffer ahead of it, so the balance stage cannot make its branch earlier.
 
@@ -613,7 +613,7 @@ ECO stage's cells, the ties, the spare cells and the antenna diodes, and leave o
    * - Chip (with pads and ties)
      - 59,150
    * - Placed, final layout
-     - 76,323 cells with 627 spare cells, 1,182,348 um2 (route-16)
+     - 76,327 cells with 627 spare cells, 1,182,428 um2 (route-18)
 
 At 8 correlators, pictor8's synthesis gives cpich_bank 10,188 cells, with eight
 cpich_correlator instances, and the chip 62,728 cells in 945,752 um2.
@@ -645,8 +645,8 @@ a level of its own with its design file, sign-off configuration and build folder
      - 59,150
      - 1,776.00 x 1,776.60
      - 2,487
-     - 3.175 (route-16)
-     - 53.44% (route-16)
+     - 3.175 (route-18)
+     - 53.44% (route-18)
    * - pictor8
      - 8
      - 0x0818
@@ -654,8 +654,8 @@ a level of its own with its design file, sign-off configuration and build folder
      - 62,728
      - 1,829.76 x 1,829.52
      - 2,540
-     - 2.575 (route8-7)
-     - 52.79% (route8-7)
+     - 2.575 (route8-9)
+     - 52.78% (route8-9)
 
 .. list-table:: Files of each part
    :header-rows: 1

@@ -536,16 +536,18 @@ there. The raised CPICH threshold of the aged follow-up was run once without its
 and the follow-up then reported the cell. Coverage, gate simulation and the other
 checks were not run for this change.
 
-In route-16's whole sign-off (pictor) the bench's eleven runs passed in 140 s, mutants
-caught 86.7% of all and 90% of the control unit's, and coverage reached 99.47% of lines and
-98.55% of branches.
-Six mutants survived at both parts: the CORDIC start, a peak-search lookahead bit,
-slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm, and the
+In route-18's whole sign-off (pictor) the bench's eleven runs passed in 234 s, mutants
+caught 86.7% of all and 85% (17 of 20) of the control unit's, and coverage reached 99.47% of
+lines and 98.55% of branches.
+Seven mutants survived at both parts: the CORDIC start, a peak-search lookahead bit,
+slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm, the
 report queue's abort of a parser report being written when a SOFT_RESET executes (stuck
-off). The last is new with this round's bench; the flush one or two cycles after the
-SOFT_RESET discards that report anyway, and no run has yet been written that tells the two
-apart. The final-netlist simulations of the REVISION read and the SOFT_RESET clear passed
-on route-16's netlist and failed on the faulty inputs that the sign-off scripts give them
+off), and the comma-free decoder's ssch_found left without its reset. The last was caught in
+route-16's and route8-7's runs of the same RTL and bench (18 of 20 in control logic there);
+why it survives in these runs was not looked into, and no run has been written for it. For
+the report queue's abort, the flush one or two cycles after the SOFT_RESET discards that
+report anyway, and no run has yet been written that tells the two apart. The final-netlist simulations of the REVISION read and the SOFT_RESET clear passed
+on route-18's netlist and failed on the faulty inputs that the sign-off scripts give them
 (Runs, section Clock-gate branches after routing, FCCH sum of 12 blocks).
 
 
@@ -564,15 +566,15 @@ the CPICH bank's logic and the runs' paths through it.
      - Mutants caught (all, control logic)
      - Where they run
    * - pictor
-     - 99.47%, 98.55% (route-16)
-     - 86.7%, 90% (route-16)
+     - 99.47%, 98.55% (route-18)
+     - 86.7%, 85% (17 of 20) (route-18)
      - Every landing, and the part's whole sign-off
    * - pictor8
-     - 99.47%, 98.54% (route8-7)
-     - 86.7% (26 of 30), 90% (18 of 20) (route8-7)
+     - 99.47%, 98.55% (route8-9)
+     - 86.7% (26 of 30), 85% (17 of 20) (route8-9)
      - The part's whole sign-off only
 
-In route8-7's whole sign-off pictor8's twelve bench runs passed in 122 s, and the workload
+In route8-9's whole sign-off pictor8's twelve bench runs passed in 279 s, and the workload
 printed ``FIGURE num_correlators 8`` and a search of 2.575 frames against the 3 frames of
 the specification. The bench with pictor8's design file and its defines set to 4
 correlators (tests/cases/bench/pictor8_four_correlators.toml, run with

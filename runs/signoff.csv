@@ -8,7 +8,7 @@ pictor,core_area_um2,3.15524e+06
 pictor,die_area_um2,6.18517e+06
 pictor,excepted_endpoints,184
 pictor,exceptions,18
-pictor,hold_slack_ns,0.051425
+pictor,hold_slack_ns,0.051413
 pictor,max_delays_ns,8.6806
 pictor,multicycles,4
 pictor,period_ns,8.6806
@@ -26,11 +26,11 @@ pictor8,core_area_um2,3.34758e+06
 pictor8,die_area_um2,6.4516e+06
 pictor8,excepted_endpoints,184
 pictor8,exceptions,18
-pictor8,hold_slack_ns,0.084235
+pictor8,hold_slack_ns,0.084231
 pictor8,max_delays_ns,8.6806
 pictor8,multicycles,4
 pictor8,period_ns,8.6806
-pictor8,setup_slack_ns,0.589798
+pictor8,setup_slack_ns,0.589801
 pictor8,synth_cells,62627
 pictor8,timed_endpoints,42355
 pictor8,umts_search_frames_over_rate,-0.425

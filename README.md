@@ -11,8 +11,8 @@ reference model, constraints, flow, sign-off configurations, hand-off scripts an
 
 | Part | Correlators | CAPABILITY | REVISION | Full UMTS search | Core, die | Layout |
 |---|---|---|---|---|---|---|
-| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-17, not released |
-| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-8, not released |
+| `pictor` | 4 | 0x0824 | 0x0001 | 3.175 frames (at most 4) | 1,776 um, 2,487 um | route-18, not released |
+| `pictor8` | 8 | 0x0818 | 0x0001 | 2.575 frames (at most 3) | 1,830 um, 2,540 um | route8-9, not released |
 
 The two tops differ only in the module name and the correlator count passed to the core,
 so every instance path, constraint, crossing and register is the same. A host driver tells
@@ -20,18 +20,18 @@ the parts apart by CAPABILITY bits 3 to 0 (Interface, section Parts).
 
 <img src="doc/figures/layout_pictor8.png" width="560" alt="Final layout of pictor8">
 
-*Final layout of pictor8, route8-8, drawn by the flow's last stage: the first part's
+*Final layout of pictor8, route8-9, drawn by the flow's last stage: the first part's
 arrangement on a 1,830 um core. The west column and north row of SRAMs with the clock entry
 between the two north ones, banks 3 and 4 on the south edge, the S-SCH accumulator on the
 east edge, and the ADC with its 40 um placement and 20 um routing keep-outs in the
-south-west corner. pictor's final layout, route-17, is doc/figures/layout.png.*
+south-west corner. pictor's final layout, route-18, is doc/figures/layout.png.*
 
 ## Status
 
 Neither part is **signed off**.
 
-Both parts are built by the flow from the current RTL (pictor's layout route-17, pictor8's
-route8-8), which mends these faults at the pins: SOFT_RESET_DONE kept through a second
+Both parts are built by the flow from the current RTL (pictor's layout route-18, pictor8's
+route8-9), which mends these faults at the pins: SOFT_RESET_DONE kept through a second
 SOFT_RESET, strict UMTS threshold tests, a host FIFO that the protocol cannot fill, a
 PACKET_ERRORS or REPORT_DROPS count that leaves only with a REGISTER report that is sent
 (so a report that the full queue drops or a SOFT_RESET discards keeps it), and an FCCH
@@ -40,49 +40,41 @@ before the burst cannot move at any FCCH_RUN. After routing, a balance stage mov
 clock-gate branch to within 100 ps of the ungated registers by whole buffers, and the tree
 and ECO stages take hold repair's delay cells off the D paths between a gated branch and the
 ungated registers (Specification, section Clocks). The two core rings are 5 um apart, so that
-their TopMetal2 sides meet the kit's recommended rule TM2.bR (pictor:drc:rule/TM2.bR, 5 um
-beside a line wider than 5 um over a run of more than 50 um); sign-off's DRC does not report
+their TopMetal2 sides meet the kit's recommended rule TM2.bR; sign-off's DRC does not report
 this rule's markers on these layouts, and the own check scripts/check_wide_space.py finds 0
-markers on both final layouts (Floorplan and power, section Power grid). The ECO stage's
-second round buffers the SRAM pins that its own wires took over their limits (one pin at each
-part). Both layouts were built from synthesis in the working checkout on 7 threads, with the
-files of c693b3b up to the balance stage and of 156f2c3 (which changes only the ECO stage) from
-the ECO on.
+markers on both final layouts. Every core supply pad is joined to its own core ring on every
+edge: the power-grid stage carries the north and south pad stubs into their own ring, VSS
+crossing the VDD ring on TopMetal1, and scripts/check_pad_join.py passes on both final
+layouts (Floorplan and power, section Power grid; the close-up doc/figures/pad_join.png shows
+pictor's north edge, TopMetal1 red, TopMetal2 blue, TopVia2 black). The ECO stage's second
+round buffers the SRAM pins that its own wires take over their limits. Both layouts were
+built in the working checkout on 7 threads with the files of a35a833.
 
-Both whole sign-off runs (with `--record`) were started on these layouts. pictor's ended in
+Both whole sign-off runs (with `--record`, side by side on 7 threads each) ended in
 
     SIGNOFF OPEN pictor (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN pictor8 (not signed off): 27 passed; open: gatesim, power, ir; not applicable: frozen, levels, faults, record
 
-and wrote pictor's rows of runs/signoff.csv (setup +0.623 ns, hold +0.051 ns, 2,735,520 um of
-wire); its three open rows are the 'tool:' rows, which
-failed on the same flattening fault. pictor8's had passed every check up to gate simulation's
-open row, with DRC and mutants still running, when this README was written; its verdict is
-not recorded here. Its run had already written pictor8's rows of runs/signoff.csv, with
-route8-8's figures. The electrical check, which
-route-17's first ECO failed on one SRAM pin (65.34 fF against 64 fF), passed 19 of 19 at both
-parts. The own sign-off scripts ran while sign-off was running, after its parasitics and
-timing had been written: each part passed 16 of 17, and the one that failed is the first,
-which passes only on SIGNOFF PASS and found no sign-off report yet.
+and wrote runs/signoff.csv. DRC, LVS, antennas and the electrical check (19 of 19) passed at
+both parts. The three open rows are the 'tool:' rows: sign-off 1.6d's flattening still
+writes a circular wire for each analog supply pad. The own sign-off scripts, run while
+sign-off was running after its parasitics and timing had been written, passed 17 of 18 at
+each part; the one that fails is the first, which passes only on SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of c693b3b and passed 29 of 29 in 3,096 s, on a machine that was also
-routing both parts. 156f2c3 changes only the ECO stage, which the landing checks do not run,
-and the later commits change documents and figures only.
+ran from a clean clone of a35a833 and passed 32 of 32 in about 38 minutes, on a machine that
+was also routing both parts. Later commits add the two present layouts' cases of the pad
+check (its self-test then passed 11 of 11 cases), a figure script and documents.
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
-to run, and neither part's hand-off set has been written from route-17 or route8-8.
-
-The specification, the integration notes, the verification plan and the floorplan notes
-still quote route-16's and route8-7's figures, each named with its run. route-17 and route8-8
-have the same netlist, placement and clock tree as those runs (the same cell area after the
-tree), and their own figures are in the table below and in Runs, section Core ring spacing.
+to run, and neither part's hand-off set has been written from route-18 or route8-9.
 
 Open, each with its figure in `signoff/pending` or below:
 
 - Gate simulation of the final netlist, sign-off's power and drop, at both parts:
   sign-off's flattening writes a circular wire for each analog supply pad, whose pad pin is
-  on the supply net AVDD or AVSS, and sign-off 1.6d still does so on route-17 and route8-8.
+  on the supply net AVDD or AVSS, and sign-off 1.6d still does so on route-18 and route8-9.
   Carrying those pads as ports was tried on copies of route-9's database: sign-off's
   netlist export writes a pad pin on a port only where its net is no supply net, and then
   grid and ir fail (Runs, section ADC supply pads as ports). These stay 'tool:' rows.
@@ -91,23 +83,16 @@ Open, each with its figure in `signoff/pending` or below:
   the scan shift simulation on the final netlist, and the own static-drop check.
 - The UMTS clock gate takes its clock from the pad net with no buffer ahead of it, so the
   balance stage cannot make that branch earlier. It lies +110.4 ps from the ungated
-  registers at pictor8 (route8-8), the part's worst branch.
-- The core ring's pad stubs on the north and south sides stop 2 um short of the ring's
-  TopMetal2 sides at both parts (every such stub: at pictor 37 of VDD and 58 of VSS), so the
-  north and south core supply pads feed the ring only through the pad ring's buses; the east
-  and west stubs join it. The own static-drop check solves the grid as drawn, so its figures
-  include this.
+  registers at pictor8 (route8-9), the part's worst branch.
 - The kit's DRC deck, run alone with its topmetal2 table on a case of two 10 um lines 3 um
   apart over 200 um, reports no TM2.bR marker; the own check reports one. TM2.bR rests on the
   own check, which judges drawn TopMetal2 flattened and only this rule.
-- pictor's utilization, 53.44% (route-17) against 53.0% within 0.5, is met with 0.06 points to spare
+- pictor's utilization, 53.44% (route-18) against 53.0% within 0.5, is met with 0.06 points to spare
   (about 1,300 um2). The outline is frozen, so a change that adds cells must recover their
   area first.
-- The bench's runs took 239 s (pictor, eleven runs) and 220 s (pictor8, twelve runs) against
-  the 40 s aim in the sign-off runs of route-17 and route8-8, on a machine that was also
-  running the other part's sign-off and the own scripts (140 s and 122 s in route-16's and
-  route8-7's). Sign-off notes
-  it; no run was cut.
+- The bench's runs took 234 s (pictor, eleven runs) and 279 s (pictor8, twelve runs) against
+  the 40 s aim in the sign-off runs of route-18 and route8-9, on a machine that was also
+  running the other part's sign-off and the own scripts. Sign-off notes it; no run was cut.
 - The FCCH frequency sum's block skip of 4 rests on 384 model carriers (the last passing
   sample lay 2 to 53 samples after the tone's last lag product, against the 64 skipped).
   A run that ends inside the tone (at low SNR) can sum samples from before the burst.
@@ -128,34 +113,35 @@ Open, each with its figure in `signoff/pending` or below:
   removal, on random cycles rather than a proof.
 - The chip's Liberty models give each output one arc from clk_main with its latest arrival
   at the 10 pF board load.
-- Mutant survivors: the CORDIC start, a peak-search lookahead bit, slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm and, new with this bench, the report queue's abort of a parser report being written at a SOFT_RESET (with it stuck off, the flush one or two cycles later discards the report all the same, and no bench run tells the two apart) (Verification plan).
+- Mutant survivors: the CORDIC start, a peak-search lookahead bit, slot-energy bit 15, the S-SCH store's read enable, one search-sequencer case arm, the report queue's abort of a parser report being written at a SOFT_RESET (with it stuck off, the flush one or two cycles later discards the report all the same, and no bench run tells the two apart), and, in the sign-off runs of route-18 and route8-9, the comma-free decoder's ssch_found left without its reset (control logic 17 of 20, 85%, against 18 of 20 in route-16's and route8-7's runs of the same RTL and bench). Why that mutant was caught in those runs and not in these was not looked into, and no bench run has been added for it (Verification plan).
 
-| Target | Specification | pictor, route-17 | pictor8, route8-8 |
+| Target | Specification | pictor, route-18 | pictor8, route8-9 |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.623 ns (func), +0.751 ns (scan) | setup +0.590 ns (func), +0.627 ns (scan) |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV, 260 ps setup uncertainty | 115.2 MHz | setup +0.623 ns (func), +0.750 ns (scan) | setup +0.590 ns (func), +0.627 ns (scan) |
 | Hold at every corner, 50 ps uncertainty | no violation | +0.051 ns (scan, fast), +0.093 ns (func, fast) | +0.084 ns (scan, fast), +0.105 ns (func, fast) |
 | Full UMTS search | at most 5 - N/4 frames | 3.175 frames (N = 4 read from CAPABILITY) | 2.575 frames (N = 8) |
-| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | sign-off's size check passed; 59,049 synthesized, 76,323 placed in route-16 | size check passed; 62,627 synthesized, 81,535 placed in route8-7 |
+| Size | 62,000 (pictor), 66,000 (pictor8) synthesized cells planned | sign-off's size check passed; 59,049 synthesized, 76,327 placed | size check passed; 62,627 synthesized, 81,535 placed |
 | Utilization over the free core area | 53.0% within 0.5 | 53.44% (1,182,428 um2) | 52.78% (1,269,407 um2) |
 | Core and die | square | core 1,776.0 x 1,776.6 um, die 2,487 um | core 1,829.76 x 1,829.52 um, die 2,540 um |
 | Clock-gate branches against the ungated registers, slow | within 150 ps, no delay cell on a data path between a branch and the ungated registers | worst equalizer +75.0 ps, no delay cell | worst UMTS +110.4 ps, no delay cell |
-| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 157.5 um, none in use | 69 clusters placed, 203 um grid, worst register 144.7 um, none in use |
+| Spare cells | every register within about 160 um of a cluster | 57 clusters, 222 um grid, worst register 140.6 um (157.5 um to a cluster's centre), none in use | 69 clusters placed, 203 um grid, worst register 127.8 um (144.7 um to a cluster's centre), none in use |
 | Metal revision | REVISION reads it | 0x0001 | 0x0001 |
 | SOFT_RESET clears search done | IRQ_STATUS bit 0 clear | irq low 43.5 ns after search_reset (bound 60.8 ns) | irq low 43.5 ns after search_reset |
-| Static drop per core rail | 3% | VDD 0.63%, VSS 0.52% at 41.5 mW | VDD 0.64%, VSS 0.48% at 44.5 mW |
+| Static drop per core rail | 3% | VDD 0.47%, VSS 0.44% at 41.5 mW | VDD 0.48%, VSS 0.40% at 44.5 mW |
 | ADC supply drop at 9 mA | 2% | AVDD 0.63%, AVSS 0.80% | AVDD 0.66%, AVSS 0.85% |
+| Core supply pads joined to their own core ring | 20 pads, supplies on every side | 20 of 20, a joined stub over the pad or a cell beside it on every edge | 20 of 20 |
 | ADC keep-out, isolation | none inside, never joined | pass | pass |
 | ADC data to capture flops | 4 to 18 ns window | setup +5.40 ns, hold +4.04 ns | setup +5.50 ns, hold +4.02 ns |
-| Clock-pin slew, typical | 150 ps | sign-off's clock check passed; 129.9 ps in route-16 | clock check passed; 115.7 ps in route8-7 |
+| Clock-pin slew, typical | 150 ps | sign-off's clock check passed; 95.8 ps | clock check passed; 115.3 ps |
 | Scan chains | 4, about equal | 2,255 to 2,256 flops | 2,429 flops each |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 90% (route-16) | 86.7% / 90% (route8-7) |
-| Coverage (lines / branches) | 90% / 90% | 99.47% / 98.55% (route-16); coverage passed in route-17 | 99.47% / 98.55% (route8-7); coverage passed in route8-8 |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 85% | 86.7% / 85% |
+| Coverage (lines / branches) | 90% / 90% | 99.47% / 98.55% | 99.47% / 98.55% |
 
 ## Release
 
 | Release | Commit | Part, layout | How it is built |
 |---|---|---|---|
-| 2.0 | not yet made | pictor (route-17) and pictor8 (route8-8) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
+| 2.0 | not yet made | pictor (route-18) and pictor8 (route8-9) so far, both from the current RTL | `make signoff` in a clean clone of the commit builds and signs off both parts |
 | 1.3 | f8f3057 | pictor, route-13 (route-12 with metal revision 1) | `make signoff` in a clean clone of the commit; it builds release 1.2's layout from commit edd42a3 itself |
 | 1.2 | edd42a3 | pictor, route-12 | `make signoff` in a clean clone of the commit |
 | 1.1 | f744e2c | pictor, route-10 | `make signoff` in a clean clone of the commit |
@@ -199,8 +185,10 @@ when the content of its inputs changes.
   simulation and its failure with the clear disabled, and the scan shift simulation. It
   also runs the top comparison (scripts/check_tops.py) and its failing case, the unit
   benches, the model self-checks, the ADC and chip view checks on faulty cases, the
-  self-tests of the library check and the clock-gate branch judge, and the TM2.bR check's
-  cases with its two failing inputs. It ends with a line "N
+  self-tests of the library check and the clock-gate branch judge, the TM2.bR check's
+  cases with its two failing inputs, and the pad-join check's cases with its two failing
+  inputs (route-17's final layout, whose north and south stubs end short, and an unparsed
+  case). It ends with a line "N
   passed, N failed".
 - `make signoff` builds and signs off both parts, one after the other, and exits with an
   error unless both end in SIGNOFF PASS. `make signoff-pictor` runs pictor's flow stage by
@@ -211,7 +199,8 @@ when the content of its inputs changes.
   (`make final BLOCK=pictor8`, scripts/run_signoff.sh pictor8). The own scripts are the ADC
   keep-out, supply drop, isolation and interface checks, core-rail static drop, clock
   report, clock-gate branch report, floorplan targets, the space beside wide TopMetal2 lines
-  (the kit's recommended rule TM2.bR) on the final layout, spare cells, reset X check,
+  (the kit's recommended rule TM2.bR) and the joins of the core supply pads to their own ring
+  on the final layout, spare cells, reset X check,
   revision read, SOFT_RESET simulation and scan shift on the final netlist. Each names its part and
   files in its log under build/checks/LEVEL.
 - `make handoff-parts` writes both parts' hand-off sets. `make handoff` builds build/handoff/pictor from the final layout (with BLOCK=pictor8,
@@ -226,7 +215,8 @@ when the content of its inputs changes.
   `make handoff-merge` runs that check alone, and `make check-library` runs it on small
   faulty layouts. `make pad-list` writes doc/pad_list.rst again (doc/pad_list_pictor8.rst
   with BLOCK=pictor8), `make figures` the layout pictures and `make spare-figure`
-  the spare clusters over the final layout. `make check-spares` checks the spare cells of
+  the spare clusters over the final layout (`scripts/figures/pad_join_figure.py` draws the
+  close-up doc/figures/pad_join.png from a final GDS; its command line is in its header). `make check-spares` checks the spare cells of
   the final layout, and `make check-spares-self-test` runs that check on its faulty cases.
 - `make bench`, `make mutants` and `make unit` run the benches alone.
 - `make thresholds` runs the full detection-threshold study of the reference model, and
