@@ -69,8 +69,8 @@ Changes since release 1.3
   synthesized netlist and pictor8's flow through scan stitching with its placed checks,
   each part as a background group beside the benches, and the self-tests of the library
   check and the clock-gate branch judge, and the cases of the TM2.bR and pad-join checks.
-  From a clean clone of commit a35a833 they passed 32 of 32 in about 38 minutes on a machine
-  that was also routing both parts (release 1.3's: 26 checks in 1,802 s).
+  From a clean clone of commit 82f1b33 they passed 32 of 32 in 1,912 s (release 1.3's: 26
+  checks in 1,802 s).
 - Placement no longer repairs hold against ideal clocks; the tree stage repairs it. The
   route stage puts no diode beside macro inputs that a tie cell drives, and its hold repair
   leaves the reset pins alone, as the tree stage does. pictor's ECO stage takes pictor8's

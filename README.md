@@ -62,9 +62,8 @@ sign-off was running after its parasitics and timing had been written, passed 17
 each part; the one that fails is the first, which passes only on SIGNOFF PASS.
 
 The landing checks (`.ci/run` with an empty HOME, which runs `make test NUM_CORES=8`) last
-ran from a clean clone of a35a833 and passed 32 of 32 in about 38 minutes, on a machine that
-was also routing both parts. Later commits add the two present layouts' cases of the pad
-check (its self-test then passed 11 of 11 cases), a figure script and documents.
+ran from a clean clone of 82f1b33 and passed 32 of 32 in 1,912 s, the pad check's self-test
+(11 cases) and its two failing inputs among them. Later commits change documents only.
 
 Release 2.0 is not made. `make signoff` from a clean clone of one commit, `make
 handoff-parts` on that build and `signoff run --release` for each configuration are still
